@@ -1,0 +1,26 @@
+# Depth slice, hardened once and placed four times.
+kind = "block"
+kit = "asap7"
+cells = 44000                  # ceiling: twice the planned 22,000
+
+[limits]
+ir_drop_pct = 0.6              # the slice's share of the 3% per rail; the top holds 2.4
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
