@@ -1,0 +1,47 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+JOBS ?= 4
+
+export TMPDIR ?= /tmp
+
+.PHONY: help ci lock lint bench-slice bench-top mutants early fourstate model model-faults signoff
+
+help:
+	@echo "make ci          the checks that CI runs on every landing"
+	@echo "make lint        Verilator lint of both levels"
+	@echo "make fourstate   four-state reset run in Icarus"
+	@echo "make model       Murphi protocol and pipeline models (outside CI)"
+	@echo "make place-slice, make place-top   flow through placement"
+	@echo "make signoff     every level to GDS and the full sign-off (hours)"
+
+# CHECKS ON EVERY LANDING
+ci:
+	bash scripts/ci.sh
+
+lock:
+	$(SIGNOFF) lock
+
+# LINT
+RTL_COMMON := rtl/common/dtu_pkg.sv $(filter-out rtl/common/dtu_pkg.sv,$(wildcard rtl/common/*.sv))
+RTL_SLICE := $(wildcard rtl/slice/*.sv)
+RTL_TOP := $(wildcard rtl/top/*.sv)
+SIM_MODELS := $(wildcard sim/models/*.v) $(wildcard sim/cells/*.v)
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module dtu_slice $(RTL_COMMON) $(RTL_SLICE) $(SIM_MODELS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module dtu_top $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) $(SIM_MODELS)
+
+# OWN CHECKS
+fourstate:
+	bash scripts/fourstate.sh
+
+model:
+	$(MAKE) -C murphi all
+
+model-faults:
+	$(MAKE) -C murphi faults
+
+-include flow/flow.mk

@@ -1,0 +1,224 @@
+Integration notes
+=================
+
+``dtu_top`` is a hard block of about 381.5 x 193.81 um (estimate, from
+Plan, section Sizes and margins) on ASAP7. It contains four instances of the
+slice ``dtu_slice`` and 25 SRAM macros. The block uses every routing layer
+over its area, M1 to M7 for signals and M8 and M9 for its supply, so the
+chip routes nothing across it. It is placed with its south edge against the
+raster crossbar and its L2 channels.
+
+The design is not signed off. The views listed at the end are preliminary
+until the sign-off runs pass at every level, and none of them has been built
+yet.
+
+Pins and edges
+--------------
+
+Every pin is on M7. The full port list is in Interface, section Ports of
+``dtu_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - groups, west to east
+     - pins
+   * - south
+     - fragments and pass mask of slice 0, then slices 1, 2 and 3, each
+       least significant bit first
+     - 4 x 303
+   * - south
+     - L2 read channel
+     - 310
+   * - south
+     - L2 write channel
+     - 331
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``, register
+       port, scan
+     - 122
+   * - east, west
+     - none
+     - 0
+
+Each fragment group lies under the column of its slice and runs straight up
+to it. The order on the south edge is the crossbar's and is fixed.
+``core_clk`` enters on the north edge about 111.25 um from the west corner
+(estimate), above the channel between the slice columns.
+
+Crossbar
+--------
+
+Port group ``frag<s>`` feeds slice ``s``. Each tile belongs to exactly one
+slice, and the crossbar must send every packet of tile ``t`` (the low 8 bits
+of ``frag<s>_tile``) to slice ``t[1:0] ^ t[5:4]``. A packet that breaks this
+rule is outside the contract, because two slices would then cache one tile
+and their write-backs would undo each other's rows. The testbench asserts the
+rule on every packet.
+
+The top adds no register on the fragment and pass paths. ``pass<s>_valid``
+is sampled high on the sixth rising edge after the edge that accepted the
+packet, on a hit with the pipeline flowing.
+
+Timing at the ports
+-------------------
+
+The hand-off SDC holds these budgets as input and output delays. Every input
+is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay in ``func``
+   * - ``frag*`` in and out
+     - ``core_clk``
+     - 400 ps
+   * - ``pass*`` out
+     - ``core_clk``
+     - 450 ps
+   * - ``l2_*`` in and out
+     - ``core_clk``
+     - 550 ps
+   * - ``reg_*``
+     - ``reg_clk``
+     - 4 ns
+   * - ``scan_*``
+     - ``core_clk``
+     - 500 ps
+
+In ``shift`` every port has 4 ns.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - 1.0 GHz
+     - 100 MHz
+   * - ``reg_clk``
+     - 100 MHz, asynchronous to ``core_clk``
+     - 100 MHz
+
+Both resets are asynchronous and active low, and the block synchronises each
+in its own domain. Every register has a synchronous reset, so the clock of a
+domain must run for the whole time its reset is low. The resets may be
+asserted and released in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+   * - ``core_rst_n``
+     - 300 ``core_clk`` cycles
+     - everything in the ``core_clk`` domain
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - the ``reg_clk`` side of the register handshake
+
+A core reset first drains the L2 channels for at most 256 cycles and then
+resets the core. Packets accepted before it are dropped and dirty tiles are
+lost. A chip that must keep the depth data issues FLUSH through the register
+port before a core reset. After the rise the block clears its mapping,
+residency and bounds memories. ``STATUS`` bit 0 reads 1 within 300 cycles of
+the rise, and translation waits until then. The fragment ports may accept
+packets earlier.
+
+A register reset alone drops the access in progress and lowers ``reg_ack``.
+The host must then issue the access again. A command that was running still
+completes in the core.
+
+L2 contract
+-----------
+
+The block assumes these rules of the L2. Interface, section L2 channels,
+gives the full protocol.
+
+* Every read request is answered with ``len + 1`` beats of its id, in
+  address order, with ``last`` on the final beat. Beats of different ids may
+  interleave.
+* A read is ordered after every write beat that the L2 has accepted before
+  the read request. The block relies on this and issues a fill of a tile only
+  after every beat of an earlier write-back of that tile was accepted.
+* Every read outstanding when ``core_rst_n`` falls is answered within 256
+  ``core_clk`` cycles of the fall. No response of an old request may arrive
+  after that, because the block reuses the same ids after the reset and
+  would take an old response for a new request.
+* The L2 accepts write beats of zero strobe and writes nothing for them. The
+  block uses them to end an open burst when the core is reset.
+* Write bursts have 8 beats with all strobes set and are never interleaved.
+  Each beat carries its own address.
+* ``l2_rd_rsp_ready`` is high whenever the core is out of reset, so the L2
+  never waits on the block for read data.
+
+Register port
+-------------
+
+The port runs on ``reg_clk`` with a four-phase handshake.
+
+#. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+#. The block raises ``reg_ack`` when the access is done, with ``reg_rdata``
+   valid for a read.
+#. The host lowers ``reg_req``, and the block then lowers ``reg_ack``.
+
+The inputs must stay stable while ``reg_req`` is high, and ``reg_rdata``
+holds while ``reg_ack`` is high. An ordinary access takes a few ``reg_clk``
+cycles, but a write to ``COMMAND`` is acknowledged only when the command has
+ended, which can take as long as a flush of every slice. The host must not
+time out on it. No access completes while the core is in reset, and an
+access that meets a core reset is served again after it. The register map
+is in Interface, section Registers.
+
+Supply
+------
+
+The block is fed on M9 at bump sites of each rail on a 40 um pitch, and the
+IR analysis models each site as the strap points under a 16 um pad. The
+chip's bump map must give at least this density over the block. The static
+IR limit of 3% per rail is taken from the bump sites down (2.4% in the top
+grid and 0.6% in each slice), so any drop above the bumps is the chip's. For
+IR analysis the macros are taken at 3 mW per 128x64, 2 mW per 256x64 and
+5 mW per 256x256. No IR run has been made yet.
+
+Scan
+----
+
+The block has 19 chains (Interface, section Ports of ``dtu_top``), each on
+one clock. ``scan_en`` must be held at 0 in functional mode. In shift mode
+both clocks run at 10 ns. Until the chains are stitched the scan outputs are
+tied low.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - layout of the top with the four slices and the macros
+   * - LEF
+     - abstract of ``dtu_top`` with pins on M7 and obstructions on M1 to M9
+   * - Liberty
+     - timing model of ``dtu_top`` at the slow and fast corners
+   * - netlist
+     - gate-level Verilog of the top and the slice
+   * - SPEF
+     - extracted parasitics of both levels
+   * - SDC
+     - clocks, modes and the port budgets above
+
+Every macro has only a typical timing view, used with a 10% derate. Every
+timing figure that depends on the macros, in the Liberty model too, is
+therefore an estimate.

@@ -1,0 +1,861 @@
+Plan
+====
+
+The depth unit tests and updates 32 depth samples per clock against four
+slice-local tile caches and translates the virtual page of every tile at the
+top level. It is built from four copies of one hardened slice, ``dtu_slice``
+(instances ``u_slice0`` to ``u_slice3``), placed in the top level
+``dtu_top``. The top holds page translation, residency feedback, the page
+depth bounds, the L2 read and write channels and the register port. The kit
+is ASAP7 and the core clock ``core_clk`` runs at 1.0 GHz at SS, 0.63 V and
+100 C.
+
+What is seen at the ports and registers is given in the document Interface,
+and this plan does not repeat its tables. Where the two differ, Interface
+holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - name
+     - planned cells
+     - macros
+   * - top
+     - ``dtu_top``
+     - 14,000 of its own logic, about 18,000 with hold and port buffers
+     - 9
+   * - partition
+     - ``dtu_slice``
+     - 22,000
+     - 4 per instance
+
+Slice
+-----
+
+A packet is one 256-bit row of an 8 x 8 tile. It carries eight D32 depths,
+an 8-bit coverage, a 3-bit compare function, the 22-bit tile address and the
+3-bit row. Every slice holds 16 tiles in its tile cache and owns the tiles
+that the crossbar sends to it (Interface, section Addresses). No tile is
+ever cached in two slices.
+
+Pipeline
+~~~~~~~~
+
+The slice takes one packet per clock while every packet hits. Every stage
+ends in a register. Edges are counted from the edge that accepts the packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - work
+   * - IN
+     - 0
+     - ``cfg_reverse`` mux, port registers and the skid buffer behind
+       ``frag_ready``
+   * - TAG
+     - 1
+     - 16-entry fully associative match on ``frag_tile``, giving a 4-bit slot
+   * - RD
+     - 2
+     - the four macros capture the read address ``{slot, row}``
+   * - DATA
+     - 3
+     - macro data registered
+   * - TEST
+     - 4
+     - ``LANES`` float comparators, pass mask, new row and write mask
+   * - WR
+     - 5
+     - masked write into the macros, ``pass_valid`` and ``pass_mask`` out
+
+``pass_valid`` is therefore sampled high on the sixth edge after acceptance,
+as Interface requires. The read in RD and the write in WR go to different
+ports of the 1R1W macros, and a hit never stalls.
+
+Forwarding
+~~~~~~~~~~
+
+A packet reads the macro at its edge 2, while the three packets ahead of it
+write at its edges 4, 3 and 2. The macro data can therefore be stale, and
+TEST takes its old row from the youngest of these sources that holds the
+same slot and row:
+
+* the WR-stage register, which holds the packet one ahead until its write,
+* the write captured at the previous edge (two ahead),
+* the write captured on the same edge as this packet's read (three ahead).
+
+Only when none matches is the DATA register used. We do not rely on the
+macro's behaviour for a read and a write of the same row on one edge, which
+is why the third source exists.
+
+The forwarded row is the row as it will stand in the macro after the masked
+write, not the packet's depth. Every slot has an unmapped bit, and for a slot
+of an unmapped page the write mask is cleared. The forwarded row is then the
+old row and a second packet on that row is tested against the clear depth.
+The same bit keeps the slot from ever being written back or reduced.
+
+Tile cache
+~~~~~~~~~~
+
+The tile cache is four ``fakeregfile_128x64`` macros, each holding a quarter
+of every row. Each has 128 words of 64 bits, one read port, one write port and
+a write mask per bit. Together they hold 128 rows of 256 bits, that is 16
+tiles of 8 rows. The word address is ``{slot[3:0], row[2:0]}``, and macro
+``k`` holds samples ``2k`` and ``2k+1`` of the row.
+
+The tag store is held in flip-flops. Every entry has the tile address, the
+physical page, and valid, written and unmapped bits. A reset clears the valid
+bits, and the random contents of the macros are never read.
+
+Lanes and throughput
+~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` (in ``dtu_pkg``) sets the number of comparators in TEST. A packet
+of eight samples takes one pass through TEST at 8 lanes and two at 4 to 7
+lanes. Only 8 and 4 are therefore useful settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cycles per packet
+     - samples per clock, unit
+   * - 8
+     - 1
+     - 32
+   * - 4 to 7
+     - 2
+     - 16
+
+At 8 lanes the unit tests 32 samples per clock on hits, one tile every two
+cycles. The throughput goal of the specification is set for 8 lanes. Cells
+are counted at the first synthesis and ``LANES`` is then set to whichever of
+8 and 4 comes nearer to 22,000 cells per slice.
+
+Miss
+~~~~
+
+A packet whose tile has no slot is held at TAG. The miss is handled in this
+order:
+
+#. New packets stay behind the held one, and every older packet completes
+   its write in WR. Only then is the victim chosen, because a victim chosen
+   earlier could still receive the writes of older packets.
+#. The victim is an invalid slot if there is one, and otherwise the slot
+   given by a rotating pointer.
+#. A valid, mapped and written victim is read row by row through the read
+   port, sent as 16 half-row beats on ``mem_wr_*`` and reduced to one
+   ``zr`` transfer. The read port is free because the pipeline is held.
+#. One translation request for the missing page goes out on ``xlat_req_*``
+   as soon as the miss is found, in parallel with the write-back.
+#. When the page is mapped and every victim row has been read out, one fill
+   request goes out on ``mem_rd_req_*``. The eight fill beats are written
+   with a full mask as they arrive. For an unmapped page the slot is written
+   with ``cfg_clear_depth`` instead and its unmapped bit is set.
+#. The held packet then proceeds as a hit. Its read comes at least one edge
+   after the last fill row is written.
+
+A slice has at most one translation request and one fill outstanding.
+
+Commands
+~~~~~~~~
+
+The top orders a slice over ``cmd_*`` (Interface, section Commands). From the
+rise of ``cmd_valid`` no packet is accepted. The slice raises ``cmd_ready``
+once every accepted packet has given its pass mask and no miss is in
+progress, so a fill under way completes before the command acts on its tile.
+FLUSH walks the 16 slots and writes back every valid, mapped and written tile
+with its reduction. The invalidates clear valid bits without write-back.
+FLUSH_INVAL does both in one command, to avoid a packet slipping in between.
+``cmd_hold`` keeps intake closed after ``cmd_done`` for as long as the top
+holds it high.
+
+Top
+---
+
+The top contains these units:
+
+* ``top_xlat``, the mapping cache, its round-robin arbiter and the responses,
+* ``top_walker``, the page-table walks,
+* ``top_l2_rd`` and ``top_l2_wr``, the L2 channels,
+* ``top_residency`` and ``top_bounds``, the two feedback memories,
+* ``top_regs``, the register port and the commands.
+
+Translation
+~~~~~~~~~~~
+
+The mapping cache has four ways of 256 sets, one ``fakeram_256x64`` macro a
+way, indexed by ``vpage[7:0]``. An entry holds the tag ``vpage[13:8]``, a
+valid bit, a mapped bit and the physical page. Unmapped results are cached
+too. Requests of the four slices are taken round robin. The four ways are
+read in parallel and compared, and the answer goes back to the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - work in the cycle before the edge
+   * - 0
+     - slice out register
+     - miss found at TAG, ``xlat_req_valid`` rises at the slice port
+   * - 1
+     - top in register
+     - repeated run along the band to the mapping row
+   * - 2
+     - mapping macro address
+     - round-robin pick, set index into the four macros
+   * - 3
+     - compare register
+     - macro data, 218 ps plus 10% derate (240 ps), and four tag compares
+   * - 4
+     - top out register
+     - way select, answer steered to the requesting slice
+   * - 5
+     - slice in register
+     - repeated run back along the band
+
+The answer reaches the slice port after edge 4 and is in the slice in
+register at edge 5, inside the bound of six cycles in Interface, section
+Translation. The bound is held by an assertion in ``dtu_top``. The two band
+runs are the reason why the mapping macros stand at the east end of the band.
+The longest run, from the west end of the band to the mapping row, is about
+260 um (estimate).
+
+Each request also queues a set of its residency bit. Requests wait while a
+sweep of the mapping ways runs or while the residency queue is full.
+
+Walker
+~~~~~~
+
+A mapping miss starts a walk. The walker reads the one 32-byte beat that
+holds the entry of the page, at byte address ``(PT_BASE << 8) + 4 * vpage``
+aligned down to 32 bytes, with ``len`` 0 and id 4. The entry is word
+``vpage[2:0]`` of the beat. Only one walk is in flight, since id 4 may have
+only one read outstanding. While it runs, hits of every slice go on and only
+the requesting slice waits.
+
+* A request for the page being walked waits for that walk and takes its
+  answer. Several slices missing on one page cause one walk.
+* A walk fill first reads the set. If the page is already there no way is
+  allocated. Otherwise an invalid way is used, or else the way given by a
+  rotating counter.
+* An invalidate of the page, or of all pages, while the walk is in flight
+  marks it stale. Its result is dropped and the walk restarts, and each
+  restart counts in ``WALK_COUNT``.
+
+L2 channels
+~~~~~~~~~~~
+
+``top_l2_rd`` takes the fill requests of the four slices (ids 0 to 3) and the
+walker's reads (id 4) onto ``l2_rd_req_*``. Fill requests name a physical
+tile, sent as the byte address ``{ppn, tile} << 8`` with ``len`` 7. Response
+beats are steered by id. Fill data goes out on one 256-bit bus along the band
+to all four slices, with a ``mem_rd_valid`` for each slice, and walk data
+goes to the walker. ``l2_rd_rsp_ready`` is high whenever the core is out of
+reset, which is possible because the slices take fill beats without
+back-pressure.
+
+``top_l2_wr`` takes one write-back at a time from the four slices, round
+robin at tile boundaries, and bursts never interleave. It pairs the slice's
+half-row beats ``2r`` and ``2r+1`` into L2 beat ``r`` at byte address
+``({ppn, tile} << 8) + 32r``, all strobes set, ``last`` on beat 7.
+
+Because the L2 orders a read only after write beats that it has accepted,
+a fill read of a tile is held in ``top_l2_rd`` while ``top_l2_wr`` still has
+unaccepted beats of a write-back of the same tile.
+
+Residency and page bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Residency is one ``fakeram_256x64``. Page ``v`` is bit ``v[5:0]`` of word
+``v[13:6]``. Every translation request sets its bit by a read-modify-write.
+The sets are queued and written in request order, and a register read of
+``RES_DATA`` is served after every set queued before it.
+
+The page bounds are four ``fakeram7_256x256`` macros. Page ``v`` lies in
+macro ``v[13:12]``, word ``v[11:4]``, field ``v[3:0]``, where field ``f``
+holds the min code in bits ``[16f+7:16f]`` and the max code in bits
+``[16f+15:16f+8]``. ``top_bounds`` takes the ``zr`` transfers of the four
+slices round robin, quantizes them as Interface (section Residency and page
+bounds) gives, and updates the page by a read-modify-write of its word.
+Updates of one word are applied in turn, and neither of two updates to one
+word is lost. A ``zr`` transfer that arrives during a bounds sweep waits for
+the end of the sweep.
+
+Commands at the top
+~~~~~~~~~~~~~~~~~~~
+
+A write to ``COMMAND`` starts one of the sequences below in ``top_regs``. The
+top keeps serving translations, fills and write-backs while it waits for
+``cmd_ready``, because a slice finishes a miss in progress before it takes a
+command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - sequence
+     - ends when
+   * - FLUSH
+     - FLUSH to every slice
+     - every slice has given ``cmd_done``, the L2 has accepted every
+       write-back beat, and every reduction has been applied
+   * - INVAL_PAGE
+     - remove the mapping entry, mark a walk of the page stale, then
+       INVAL_PAGE to every slice
+     - every slice has given ``cmd_done``
+   * - INVAL_ALL
+     - sweep the mapping ways, mark any walk stale, then INVAL_ALL to every
+       slice
+     - every slice has given ``cmd_done`` and the sweep has ended
+   * - CLEAR_RES
+     - raise ``cmd_hold`` on every slice, FLUSH_INVAL to every slice, wait
+       as for FLUSH, sweep the residency words, lower ``cmd_hold``
+     - the residency sweep has ended
+   * - CLEAR_BND
+     - sweep the bounds words to empty (min 255, max 0)
+     - the bounds sweep has ended
+
+Removing the mapping entry before the slices act means that after
+INVAL_PAGE no access uses the old mapping. In CLEAR_RES no packet enters
+between the flush and the invalidate, nor between the invalidate and the end
+of the residency sweep. No depth update is lost and every translation
+after the command sets its bit.
+
+Registers
+~~~~~~~~~
+
+The register map, access types and reset values are in Interface, section
+Registers. ``top_regs`` captures the port in ``reg_clk`` and passes each
+access to the ``core_clk`` domain over a four-phase level handshake, with a
+request level and an acknowledge level each synchronised by ``dtu_sync``.
+Every register except ``ID`` lives in the ``core_clk`` domain. The data
+registers of the handshake have no reset. A core reset during a read
+therefore leaves the captured data stable, and the read either returns the
+old value or is served again after the reset, both of which Interface allows.
+
+Memories
+--------
+
+Every macro sits behind a wrapper in ``rtl/common`` and has a behavioural
+model of our own, since the model shipped for the regfile has the wrong
+ports. Every macro has a registered read with a clock-to-output of 218 ps.
+Only typical views exist, so the macros carry a 10% derate and every figure
+that depends on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - organisation
+   * - tile cache
+     - ``fakeregfile_128x64``
+     - 4 per slice
+     - 8.36 x 33.6
+     - 1R1W, bit mask, 16 tiles x 8 rows of 256 bits
+   * - mapping cache
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - one way each, 256 sets
+   * - residency
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - 16,384 bits
+   * - page bounds
+     - ``fakeram7_256x256``
+     - 4
+     - 33.25 x 84.0
+     - 16 pages of min and max code a word
+
+The unit has 25 macros. All macro pins are on the left edge on M4. Every
+macro keeps that edge vertical and faces its logic with it.
+
+Floorplan
+---------
+
+The slices form a 2 x 2 array in the west part of the die, with the hub band
+between the two rows. The east column holds the top's macros and most of its
+logic. All dimensions below are derived in section Sizes and margins and are
+estimates.
+
+::
+
+       north edge: clock, resets, register port, scan
+   +-------------+-+-------------+---------------------------+
+   | S1  R180    | | S2  MX      | bounds macros x4          |
+   |             | |             | (north-east)              |
+   |             |c|             +---------------------------+
+   +=============+=+=============+ mapping x4, residency,    |
+   |         hub band            | xlat, walker              |
+   +=============+=+=============+---------------------------+
+   |             |c|             | L2 read and write logic   |
+   | S0  R0      | | S3  MY      | (south-east)              |
+   +-------------+-+-------------+---------------------------+
+      S0    S1         S2    S3        L2 read      L2 write
+                  south edge pins, west to east
+
+   slice 103.25 x 72.36 um, channel c 12 um, band 45.09 um,
+   die about 381.5 x 193.81 um
+
+Slices
+~~~~~~
+
+* Every signal pin of the slice abstract is on one edge, which faces the
+  band in all four placements. The fragment and pass pins take one half of
+  that edge and the hub ports the other. The clock pin is at the middle of
+  the edge.
+* S0 and S3 take their fragment buses from the south edge straight up over
+  themselves on M7. The buses of S1 and S2 also run up over S0 and S3 and
+  continue across the band, with repeaters in the band.
+* R180 (S1) and MY (S3) reverse the bit order along the pin edge. Undoing it
+  in wiring would need 303 horizontal tracks over the band, about 8 um more
+  band height. Instead ``cfg_reverse`` is tied high on S1 and S3 and the
+  slice reverses the fragment and pass groups ahead of its port registers,
+  so one set of slice port budgets holds in every placement.
+* The channel between the slice columns is a plain channel of 12 um. It
+  carries the clock trunk.
+* Slices route on M1 to M6 with supply pins on M6.
+
+Top
+~~~
+
+* The band carries the fill broadcast, the write-back buses, the
+  translation, reduction, command and configuration wires, and the pipeline
+  registers that the 1 ns period needs along them.
+* The mapping macros and the residency macro stand in one row at the east
+  end of the band, in facing pairs with ``top_xlat``, ``top_walker`` and
+  ``top_residency`` in the channels between them.
+* The four bounds macros stand in one row at the north-east, in two facing
+  pairs with ``top_bounds`` in the two channels. ``top_regs`` sits at the
+  north end of the western channel, near the register pins.
+* The L2 logic owns the south-east, next to the L2 pins.
+* Along the pin edge of every mapping, residency and bounds macro there is
+  room for about five hold buffers on each input.
+* The top routes signals up to M7, over the slices too, and uses M8 and M9
+  for supply only.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - reaches
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - slices and the top, and the only clock of the slice
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - the register side of ``top_regs``
+
+The clock uncertainty is 30 ps for setup and 8 ps for hold in both modes. The
+crossings between ``reg_clk`` and ``core_clk`` and the two asynchronous reset
+inputs are constrained by a maximum delay of 1.0 ns rather than cut. The bound
+keeps the handshake data, which crosses without a synchroniser, well inside
+the two cycles that its synchronised control takes. Clock gates are used only
+through ``dtu_clock_gate``. At most 35% of the cells are SLVT.
+
+``core_clk`` enters on the north edge above the channel between the slice
+columns, runs down that channel to the middle of the band and branches there
+to the four slice clock pins. With the clock pin at the middle of the slice's
+pin edge, all four orientations put the pins at the same distance from that
+point. The top's own tree is balanced to the slice's insertion delay, taken
+from the slice's timing views. ``reg_clk`` enters on the north edge near
+``top_regs``.
+
+In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift`` it is
+left free and timed against the 10 ns clocks, so that shift and capture
+transitions are both checked.
+
+The port budgets of the top, as SDC input and output delays on ``core_clk``
+(``reg_clk`` for the register port), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - delay in ``func``
+   * - ``frag*`` in and out
+     - 400 ps
+   * - ``pass*`` out
+     - 450 ps
+   * - ``l2_*`` in and out
+     - 550 ps
+   * - ``reg_*``
+     - 4 ns
+   * - ``scan_*``
+     - 500 ps
+   * - every port, in ``shift``
+     - 4 ns
+
+The top adds no register on the fragment and pass paths. Every slice port is
+registered within a few microns of its pin.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs at the top. Each is
+synchronised with two flip-flops (``dtu_reset_sync``) in its own domain, and
+from there on every register uses a synchronous reset, because the ASAP7
+scan flip-flop (SDFHx1) has no asynchronous reset. The top distributes the
+core reset to the slices through a registered tree of at most four levels,
+and the slice port ``rst_n`` is synchronous to ``core_clk``. A synchronous
+reset acts only on clock edges. Each clock must therefore run for the whole
+minimum length of its reset, and clock gates are enabled while their domain
+is in reset.
+
+Core reset
+~~~~~~~~~~
+
+When ``core_rst_n`` falls, the L2 channel logic first stops new requests,
+ends an open write burst with beats of zero strobe, and accepts and discards
+read responses until none is outstanding. Only then is the reset applied to
+the core. A saturating counter, cleared only while the synchronised reset is
+high, cuts the drain short 256 cycles after the synchronised reset was first
+seen low. At power-on the drain logic starts in a random state and the reset
+that would clear it is the one it is holding back. Without the counter the
+drain could wait for ever.
+
+The minimum low time of 300 ``core_clk`` cycles is the sum below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - synchroniser, with one cycle for the asynchronous arrival
+     - 3
+   * - L2 drain, at most
+     - 256
+   * - registered tree to the farthest slice
+     - 4
+   * - reset applied at every core register, at least
+     - 37
+   * - total
+     - 300
+
+The applied reset clears every pipeline, valid bit and state machine in one
+cycle, including the slice pipelines and skid buffers, the miss and command
+controllers, the core side of the register handshake and the counters of any
+macro sweep in progress. The remaining cycles are margin. The ``core_clk``
+side of the handshake keeps its synchroniser of the request level without
+reset, since that level comes from the ``reg_clk`` side. No ``reg_clk``
+cycle is needed, because a register access in progress is served again
+after the reset.
+
+After ``core_rst_n`` rises, the top sweeps the 256 words of every
+single-port macro, since macros keep random contents through a reset. The
+mapping entries become invalid, the residency bits clear and the bounds
+become empty. All nine macros are swept in parallel, and the sweep takes
+256 cycles. It ends within 3 + 4 + 256 plus a
+few pipeline cycles of the rise, inside the 300 cycles that Interface
+gives. The translation and ``zr`` ports stay not ready until it ends, and
+``STATUS`` bit 0 then reads 1. The tile cache needs no sweep, since its valid
+bits are in flip-flops.
+
+Register reset
+~~~~~~~~~~~~~~
+
+``reg_rst_n`` clears only the ``reg_clk`` side of the register handshake.
+Its minimum low time of 8 ``reg_clk`` cycles is 3 for the synchroniser and
+one to apply the reset, with 4 cycles of margin. The ``reg_clk`` side of the
+handshake clears in that one cycle, and its synchroniser of the acknowledge
+level needs no reset. The 8 cycles are 80 ns, long against the 3
+``core_clk`` cycles in which the core side sees the request fall.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A core reset alone drops packets accepted before it and loses dirty tiles.
+  A register access in progress is served again after the reset (a read
+  returns the value after the reset, a write is performed after it), and no
+  access completes while the core is in reset.
+* A register reset alone lowers ``reg_ack`` and drops the access in
+  progress. The ``core_clk`` side keeps a busy level until the access it is
+  serving has ended and it has seen the request low. After a register reset
+  the ``reg_clk`` side raises no new request while that level is high, so the
+  acknowledge of a command that was running is never taken for the next
+  access.
+* With both resets low, everything is cleared, and the two minimum lengths
+  apply together.
+
+Scan
+----
+
+The unit has 19 scan chains. Each is on one clock and needs no lockup
+latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+   * - 0 to 15
+     - slices, four each, slice ``s`` on ``4s`` to ``4s+3``
+   * - 16 and 17
+     - top, ``core_clk``
+   * - 18
+     - top, ``reg_clk``
+
+The scan ports are in the RTL from the start, with the outputs tied low until
+the chains are stitched.
+
+Sizes and margins
+-----------------
+
+Every figure in this section rests on cell estimates or on the typical-only
+macro views and is an estimate. It will be replaced by measured figures
+from synthesis and placement.
+
+Cell area
+~~~~~~~~~
+
+We take the average cell area from the LEF of the ASAP7 7.5-track library
+(rows 0.27 um high) for the mix below. The flip-flop share comes from the
+slice registers, about 3,700 of its 22,000 cells (six stages of a row with
+its packet fields, the skid buffer and the 16 tag entries).
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - cells
+     - mean area (um2)
+   * - 17%
+     - SDFHx1
+     - 0.3645
+   * - 12%
+     - INVx1, INVx2
+     - 0.0510
+   * - 10%
+     - BUFx2, HB1xp67
+     - 0.0656
+   * - 18%
+     - NAND2xp5, NOR2xp33
+     - 0.0583
+   * - 15%
+     - NAND3xp33, AOI21xp5, OAI21xp5
+     - 0.0729
+   * - 16%
+     - AOI22xp5, OAI22xp33, AND2x2, OR2x2, AO21x1
+     - 0.0875
+   * - 11%
+     - XOR2xp5, XNOR2xp5, MAJIxp5, HAxp5
+     - 0.1239
+   * - 1%
+     - ICGx1, FAx1
+     - 0.2333
+
+The weighted mean is 0.126 um2 a cell. The Liberty areas of these cells
+agree with the LEF sizes.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization is counted as the flow counts it, the area of cells and macros
+over the core area.
+
+* Cells: 22,000 x 0.126 = 2,772 um2.
+* Macros: 4 x 8.36 x 33.6 = 1,124 um2.
+* Core area at 54%: (2,772 + 1,124) / 0.54 = 7,215 um2.
+
+The four tile-cache macros stand in two stacks of two along the east and west
+edges of the core, pin edges facing inward. A stack is 67.2 um tall. We take
+an aspect of 1.42 (width over height), which gives a core of
+101.52 x 71.28 um on the grid of the flow (0.432 um across, row pairs of
+0.54 um up). That leaves 4.08 um above the stacks, where the wiring of the
+pin edge reaches the corners. With the flow's margins of 0.864 um and 0.54 um
+the slice outline is 103.25 x 72.36 um.
+
+The pin edge holds 943 signal pins. The fragment half (51.6 um) takes the 303
+fragment and pass pins, one every 0.17 um. The hub half takes the other 639,
+one every 0.081 um, which is 59% of the M5 tracks (0.048 um) along it.
+
+Band height
+~~~~~~~~~~~
+
+The band is tallest where it is most crowded, at the east side of the slice
+array, where the hub wires of all four slices run side by side. Fragment
+buses cross the band vertically on M7 and are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires
+     - each slice
+     - common
+   * - translation (``xlat_*``)
+     - 42
+     -
+   * - fill request and valid (``mem_rd_req_*``, ``mem_rd_valid``)
+     - 35
+     -
+   * - fill data (``mem_rd_data``)
+     -
+     - 256
+   * - write-back (``mem_wr_*``)
+     - 163
+     -
+   * - reduction (``zr_*``)
+     - 80
+     -
+   * - commands (``cmd_*``)
+     - 20
+     -
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - 9
+     -
+   * - ``cfg_clear_depth``, ``scan_en``
+     -
+     - 33
+   * - total
+     - 349
+     - 289
+
+This gives 4 x 349 + 289 = 1,685 horizontal tracks. From the technology LEF
+the horizontal layers give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pitch (um)
+     - tracks per um
+   * - M2
+     - 0.036, 0.045 at the row edges (7 tracks per 0.27 um row)
+     - 25.93
+   * - M4
+     - 0.048
+     - 20.83
+   * - M6
+     - 0.064
+     - 15.63
+   * - total
+     -
+     - 62.38
+
+At no more than 60% use this is 37.43 tracks per um, so the band is
+1,685 / 37.43 = 45.0 um, rounded up to 45.09 um (167 rows). The same rate
+gives the 8 um that a wired reversal of 303 fragment and pass bits would
+have cost.
+
+Die outline
+~~~~~~~~~~~
+
+The die height is two slices, the band and a 2 um margin at the north and
+south edges: 2 + 72.36 + 45.09 + 72.36 + 2 = 193.81 um.
+
+The width of the east column is set by the row of bounds macros. Each
+channel between a facing pair holds the update logic of two macros (about
+1,200 cells) and room for five hold buffers on each of their 2 x 266 inputs
+(2,660 cells). That is about 410 um2 of cells, or 9.1 um of width along the
+84 um pin edge at a cell density of 54%. With 1 um keep-outs a channel is
+11 um. The row is then
+1 + 4 x 33.25 + 2 x 11 + 2 + 1 = 159 um wide, where the 2 um are the
+keep-outs between the two back-to-back middle macros.
+
+The die width is 2 + 103.25 + 12 + 103.25 + 159 + 2 = 381.5 um, and the
+outline is about 381.5 x 193.81 um, 1.97 times as wide as tall.
+
+The east column is 189.81 um tall inside the margins. The bounds row takes
+86 um at the top and the mapping row 44 um below it, which puts the mapping
+row level with the lower two thirds of the band and leaves 59.81 um at the
+south-east for the L2 logic.
+
+The top's cells fit with room. We plan about 18,000 top cells: 14,000 of
+its own logic, about 1,900 port buffers, and about 2,100 hold buffers as the
+expected share. Hold fixing at the 1,434 inputs of the top's macros (5 x 74
+on the mapping and residency macros and 4 x 266 on the bounds macros) may
+need up to five buffers an input, about 7,000 cells, in the worst case. The
+room kept along the pin edges holds that worst case. The 18,000 cells take
+about 2,270 um2, against about 14,000 um2 of free area in the east column
+alone. The top is bound by macros and pins rather than by cells, and the
+local density at the macro pin edges is what placement must confirm.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - groups, west to east
+     - pins
+   * - south
+     - fragments and pass masks of slices 0 to 3 (4 x 303)
+     - 1,212
+   * - south
+     - L2 read channel
+     - 310
+   * - south
+     - L2 write channel
+     - 331
+   * - north
+     - clocks, resets, register port, scan
+     - 122
+   * - east, west
+     - none
+     - 0
+
+Every top pin is on M7. The south edge holds 1,853 pins. Each slice group
+lies under the fragment half of its slice column (51.6 um), and its 303 pins
+run straight up at one pin every 0.17 um, or 2.7 M7 tracks a pin. Over each
+slice column the two fragment buses take 606 of 1,613 M7 tracks. The 641 L2
+pins lie under the east column, one every 0.25 um.
+
+IR drop
+~~~~~~~
+
+The static IR limit is 3% per rail, 18.9 mV at 0.63 V. The drops of the two
+levels add, and the limit is divided between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - per rail
+   * - top, bumps to the slice M6 pins
+     - 2.4%
+     - 15.1 mV
+   * - slice, M6 pins to the M1 rails
+     - 0.6%
+     - 3.8 mV
+
+A slice is fed from the top grid at its M6 supply pins over its whole area,
+so its own path is short and a small share suffices. The top grid is fed on
+M9 at bump sites of each rail on a 40 um pitch, each modelled as the strap
+points under a 16 um pad. At about 2.9 W/mm2 over the slices, 22 mW and
+34 mA a slice, one bump site carries about 7.4 mA of one rail. Fed from 50 um
+bumps as single points, the top was estimated to drop about 4.9%, which is
+why the pitch and the pad model were chosen. For the IR analysis the macros
+are taken at 3 mW per 128x64, 2 mW per 256x64 and 5 mW per 256x256. No IR
+run has been made yet.
+
+Verification
+------------
+
+The self-checking top testbench is written from Interface and checks every
+packet against the reference model. Its runs are workload, miss, xlat,
+unmapped, commands, regs, core_reset, reg_reset, both_resets, power_on and
+random (seeds 1 and 2). The workload run gives the samples per clock. The
+tile-cache protocol and the slice pipeline are model-checked in Murphi, as
+described in Protocol models. The four-state run checks that no control
+output is unknown after reset, and the floorplan check holds the placed
+design to the pin sides, macro orientations, keep-outs and utilization of
+this plan. Which case each run covers is listed in Design review. This plan
+claims no result of these runs.

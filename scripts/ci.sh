@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Checks run on every landing. Each step is run even when an earlier one fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -n 40 "$log"
+  fi
+  tail -n 3 "$log" | sed 's/^/    /'
+}
+
+# signoff prints SIGNOFF PARTIAL on success with --only or --early, and exits non-zero on FAIL or ERROR
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+}
+
+# SPECIFICATION AND BENCH
+signoff_step lock signoff lock
+signoff_step top-function signoff run signoff/dtu_top.toml --only lock,design,bench,mutants
+signoff_step slice-function signoff run signoff/dtu_slice.toml --only lock,design,bench,mutants
+step fourstate bash scripts/fourstate.sh
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step slice-flow make ci-flow
+step floorplan-check make check-floorplan
+signoff_step slice-early signoff run signoff/dtu_slice.toml --early build/dtu_slice/3_place.odb
+step top-synth make synth-top
+signoff_step top-early signoff run signoff/dtu_top.toml --early build/dtu_top/synth.v
+
+echo "CI: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
