@@ -135,7 +135,8 @@ All ports are synchronous to ``core_clk``.
    * - ``frag_valid``, ``frag_ready``
      - in, out
      - 1, 1
-     - packet handshake; ``frag_ready`` is driven from a register
+     - packet handshake; ``frag_ready`` is a register gated by ``rst_n``,
+       ``cmd_valid`` and ``cmd_hold``
    * - ``frag_depth``
      - in
      - 256
@@ -618,7 +619,8 @@ A write to COMMAND is acknowledged when the command has ended:
    * - 4
      - CLEAR_RES: every slice is held, flushed and emptied, then the
        residency bits are cleared, then the slices are released
-     - the residency sweep has ended
+     - the L2 has accepted every write-back beat, and the residency sweep
+       has ended
    * - 5
      - CLEAR_BND: every page's bounds are set empty
      - the bounds sweep has ended
