@@ -135,8 +135,7 @@ All ports are synchronous to ``core_clk``.
    * - ``frag_valid``, ``frag_ready``
      - in, out
      - 1, 1
-     - packet handshake; ``frag_ready`` is a register gated by ``rst_n``,
-       ``cmd_valid`` and ``cmd_hold``
+     - packet handshake; ``frag_ready`` is driven from a register
    * - ``frag_depth``
      - in
      - 256
@@ -282,10 +281,15 @@ Packets and results
 
 With ``LANES`` at 8 the slice accepts one packet per cycle while every packet
 hits. With ``LANES`` at 4 it accepts at most one packet every two cycles.
-``frag_ready`` is low while ``rst_n`` is low, while ``cmd_hold`` is high, and
-while a command is pending or running. ``frag_ready`` can be high in a cycle
-where a stalled miss keeps the pipeline full only as far as the input skid
-buffer has room.
+``frag_ready`` falls on the edge where ``cmd_valid`` or ``cmd_hold`` is
+first sampled high and stays low while either is high and while a command
+runs. A packet taken on that edge is processed like the ones before it.
+``frag_ready`` also falls on the edge where ``rst_n`` is first sampled low and
+stays low until after reset. The top holds every slice with ``cmd_hold``
+while its L2 logic drains, before it resets them, so that no packet is taken
+at the top's ports once a core reset has been seen. While a miss stalls the
+pipeline, ``frag_ready`` stays high only as far as the input skid buffer has
+room.
 
 Every accepted packet gives exactly one ``pass_valid`` pulse, in acceptance
 order. On a hit, with the pipeline flowing, ``pass_valid`` is sampled high on
@@ -318,7 +322,7 @@ Commands
 ~~~~~~~~
 
 A command is offered with ``cmd_valid`` and taken when ``cmd_ready`` is high.
-From the cycle ``cmd_valid`` rises, the slice accepts no new packet. It
+From the edge after ``cmd_valid`` rises, the slice accepts no new packet. It
 raises ``cmd_ready`` only once every accepted packet has given its pass mask
 and no miss is in progress, so a fill that was under way completes before the
 command acts on its tile. After the command ``cmd_done`` pulses and packet

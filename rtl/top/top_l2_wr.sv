@@ -1,0 +1,157 @@
+// L2 write channel: joins write-back beats and sends them as whole bursts.
+module top_l2_wr
+  import dtu_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              drain,
+  input  logic              scan_en,
+
+  input  logic [3:0]        wb_valid,
+  output logic [3:0]        wb_ready,
+  input  logic [3:0][31:0]  wb_tile,
+  input  logic [3:0][127:0] wb_data,
+  input  logic [3:0]        wb_last,
+
+  input  logic [3:0][31:0]  probe_tile,
+  output logic [3:0]        probe_hit,
+
+  output logic              l2_wr_valid,
+  input  logic              l2_wr_ready,
+  output logic [39:0]       l2_wr_addr,
+  output logic [255:0]      l2_wr_data,
+  output logic [31:0]       l2_wr_strb,
+  output logic              l2_wr_last,
+
+  output logic              idle,
+  output logic              drained
+);
+
+  // JOIN BUFFERS
+  logic [3:0]        row_full;
+  logic [3:0][255:0] row_data;
+  logic [3:0][31:0]  row_tile;
+  logic [3:0][2:0]   row_index;
+  logic [3:0]        row_take;
+  logic [3:0]        join_hit;
+  logic [3:0]        join_empty;
+
+  // BURST
+  logic        burst_open;
+  logic [1:0]  burst_slice;
+  logic [2:0]  burst_row;
+  logic [31:0] burst_tile;
+  logic        burst_start;
+  logic [1:0]  grant_index;
+  logic [1:0]  source;
+  // The clock-gate model latches its enable, which lint reads as an asynchronous use.
+  /* verilator lint_off SYNCASYNCNET */
+  logic        load_row;
+  /* verilator lint_on SYNCASYNCNET */
+  logic        load_pad;
+  logic        strobe_on;
+  logic        data_clk;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_join
+    top_wb_join u_join (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .wb_valid(wb_valid[slice]),
+      .wb_ready(wb_ready[slice]),
+      .wb_tile(wb_tile[slice]),
+      .wb_data(wb_data[slice]),
+      .wb_last(wb_last[slice]),
+      .row_full(row_full[slice]),
+      .row_data(row_data[slice]),
+      .row_tile(row_tile[slice]),
+      .row_index(row_index[slice]),
+      .row_take(row_take[slice]),
+      .probe_tile(probe_tile[slice]),
+      .probe_hit(join_hit[slice]),
+      .empty(join_empty[slice])
+    );
+  end
+
+  // BURST ARBITRATION
+  // The output register loads only when empty, which matches the rate of one
+  // row every two cycles from a slice and keeps l2_wr_ready off the load path.
+  assign burst_start = !burst_open && !l2_wr_valid && !drain && (row_full != '0);
+
+  top_rr_arbiter #(.N(4)) u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(row_full),
+    .advance(burst_start),
+    .grant_index(grant_index)
+  );
+
+  assign source = burst_open ? burst_slice : grant_index;
+  assign load_row = burst_start || (burst_open && !l2_wr_valid && !drain && row_full[burst_slice]);
+  assign load_pad = burst_open && !l2_wr_valid && drain;
+
+  always_comb begin
+    row_take = '0;
+    row_take[source] = load_row;
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_wr_valid <= 1'b0;
+      burst_open <= 1'b0;
+      burst_row <= '0;
+    end else begin
+      if (load_row || load_pad) begin
+        l2_wr_valid <= 1'b1;
+        burst_open <= (burst_row != 3'(ROWS - 1));
+        burst_row <= burst_row + 3'd1;
+      end else if (l2_wr_valid && l2_wr_ready) begin
+        l2_wr_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_start) begin
+      burst_slice <= grant_index;
+      burst_tile <= row_tile[grant_index];
+    end
+
+    if (load_row) begin
+      l2_wr_addr <= {row_tile[source], row_index[source], 5'd0};
+      l2_wr_last <= (burst_row == 3'(ROWS - 1));
+      strobe_on <= 1'b1;
+    end else if (load_pad) begin
+      l2_wr_addr <= {burst_tile, burst_row, 5'd0};
+      l2_wr_last <= (burst_row == 3'(ROWS - 1));
+      strobe_on <= 1'b0;
+    end
+  end
+
+  assign l2_wr_strb = {32{strobe_on}};
+
+  dtu_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(load_row),
+    .scan_en(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    l2_wr_data <= row_data[source];
+  end
+
+  // HAZARD PROBE
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      probe_hit[slice] = join_hit[slice]
+                         || ((burst_open || l2_wr_valid) && (burst_slice == 2'(slice))
+                             && (burst_tile == probe_tile[slice]));
+    end
+  end
+
+  assign drained = !burst_open && !l2_wr_valid;
+  assign idle = drained && (join_empty == '1);
+
+endmodule

@@ -1,0 +1,79 @@
+// Reset synchronisers, L2 drain and the registered core reset tree.
+module top_reset
+  import dtu_pkg::*;
+#(
+  parameter int BRANCHES = 10,
+  parameter int DEPTH = 2
+) (
+  input  logic                core_clk,
+  input  logic                core_rst_n,
+  input  logic                reg_clk,
+  input  logic                reg_rst_n,
+  input  logic                drain_idle,
+  output logic                drain,
+  output logic                reg_rst_sync_n,
+  output logic                core_rst_reg_n,
+  output logic [BRANCHES-1:0] branch_rst_n
+);
+
+  logic       core_seen_n;
+  localparam int COUNT_BITS = $clog2(DRAIN_LIMIT) + 1;
+
+  logic [COUNT_BITS-1:0] drain_cycles;
+  logic                  drain_cut;
+  logic       applied;
+  logic       apply;
+  logic       root_n;
+
+  logic [BRANCHES-1:0][DEPTH-1:0] stages;
+
+  // SYNCHRONISERS
+  dtu_reset_sync u_core_sync (
+    .clk(core_clk),
+    .rst_async_n(core_rst_n),
+    .rst_sync_n(core_seen_n)
+  );
+
+  dtu_reset_sync u_reg_sync (
+    .clk(reg_clk),
+    .rst_async_n(reg_rst_n),
+    .rst_sync_n(reg_rst_sync_n)
+  );
+
+  dtu_reset_sync u_core_to_reg_sync (
+    .clk(reg_clk),
+    .rst_async_n(core_rst_n),
+    .rst_sync_n(core_rst_reg_n)
+  );
+
+  // DRAIN
+  // The counter is cleared only while the reset is high, so a random power-on
+  // state reaches the cap within 256 cycles and never holds the core out of reset.
+  assign drain = !core_seen_n;
+  assign drain_cut = (drain_cycles >= COUNT_BITS'(DRAIN_LIMIT));
+  assign apply = !core_seen_n && (applied || drain_idle || drain_cut);
+
+  always_ff @(posedge core_clk) begin
+    if (core_seen_n) begin
+      drain_cycles <= '0;
+    end else if (!drain_cut) begin
+      drain_cycles <= drain_cycles + 1'b1;
+    end
+    applied <= apply;
+    root_n <= !apply;
+  end
+
+  // DISTRIBUTION TREE
+  always_ff @(posedge core_clk) begin
+    for (int branch = 0; branch < BRANCHES; branch++) begin
+      stages[branch] <= {stages[branch][DEPTH-2:0], root_n};
+    end
+  end
+
+  always_comb begin
+    for (int branch = 0; branch < BRANCHES; branch++) begin
+      branch_rst_n[branch] = stages[branch][DEPTH-1];
+    end
+  end
+
+endmodule
