@@ -39,12 +39,12 @@ signoff_step top-function signoff run signoff/dtu_top.toml --only lock,design,be
 signoff_step slice-function signoff run signoff/dtu_slice.toml --only lock,design,bench,mutants
 step fourstate bash scripts/fourstate.sh
 
-# FLOW THROUGH GLOBAL PLACEMENT
+# FLOW THROUGH PLACEMENT
 step slice-flow make ci-flow
+step place make place-slice abstract-slice place-top
 step floorplan-check make check-floorplan
-signoff_step slice-early signoff run signoff/dtu_slice.toml --early build/dtu_slice/3_place.odb
-step top-synth make synth-top
-signoff_step top-early signoff run signoff/dtu_top.toml --early build/dtu_top/synth.v
+signoff_step slice-early signoff run signoff/dtu_slice.toml --early build/dtu_slice/placed.odb
+signoff_step top-early signoff run signoff/dtu_top.toml --early build/dtu_top/placed.odb
 
 echo "CI: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

@@ -2,9 +2,9 @@ include = "signoff/dtu_slice.limits.toml"
 design = "designs/dtu_slice.json"
 
 [files]
-synth = "build/dtu_slice/1_synth.v"
-odb = "build/dtu_slice/6_final.odb"
-gds = "build/dtu_slice/6_final.gds"
+synth = "build/dtu_slice/synth.v"
+odb = "build/dtu_slice/final.odb"
+gds = "build/dtu_slice/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,3 +23,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties the scan outputs low"
+
+# PORT BUDGETS
+# The slice's own budgets, one set for all four placements; the document "Port budgets" derives them.
+[[timing.port]]
+name = ["frag_valid", "frag_depth*", "frag_cover*", "frag_func*", "frag_tile*", "frag_row*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["frag_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["pass_*"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -2,9 +2,9 @@ include = "signoff/dtu_top.limits.toml"
 design = "designs/dtu_top.json"
 
 [files]
-synth = "build/dtu_top/1_synth.v"
-odb = "build/dtu_top/6_final.odb"
-gds = "build/dtu_top/6_final.gds"
+synth = "build/dtu_top/synth.v"
+odb = "build/dtu_top/final.odb"
+gds = "build/dtu_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,8 +17,8 @@ sdc = ["constraints/dtu_top.shift.sdc"]
 [[macro]]
 name = "dtu_slice"
 lef = "build/dtu_slice/dtu_slice.lef"
-gds = "build/dtu_slice/6_final.gds"
-lib = { slow = "build/dtu_slice/dtu_slice_slow.lib", fast = "build/dtu_slice/dtu_slice_fast.lib", typical = "build/dtu_slice/dtu_slice_typical.lib" }
+gds = "build/dtu_slice/final.gds"
+lib = { slow = "build/dtu_slice/dtu_slice_SS.lib", fast = "build/dtu_slice/dtu_slice_FF.lib", typical = "build/dtu_slice/dtu_slice_TT.lib" }
 report = "build/signoff/dtu_slice/report.json"
 
 [[macro]]

@@ -141,6 +141,7 @@ module dtu_top
   logic [13:0] cmd_vpage;
   logic [3:0]  cmd_done;
   logic        cmd_hold;
+  logic        slice_hold;
 
   // RESETS
   logic                drain;
@@ -282,7 +283,7 @@ module dtu_top
     .cmd_op(cmd_op),
     .cmd_vpage(cmd_vpage),
     .cmd_done(cmd_done[0]),
-    .cmd_hold(cmd_hold),
+    .cmd_hold(slice_hold),
     .cfg_reverse(1'b0),
     .cfg_clear_depth(clear_depth),
     .scan_en(scan_en),
@@ -328,7 +329,7 @@ module dtu_top
     .cmd_op(cmd_op),
     .cmd_vpage(cmd_vpage),
     .cmd_done(cmd_done[1]),
-    .cmd_hold(cmd_hold),
+    .cmd_hold(slice_hold),
     .cfg_reverse(1'b1),
     .cfg_clear_depth(clear_depth),
     .scan_en(scan_en),
@@ -374,7 +375,7 @@ module dtu_top
     .cmd_op(cmd_op),
     .cmd_vpage(cmd_vpage),
     .cmd_done(cmd_done[2]),
-    .cmd_hold(cmd_hold),
+    .cmd_hold(slice_hold),
     .cfg_reverse(1'b0),
     .cfg_clear_depth(clear_depth),
     .scan_en(scan_en),
@@ -420,7 +421,7 @@ module dtu_top
     .cmd_op(cmd_op),
     .cmd_vpage(cmd_vpage),
     .cmd_done(cmd_done[3]),
-    .cmd_hold(cmd_hold),
+    .cmd_hold(slice_hold),
     .cfg_reverse(1'b1),
     .cfg_clear_depth(clear_depth),
     .scan_en(scan_en),
@@ -432,6 +433,10 @@ module dtu_top
 
   // ------------------------------------------------------------------
   // RESET
+
+  // Slices stop taking packets as soon as a core reset is seen, ahead of their own reset
+  // at the end of the drain, so no fragment port accepts a packet that the reset would drop.
+  assign slice_hold = cmd_hold | drain;
 
   top_reset #(
     .BRANCHES(BRANCHES)

@@ -1,0 +1,27 @@
+source flow/load.tcl
+set ::slice_views 1
+open_stage placed
+estimate_parasitics -placement
+
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build/dtu_slice.lef
+  exit
+}
+
+set corner $::env(FLOW_CORNERS)
+set view $build/dtu_slice_$corner.lib
+write_timing_model -library_name dtu_slice_$corner -cell_name dtu_slice $view
+
+# The slice is placed but has no clock tree yet, and its arcs count from an ideal clock. write_timing_model still
+# gives the bare gated clock nets as a clock tree path (about 1.6 ns at SS), which the top takes off every output
+# arc, so that path is set to zero to keep the view ideal like the top.
+set stream [open $view]
+set text [read $stream]
+close $stream
+set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}
+if {![regsub -all $pattern $text {\10.0\20.0\3} text]} {
+  error "no clock tree path in $view"
+}
+set stream [open $view w]
+puts -nonewline $stream $text
+close $stream

@@ -1,0 +1,27 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = dtu_top
+export PLATFORM = asap7
+
+export VERILOG_FILES ?= $(shell python3 $(FLOW_DIR)/rtl_files.py dtu_top)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dtu_top.func.sdc
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_MEMORY_MAX_BITS = 65536
+
+# The slice is hardened on its own and placed four times as a block.
+export SYNTH_BLACKBOXES = dtu_slice
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+# The slice's RTL is read for its ports and names the tile-cache macro, so that Liberty view is read as well.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*

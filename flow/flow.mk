@@ -1,0 +1,132 @@
+# PHYSICAL FLOW
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+SLICE_BUILD := $(BUILD)/dtu_slice
+TOP_BUILD := $(BUILD)/dtu_top
+STAGE := flow/stage.sh
+
+export PLATFORM_DIR
+export FLOW_THREADS := 8
+export FLOW_CORNERS := SS
+export STAGE_TIMEOUT ?= 7200
+
+# Yosys maps flops to DFFHQNx*, which the scan stage swaps for SDFH. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export DONT_USE
+
+# FLOORPLAN SETTINGS
+export SLICE_UTILIZATION := 0.54
+export SLICE_ASPECT := 1.42
+export TOP_MARGIN := 2.0
+# A little under the 12 um limit, because a mirrored slice moves by half an M5 pitch onto the top's tracks.
+export TOP_CHANNEL := 11.8
+export TOP_TRACK_USE := 0.6
+export TOP_KEEPOUT := 1.0
+export TOP_MACRO_CHANNEL := 11.0
+
+# PLACEMENT SETTINGS
+export PLACE_DENSITY := 0.65
+
+# Settings that a stage's stamp covers besides its input files.
+export STAGE_VARIABLES := FLOW_THREADS FLOW_CORNERS DONT_USE SLICE_UTILIZATION SLICE_ASPECT TOP_MARGIN TOP_CHANNEL \
+  TOP_TRACK_USE TOP_KEEPOUT TOP_MACRO_CHANNEL PLACE_DENSITY
+
+.PHONY: synth-slice place-slice abstract-slice synth-top place-top check-floorplan ci-flow FORCE
+FORCE:
+
+# SYNTHESIS
+# ORFS runs with its own date stamps, so the stage stamp starts it afresh when an input changed. Yosys writes the
+# default parameters of the blackboxed slice onto its instances, which no Verilog reader of a cell accepts, so they
+# are dropped from the netlist.
+define synthesis
+$(BUILD)/$(1)/synth.v: FORCE
+	@mkdir -p $(BUILD)/$(1)
+	@STAGE_VARIABLES=DONT_USE $(STAGE) $$@ $(BUILD)/$(1)/logs/synth.log flow/$(1).mk $$(SDC_$(1)) $$(shell python3 flow/rtl_files.py $(1)) -- \
+	  bash -c 'rm -rf $(BUILD)/$(1)/orfs && $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs CORNER=WC \
+	    DONT_USE_CELLS="$(DONT_USE)" $(CURDIR)/$(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v && \
+	    perl -0pe "s/dtu_slice #\\(.*?\\) (u_slice\\d)/dtu_slice \\1/gs" \
+	      $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v > $$@ && \
+	    cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/synth_stat.txt'
+endef
+SDC_dtu_slice := constraints/dtu_slice.func.sdc constraints/dtu_slice.common.sdc
+SDC_dtu_top := constraints/dtu_top.func.sdc constraints/dtu_top.common.sdc
+$(eval $(call synthesis,dtu_slice))
+$(eval $(call synthesis,dtu_top))
+
+synth-slice: $(SLICE_BUILD)/synth.v
+synth-top: $(TOP_BUILD)/synth.v
+
+# OPENROAD STAGES
+# Each stage reads the database of the one before and saves its own, so a run restarts from the stage that changed.
+OPENROAD := openroad -no_splash -exit -threads $(FLOW_THREADS)
+FLOW_TCL := flow/load.tcl flow/checks.tcl flow/pins.tcl
+ENV_dtu_slice := LEVEL=dtu_slice BUILD_DIR=$(SLICE_BUILD) SDC_FILE=constraints/dtu_slice.func.sdc \
+  NETLIST=$(SLICE_BUILD)/synth.v SIGNAL_LAYERS=M2-M6
+ENV_dtu_top := LEVEL=dtu_top BUILD_DIR=$(TOP_BUILD) SDC_FILE=constraints/dtu_top.func.sdc \
+  NETLIST=$(TOP_BUILD)/synth.v SIGNAL_LAYERS=M2-M7 SLICE_DIR=$(SLICE_BUILD)
+
+# The top reads the slice's views in every stage.
+VIEW_CORNERS := SS TT FF
+SLICE_VIEWS := $(SLICE_BUILD)/dtu_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/dtu_slice_$(corner).lib)
+VIEWS_dtu_top := $(SLICE_VIEWS)
+
+define stage
+$(BUILD)/$(1)/$(2).odb: $(3) $$(VIEWS_$(1)) FORCE
+	@$(STAGE) $$@ $(BUILD)/$(1)/logs/$(2).log flow/$(4) $(3) $$(VIEWS_$(1)) $(FLOW_TCL) $$(SDC_$(1)) -- \
+	  env $$(ENV_$(1)) $(OPENROAD) flow/$(4)
+endef
+
+$(eval $(call stage,dtu_slice,floorplan,$(SLICE_BUILD)/synth.v,slice_floorplan.tcl))
+$(eval $(call stage,dtu_slice,macros,$(SLICE_BUILD)/floorplan.odb,slice_macros.tcl))
+$(eval $(call stage,dtu_slice,pins,$(SLICE_BUILD)/macros.odb,slice_pins.tcl))
+$(eval $(call stage,dtu_slice,taps,$(SLICE_BUILD)/pins.odb,taps.tcl))
+$(eval $(call stage,dtu_slice,scan,$(SLICE_BUILD)/taps.odb,scan.tcl))
+$(eval $(call stage,dtu_slice,pdn,$(SLICE_BUILD)/scan.odb,slice_pdn.tcl))
+$(eval $(call stage,dtu_slice,global_place,$(SLICE_BUILD)/pdn.odb,global_place.tcl))
+$(eval $(call stage,dtu_slice,repair,$(SLICE_BUILD)/global_place.odb,repair.tcl))
+$(eval $(call stage,dtu_slice,placed,$(SLICE_BUILD)/repair.odb,detail_place.tcl))
+
+$(eval $(call stage,dtu_top,floorplan,$(TOP_BUILD)/synth.v,top_floorplan.tcl))
+$(eval $(call stage,dtu_top,macros,$(TOP_BUILD)/floorplan.odb,top_macros.tcl))
+$(eval $(call stage,dtu_top,pins,$(TOP_BUILD)/macros.odb,top_pins.tcl))
+$(eval $(call stage,dtu_top,taps,$(TOP_BUILD)/pins.odb,taps.tcl))
+$(eval $(call stage,dtu_top,scan,$(TOP_BUILD)/taps.odb,scan.tcl))
+$(eval $(call stage,dtu_top,pdn,$(TOP_BUILD)/scan.odb,top_pdn.tcl))
+$(eval $(call stage,dtu_top,global_place,$(TOP_BUILD)/pdn.odb,global_place.tcl))
+$(eval $(call stage,dtu_top,repair,$(TOP_BUILD)/global_place.odb,repair.tcl))
+$(eval $(call stage,dtu_top,placed,$(TOP_BUILD)/repair.odb,detail_place.tcl))
+
+place-slice: $(SLICE_BUILD)/placed.odb
+place-top: $(TOP_BUILD)/placed.odb
+
+# SLICE VIEWS
+# One session a corner: with several corners loaded, every view would get the slow clock-to-output.
+$(SLICE_BUILD)/dtu_slice.lef: $(SLICE_BUILD)/placed.odb FORCE
+	@$(STAGE) $@ $(SLICE_BUILD)/logs/abstract_lef.log flow/abstract.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
+	  env $(ENV_dtu_slice) FLOW_CORNERS=SS VIEW=lef $(OPENROAD) flow/abstract.tcl
+$(SLICE_BUILD)/dtu_slice_%.lib: $(SLICE_BUILD)/placed.odb FORCE
+	@$(STAGE) $@ $(SLICE_BUILD)/logs/abstract_$*.log flow/abstract.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
+	  env $(ENV_dtu_slice) FLOW_CORNERS=$* VIEW=lib $(OPENROAD) flow/abstract.tcl
+
+abstract-slice: $(SLICE_VIEWS)
+
+# CHECKS
+# It reads the saved databases as they stand and runs no stage.
+check-floorplan:
+	env $(ENV_dtu_slice) $(OPENROAD) scripts/check_floorplan.tcl
+	env $(ENV_dtu_top) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The slice through global placement, which stops on check_setup, a constraint that matches nothing, an illegal
+# macro placement or an unconnected supply pin.
+ci-flow:
+	timeout 2400 $(MAKE) --no-print-directory $(SLICE_BUILD)/global_place.odb
+
+# LAYOUT PICTURES
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb FORCE
+	@$(STAGE) $@ $(BUILD)/$*/logs/image.log flow/image.py flow/write_def.tcl $< -- bash -c \
+	  'env BUILD_DIR=$(BUILD)/$* $(OPENROAD) flow/write_def.tcl && \
+	  klayout -zz -r flow/image.py -rd build=$(BUILD)/$* -rd picture=$@'
+place-slice: $(SLICE_BUILD)/placed.png
+place-top: $(TOP_BUILD)/placed.png

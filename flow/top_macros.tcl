@@ -1,0 +1,143 @@
+source flow/load.tcl
+source flow/checks.tcl
+open_stage floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band [[odb::dbDoubleProperty_find $block band_height] getValue]
+set play [[odb::dbDoubleProperty_find $block play] getValue]
+set core_left [expr {[microns [$core xMin]] + $play}]
+set core_bottom [expr {[microns [$core yMin]] + $play}]
+set core_top [expr {[microns [$core yMax]] - $play}]
+set keepout $::env(TOP_KEEPOUT)
+set channel $::env(TOP_MACRO_CHANNEL)
+
+proc place {inst x y orientation} {
+  set x [expr {0.054 * round($x / 0.054)}]
+  set y [expr {0.27 * round($y / 0.27)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  puts [format "%-40s %-18s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+}
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Value that the top ties on a pin of a block: 1, 0, or empty when a net of logic drives it.
+proc tied_value {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      switch -glob [[[$iterm getInst] getMaster] getName] {
+        TIEHI* { return 1 }
+        TIELO* { return 0 }
+      }
+    }
+  }
+  return ""
+}
+
+# SLICES
+# R180 and MY reverse the bit order along the pin edge, so those two copies must have cfg_reverse tied high.
+set slice_width [microns [[[lindex [instances_of dtu_slice] 0] getMaster] getWidth]]
+set slice_height [microns [[[lindex [instances_of dtu_slice] 0] getMaster] getHeight]]
+set east_slices [expr {$core_left + $slice_width + $::env(TOP_CHANNEL)}]
+set north_slices [expr {$core_bottom + $slice_height + $band}]
+set slots [dict create \
+  u_slice0 [list $core_left $core_bottom R0 0] \
+  u_slice1 [list $core_left $north_slices R180 1] \
+  u_slice2 [list $east_slices $north_slices MX 0] \
+  u_slice3 [list $east_slices $core_bottom MY 1]]
+foreach inst [instances_of dtu_slice] {
+  set name [$inst getName]
+  if {![dict exists $slots $name]} {
+    error "no slot for slice $name"
+  }
+  lassign [dict get $slots $name] x y orientation reverse
+  if {[tied_value $inst cfg_reverse] ne $reverse} {
+    error "$name stands at $orientation but has cfg_reverse '[tied_value $inst cfg_reverse]'"
+  }
+  # M5 pins of an unmirrored copy meet the top's tracks on the 0.048 um grid, those of a mirrored copy halfway.
+  set shift [expr {$orientation in {R180 MY} ? 0.024 : 0}]
+  set x [expr {$shift + 0.048 * round(($x - $shift) / 0.048)}]
+  set y [expr {0.27 * round($y / 0.27)}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  puts [format "%-40s %-18s %9.3f %9.3f %s" $name dtu_slice $x $y $orientation]
+}
+set east_left [expr {$east_slices + $slice_width}]
+
+# MAPPING AND RESIDENCY
+# The four ways answer the slices' translation requests, the residency macro does not. Its read data reaches no
+# slice pin within three register stages.
+proc reaches_slice {cell pins} {
+  set pins [get_pins -quiet [lmap pin $pins {string cat [get_full_name $cell] / $pin}]]
+  for {set hop 0} {$hop < 3 && [llength $pins]} {incr hop} {
+    set next {}
+    foreach end [get_fanout -from $pins -endpoints_only -flat] {
+      set cell [get_cells -of_objects $end]
+      if {[get_property $cell ref_name] eq "dtu_slice"} {
+        return 1
+      }
+      lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+    }
+    set pins $next
+  }
+  return 0
+}
+set ways {}
+set residency {}
+foreach cell [get_cells -hier -filter "ref_name == fakeram_256x64"] {
+  if {[reaches_slice $cell rd_out*]} {
+    lappend ways [sta::sta_to_db_inst $cell]
+  } else {
+    lappend residency [sta::sta_to_db_inst $cell]
+  }
+}
+set ways [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ways]
+if {[llength $ways] != 4 || [llength $residency] != 1} {
+  error "mapping ways [lmap inst $ways {$inst getName}], residency [lmap inst $residency {$inst getName}]"
+}
+
+# The mapping row stands at the east end of the band, below the bounds row, in facing pairs with the translation
+# logic in the channels. The residency macro closes the row, facing east.
+set bounds_height [microns [[[lindex [instances_of fakeram7_256x256] 0] getMaster] getHeight]]
+set map_width [microns [[[lindex $ways 0] getMaster] getWidth]]
+set map_height [microns [[[lindex $ways 0] getMaster] getHeight]]
+set y [expr {$core_top - $bounds_height - 2 * $keepout - $map_height - $keepout}]
+set x [expr {$east_left + $keepout}]
+foreach inst $ways orientation {MY R0 MY R0} gap [list $channel [expr {2 * $keepout}] $channel [expr {2 * $keepout}]] {
+  place $inst $x $y $orientation
+  set x [expr {$x + $map_width + $gap}]
+}
+place [lindex $residency 0] $x $y MY
+
+# BOUNDS
+# Two facing pairs at the north-east, the pin edges towards the update logic in each pair's channel.
+set y [expr {$core_top - $keepout - $bounds_height}]
+set x [expr {$east_left + $keepout}]
+set bounds_width [microns [[[lindex [instances_of fakeram7_256x256] 0] getMaster] getWidth]]
+foreach inst [instances_of fakeram7_256x256] orientation {MY R0 MY R0} \
+    gap [list $channel [expr {2 * $keepout}] $channel 0] {
+  place $inst $x $y $orientation
+  set x [expr {$x + $bounds_width + $gap}]
+}
+
+# CHANNEL
+# The channel between the slice columns stays plain. A soft blockage keeps the placer's cells out of it while
+# clock and repair buffers may still use it.
+foreach {bottom top} [list $core_bottom [expr {$core_bottom + $slice_height}] $north_slices $core_top] {
+  set blockage [odb::dbBlockage_create $block [expr {round(($core_left + $slice_width) * $dbu)}] \
+    [expr {round($bottom * $dbu)}] [expr {round($east_slices * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
+}
+
+check_macros {R0 R180 MX MY}
+
+save_stage macros
