@@ -18,6 +18,15 @@ sdc = ["constraints/dtu_slice.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
 
+# The top's macros, for the top bench that tests the slice where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/models/fakeram7_256x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

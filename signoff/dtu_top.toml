@@ -38,3 +38,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties the top's own scan outputs low"
+
+# PROJECT CHECKS THAT MUST SEE THEIR FAULT
+[[fault]]
+patch = "tests/faults/fourstate_no_reset.patch"
+command = "bash scripts/fourstate.sh"
+says = "FOURSTATE FAIL"

@@ -240,6 +240,11 @@ module dtu_tb;
   longint core_rise_cycle = 0;
   bit in_core_reset = 1'b1;
 
+  // longest stretch with no packet accepted on any slice
+  longint last_accept = 0;
+  longint longest_gap = 0;
+  longint gap_end = 0;
+
   // reactive stimulus
   bit retouch_on = 1'b0;
   int retouch_budget = 0;
@@ -525,6 +530,11 @@ module dtu_tb;
     vtile = {packet.vpage, packet.tile};
     if (!pte_mapped(entry) && !unm_start.exists(vtile)) unm_start[vtile] = clear_committed;
     res_may[packet.vpage] = 1'b1;
+    if (longint'(core_cycle) - last_accept > longest_gap) begin
+      longest_gap = longint'(core_cycle) - last_accept;
+      gap_end = core_cycle;
+    end
+    last_accept = core_cycle;
     flight_q[s].push_back(packet);
     accepted[s]++;
   endfunction
@@ -1698,10 +1708,20 @@ module dtu_tb;
     quiesce();
     background_pages = busy_pages;
     background_tiles = 12;
+    valid_pct = 100;
     background_on = 1'b1;
     wait_cycles(100);
+    longest_gap = 0;
     run_command(CMD_CLEAR_RES, 14'd0);
+    wait_cycles(40);
     background_on = 1'b0;
+    $display("bench: CLEAR_RES held packet intake for %0d cycles, up to %0d cycles before its acknowledge",
+             longest_gap, host_ack_cycle - gap_end);
+    if (longest_gap < 256)
+      fail($sformatf("packets were taken during CLEAR_RES with at most %0d idle cycles, fewer than the 256-word sweep",
+                     longest_gap));
+    if (host_ack_cycle - gap_end > 100)
+      fail($sformatf("packet intake resumed %0d cycles before CLEAR_RES was acknowledged", host_ack_cycle - gap_end));
     random_traffic(40, late_pages, 6);
     quiesce();
     foreach (early_pages[i]) check_residency(early_pages[i]);
@@ -1847,6 +1867,19 @@ module dtu_tb;
       check_residency(pages[i % 9]);
       reg_expect(ADDR_STATUS, 32'd1, "STATUS during traffic");
     end
+
+    // WALK_COUNT read while every packet walks a new page
+    stop_background();
+    for (int k = 20; k < 180; k++) send(k % 4, random_packet(k % 4, mapped_page(k), 1));
+    walks = 32'd0;
+    while (!traffic_idle()) begin
+      reg_read_word(ADDR_WALK_COUNT, data);
+      if (data < walks || longint'(data) > u_l2.walks_seen + 1)
+        fail($sformatf("WALK_COUNT %0d during walks after %0d, with %0d walks seen", data, walks, u_l2.walks_seen));
+      walks = data;
+    end
+    check_walks("walks of new pages");
+    background_on = 1'b1;
 
     // PT_BASE and CLEAR_DEPTH change between fills
     set_pt_base(PT_BASE_B);

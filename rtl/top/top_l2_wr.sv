@@ -99,11 +99,13 @@ module top_l2_wr
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_wr_valid <= 1'b0;
+      l2_wr_last <= 1'b0;
       burst_open <= 1'b0;
       burst_row <= '0;
     end else begin
       if (load_row || load_pad) begin
         l2_wr_valid <= 1'b1;
+        l2_wr_last <= (burst_row == 3'(ROWS - 1));
         burst_open <= (burst_row != 3'(ROWS - 1));
         burst_row <= burst_row + 3'd1;
       end else if (l2_wr_valid && l2_wr_ready) begin
@@ -120,11 +122,9 @@ module top_l2_wr
 
     if (load_row) begin
       l2_wr_addr <= {row_tile[source], row_index[source], 5'd0};
-      l2_wr_last <= (burst_row == 3'(ROWS - 1));
       strobe_on <= 1'b1;
     end else if (load_pad) begin
       l2_wr_addr <= {burst_tile, burst_row, 5'd0};
-      l2_wr_last <= (burst_row == 3'(ROWS - 1));
       strobe_on <= 1'b0;
     end
   end

@@ -17,10 +17,9 @@ module top_reset
 );
 
   logic       core_seen_n;
-  localparam int COUNT_BITS = $clog2(DRAIN_LIMIT) + 1;
 
-  logic [COUNT_BITS-1:0] drain_cycles;
-  logic                  drain_cut;
+  logic [DRAIN_LIMIT-1:0] drain_timer;
+  logic                   drain_cut;
   logic       applied;
   logic       apply;
   logic       root_n;
@@ -47,17 +46,19 @@ module top_reset
   );
 
   // DRAIN
-  // The counter is cleared only while the reset is high, so a random power-on
-  // state reaches the cap within 256 cycles and never holds the core out of reset.
+  // The drain timer is cleared only while the reset is high, so it cannot hold the
+  // core out of reset from a random power-on state. It is a shift register filled
+  // with ones rather than a counter: every start state, an unknown one included,
+  // reaches the cap within 256 cycles of the reset being seen low.
   assign drain = !core_seen_n;
-  assign drain_cut = (drain_cycles >= COUNT_BITS'(DRAIN_LIMIT));
+  assign drain_cut = drain_timer[DRAIN_LIMIT-1];
   assign apply = !core_seen_n && (applied || drain_idle || drain_cut);
 
   always_ff @(posedge core_clk) begin
     if (core_seen_n) begin
-      drain_cycles <= '0;
-    end else if (!drain_cut) begin
-      drain_cycles <= drain_cycles + 1'b1;
+      drain_timer <= '0;
+    end else begin
+      drain_timer <= {drain_timer[DRAIN_LIMIT-2:0], 1'b1};
     end
     applied <= apply;
     root_n <= !apply;

@@ -40,6 +40,7 @@ module top_walker (
   // WAITING SLICES
   logic [3:0]       pending;
   logic [3:0][13:0] pending_vpage;
+  logic [3:0]       known_match;
   logic [3:0]       candidates;
   logic [1:0]       pick_index;
 
@@ -57,6 +58,8 @@ module top_walker (
   logic        stale_hit;
   logic        restart;
   logic        begin_walk;
+  logic        walk_begin;
+  logic        line_ready;
   logic [13:0] next_vpage;
   logic        entry_valid;
   logic [23:0] entry_ppn;
@@ -65,13 +68,11 @@ module top_walker (
   // because a lookup can read the set just before the walk fill writes it.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      answer_valid[slice] = pending[slice] && known_valid && (pending_vpage[slice] == known_vpage);
+      known_match[slice] = pending[slice] && known_valid && (pending_vpage[slice] == known_vpage);
     end
   end
-  assign answer_mapped = known_mapped;
-  assign answer_ppn = known_ppn;
 
-  assign candidates = pending & ~answer_valid;
+  assign candidates = pending & ~known_match;
 
   top_rr_arbiter #(.N(4)) u_arbiter (
     .clk(clk),
@@ -87,13 +88,13 @@ module top_walker (
   assign restart = ((walk_state == WALK_RESPONSE) && rd_rsp_valid && (walk_stale || stale_hit))
                    || ((walk_state == WALK_FILL) && walk_stale);
   assign begin_walk = (walk_state == WALK_IDLE) && (candidates != '0);
-  assign walk_start = begin_walk || restart;
+  assign walk_begin = begin_walk || restart;
   assign next_vpage = begin_walk ? pending_vpage[pick_index] : walk_vpage;
 
   assign entry_valid = rd_rsp_data[32 * walk_vpage[2:0]];
   assign entry_ppn = rd_rsp_data[32 * walk_vpage[2:0] + 8 +: 24];
 
-  assign rd_req_valid = (walk_state == WALK_REQUEST);
+  assign rd_req_valid = (walk_state == WALK_REQUEST) && line_ready;
   assign rd_req_addr = {walk_line, 5'd0};
 
   assign fill_valid = (walk_state == WALK_FILL) && !walk_stale;
@@ -106,11 +107,17 @@ module top_walker (
       walk_stale <= 1'b0;
       pending <= '0;
       known_valid <= 1'b0;
+      answer_valid <= '0;
+      walk_start <= 1'b0;
+      line_ready <= 1'b0;
     end else begin
-      pending <= (pending & ~answer_valid)
-                 | ({3'd0, miss_valid} << miss_slice);
+      pending <= (pending & ~known_match)
+                 | (miss_valid ? (4'd1 << miss_slice) : 4'd0);
+      answer_valid <= known_match;
+      walk_start <= walk_begin;
+      line_ready <= !walk_begin;
 
-      if (walk_start) begin
+      if (walk_begin) begin
         walk_stale <= 1'b0;
       end else if (stale_hit) begin
         walk_stale <= 1'b1;
@@ -157,9 +164,18 @@ module top_walker (
       pending_vpage[miss_slice] <= miss_vpage;
     end
 
-    if (walk_start) begin
+    if (known_match != '0) begin
+      answer_mapped <= known_mapped;
+      answer_ppn <= known_ppn;
+    end
+
+    // The line address is formed in the cycle after the walk begins, off the
+    // arbitration path. PT_BASE is taken at that point.
+    if (walk_begin) begin
       walk_vpage <= next_vpage;
-      walk_line <= 35'({pt_base, 3'd0} + {26'd0, next_vpage[13:3]});
+    end
+    if (!line_ready) begin
+      walk_line <= 35'({pt_base, 3'd0} + {26'd0, walk_vpage[13:3]});
     end
 
     if ((walk_state == WALK_RESPONSE) && rd_rsp_valid) begin
