@@ -30,21 +30,21 @@ step() {
 signoff_step() {
   local name=$1
   shift
-  step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+  step "$name" bash -c 'signoff "$@" 2>&1 | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
 # SPECIFICATION AND BENCH
-signoff_step lock signoff lock
-signoff_step top-function signoff run signoff/dtu_top.toml --only lock,design,bench,mutants
-signoff_step slice-function signoff run signoff/dtu_slice.toml --only lock,design,bench,mutants
+step lock signoff lock
+signoff_step top-function run signoff/dtu_top.toml --only lock,design,bench,mutants
+signoff_step slice-function run signoff/dtu_slice.toml --only lock,design,bench,mutants
 step fourstate bash scripts/fourstate.sh
 
 # FLOW THROUGH PLACEMENT
 step slice-flow make ci-flow
 step place make place-slice abstract-slice place-top
 step floorplan-check make check-floorplan
-signoff_step slice-early signoff run signoff/dtu_slice.toml --early build/dtu_slice/placed.odb
-signoff_step top-early signoff run signoff/dtu_top.toml --early build/dtu_top/placed.odb
+signoff_step slice-early run signoff/dtu_slice.toml --early build/dtu_slice/placed.odb
+signoff_step top-early run signoff/dtu_top.toml --early build/dtu_top/placed.odb
 
 echo "CI: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
