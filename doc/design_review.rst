@@ -11,8 +11,12 @@ The plan and Interface were corrected for every finding.
 Cases R1 to R6 were found later by reading the plan. Nothing was run to find
 them, and their fixes are in the plan and in Interface.
 
-No run named in the table has been made yet. A case is closed when every run
-in its row passes. The Murphi models are described in Protocol models.
+A case is closed when every run in its row passes. At commit ``3f349f9`` the
+twelve bench runs pass in signoff's bench check, the Murphi models pass (see
+Protocol models), and the four-state run passes. Gate-level runs, the early
+IR run and the IR check have not been run, so L1 and B1 stay open on those
+items. The fixes of R1 to R6 change the architecture and have not yet had a
+review of their own.
 
 .. list-table::
    :header-rows: 1

@@ -857,5 +857,5 @@ tile-cache protocol and the slice pipeline are model-checked in Murphi, as
 described in Protocol models. The four-state run checks that no control
 output is unknown after reset, and the floorplan check holds the placed
 design to the pin sides, macro orientations, keep-outs and utilization of
-this plan. Which case each run covers is listed in Design review. This plan
-claims no result of these runs.
+this plan. Which case each run covers is listed in Design review, and the
+results are kept with the runs.
