@@ -527,8 +527,10 @@ reduction with least depth ``a`` and greatest depth ``b`` updates its page to
 The code is ``q(d) = 0`` for a negative ``d`` (sign bit set) or ``d < 1/256``,
 ``255`` for ``d >= 255/256`` (with +Inf and +NaN), and ``floor(256 * d)``
 otherwise. An empty page has min code 255 and max code 0. The codes are
-conservative: every depth written back to the page lies in
-``[min_code/256, (max_code+1)/256)``, or above when the max code is 255. The
+conservative: every depth written back to the page lies below
+``(max_code+1)/256`` (any depth when the max code is 255) and at or above
+``min_code/256`` (any depth below 1/256, negative ones included, when the min
+code is 0). The
 codes depend on which states of a tile were written back and when, so the
 exact values after traffic depend on the victim choice. After a flush, every
 tile written back exactly once gives exact codes.
@@ -721,7 +723,10 @@ may accept packets earlier; a miss waits for the sweep.
 A register access that is in progress when the core is reset is served
 again once the core is out of reset: a read returns the value after the
 reset, a write is performed after it. A register access completes only while
-the core is out of reset. A ``reg_rst_n`` alone lowers ``reg_ack`` and drops
+the core is out of reset; the register side sees the core reset through its
+own two-flop synchroniser, so ``reg_ack`` can still rise in the first two
+``reg_clk`` edges after ``core_rst_n`` falls, for an access that the core
+ended before the reset. A ``reg_rst_n`` alone lowers ``reg_ack`` and drops
 the access in progress. The ``core_clk`` side keeps a busy level until the
 access that it is serving has ended and it has seen the request low, and
 after a register reset the ``reg_clk`` side raises no new request while that

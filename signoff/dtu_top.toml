@@ -39,6 +39,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties the top's own scan outputs low"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "both resets are asynchronous inputs, each taken into its clock domains by two-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_level"]
+reason = "the four-phase request level of the register port, from reg_clk into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.busy_level", "u_regs.ack_level"]
+reason = "the core side's busy and acknowledge levels, from core_clk back into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.host_write", "u_regs.host_word", "u_regs.host_wdata"]
+reason = "access fields loaded before the request rises and held until the core has dropped busy; core_clk reads them only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data held while the acknowledge level is high; reg_clk loads it only after the synchronised acknowledge"
+
 # PROJECT CHECKS THAT MUST SEE THEIR FAULT
 [[fault]]
 patch = "tests/faults/fourstate_no_reset.patch"

@@ -153,6 +153,7 @@ module dtu_top
   logic             res_push;
   logic [13:0]      res_vpage;
   logic             res_full;
+  logic             lookup_valid;
   logic             miss_valid;
   logic [1:0]       miss_slice;
   logic [13:0]      miss_vpage;
@@ -467,6 +468,7 @@ module dtu_top
     .res_push(res_push),
     .res_vpage(res_vpage),
     .res_full(res_full),
+    .lookup_valid(lookup_valid),
     .miss_valid(miss_valid),
     .miss_slice(miss_slice),
     .miss_vpage(miss_vpage),
@@ -492,6 +494,7 @@ module dtu_top
     .clk(core_clk),
     .rst_n(branch_rst_n[BRANCH_XLAT]),
     .pt_base(pt_base),
+    .lookup_valid(lookup_valid),
     .miss_valid(miss_valid),
     .miss_slice(miss_slice),
     .miss_vpage(miss_vpage),

@@ -40,6 +40,7 @@ module top_l2_rd
   logic [3:0]       held;
   logic [3:0][31:0] held_tile;
   logic [3:0]       held_next;
+  logic [3:0]       blocked;
 
   // ARBITRATION
   logic [SOURCES-1:0] candidates;
@@ -56,7 +57,9 @@ module top_l2_rd
 
   assign probe_tile = held_tile;
 
-  assign candidates = {walk_req_valid, held & ~probe_hit};
+  // The write-back probe is registered to keep it off the arbitration path. A new
+  // request is blocked in its first cycle, until its own probe result is known.
+  assign candidates = {walk_req_valid, held & ~blocked};
   assign issue = !l2_rd_req_valid && !drain && (candidates != '0);
   assign walk_req_ready = issue && (grant_index == L2_ID_WALK);
 
@@ -83,11 +86,13 @@ module top_l2_rd
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
+      blocked <= '1;
       fill_req_ready <= '0;
       l2_rd_req_valid <= 1'b0;
       outstanding <= '0;
     end else begin
       held <= held_next;
+      blocked <= ~held | probe_hit;
       fill_req_ready <= ~held_next;
 
       if (issue) begin

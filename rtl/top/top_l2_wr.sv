@@ -74,8 +74,10 @@ module top_l2_wr
   end
 
   // BURST ARBITRATION
-  // The output register loads only when empty, which matches the rate of one
-  // row every two cycles from a slice and keeps l2_wr_ready off the load path.
+  // A burst is granted one cycle before its first beat loads, so the wide row
+  // select comes from a register. The output register loads only when empty,
+  // which matches the rate of one row every two cycles from a slice and keeps
+  // l2_wr_ready off the load path.
   assign burst_start = !burst_open && !l2_wr_valid && !drain && (row_full != '0);
 
   top_rr_arbiter #(.N(4)) u_arbiter (
@@ -86,9 +88,9 @@ module top_l2_wr
     .grant_index(grant_index)
   );
 
-  assign source = burst_open ? burst_slice : grant_index;
-  assign load_row = burst_start || (burst_open && !l2_wr_valid && !drain && row_full[burst_slice]);
-  assign load_pad = burst_open && !l2_wr_valid && drain;
+  assign source = burst_slice;
+  assign load_row = burst_open && !l2_wr_valid && !drain && row_full[burst_slice];
+  assign load_pad = burst_open && !l2_wr_valid && drain && (burst_row != '0);
 
   always_comb begin
     row_take = '0;
@@ -110,6 +112,13 @@ module top_l2_wr
         burst_row <= burst_row + 3'd1;
       end else if (l2_wr_valid && l2_wr_ready) begin
         l2_wr_valid <= 1'b0;
+      end
+
+      // A burst granted but not yet on the channel is simply dropped in the drain.
+      if (burst_start) begin
+        burst_open <= 1'b1;
+      end else if (drain && burst_open && (burst_row == '0)) begin
+        burst_open <= 1'b0;
       end
     end
   end

@@ -65,12 +65,14 @@ module top_residency
     .rd_data(ram_rdata)
   );
 
-  // A pending register read stops new pushes, so that it sees every bit
-  // queued before it.
-  assign full = (count == 3'(DEPTH)) || read_pending || clear_pending || sweep_active;
+  // A push arrives one cycle after the lookup that was allowed by full, so full
+  // counts that push too. A pending register read stops new pushes, so that it
+  // sees every bit queued before it.
+  assign full = (count == 3'(DEPTH)) || ((count == 3'(DEPTH - 1)) && push) || read_pending
+                || clear_pending || sweep_active;
 
-  assign sweep_start = clear_pending && (count == '0) && (stage == STAGE_IDLE) && !sweep_active;
-  assign read_go = read_pending && (count == '0) && (stage == STAGE_IDLE) && !sweep_active;
+  assign sweep_start = clear_pending && (count == '0) && !push && (stage == STAGE_IDLE) && !sweep_active;
+  assign read_go = read_pending && (count == '0) && !push && (stage == STAGE_IDLE) && !sweep_active;
   assign pop = (count != '0) && (stage == STAGE_IDLE) && !sweep_active;
 
   // MACRO PORT MUX

@@ -4,6 +4,7 @@ module top_walker (
   input  logic             rst_n,
   input  logic [31:0]      pt_base,
 
+  input  logic             lookup_valid,
   input  logic             miss_valid,
   input  logic [1:0]       miss_slice,
   input  logic [13:0]      miss_vpage,
@@ -160,7 +161,9 @@ module top_walker (
 
   // DATAPATH REGISTERS
   always_ff @(posedge clk) begin
-    if (miss_valid) begin
+    // A slice whose lookup hit has nothing pending, so its page is copied on
+    // every lookup. This keeps the tag compare off the load enables.
+    if (lookup_valid) begin
       pending_vpage[miss_slice] <= miss_vpage;
     end
 

@@ -16,6 +16,7 @@ module top_xlat
   output logic [13:0]      res_vpage,
   input  logic             res_full,
 
+  output logic             lookup_valid,
   output logic             miss_valid,
   output logic [1:0]       miss_slice,
   output logic [13:0]      miss_vpage,
@@ -125,8 +126,9 @@ module top_xlat
     .grant_index(grant_index)
   );
 
-  assign res_push = lookup_go;
-  assign res_vpage = held_vpage[grant_index];
+  // The residency bit is queued from the lookup stage, off the arbitration path.
+  assign res_push = look_valid;
+  assign res_vpage = look_vpage;
 
   assign stale_valid = sweep_start || op_start_inval;
   assign stale_all = inval_whole;
@@ -186,6 +188,7 @@ module top_xlat
   end
 
   // WALKER INTERFACE
+  assign lookup_valid = look_valid;
   assign miss_valid = look_valid && !hit;
   assign miss_slice = look_slice;
   assign miss_vpage = look_vpage;
