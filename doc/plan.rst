@@ -379,6 +379,14 @@ that depends on them is an estimate.
 The unit has 25 macros. All macro pins are on the left edge on M4. Every
 macro keeps that edge vertical and faces its logic with it.
 
+Our models give read data only on a read and hold it until the next read,
+and the design relies on that in two places. The slice sends a victim row as
+two write-back beats straight from the register file's output while the L2
+stalls, and the bounds update rebuilds the word that it writes from the
+output of the read two cycles before. The shipped views say nothing about
+the output between reads, so a macro that does not hold its output would
+need a 256-bit register in each of these places.
+
 Floorplan
 ---------
 
@@ -611,8 +619,58 @@ latch.
    * - 18
      - top, ``reg_clk``
 
-The scan ports are in the RTL from the start, with the outputs tied low until
-the chains are stitched.
+The scan ports are in the RTL from the start, with the outputs tied low. The
+flow swaps every flip-flop for the scan flop after the floorplan and stitches
+the chains after global placement, at both levels, replacing the ties. The
+registers of one clock are cut into stripes of equal count from west to
+east, one stripe for each chain. A chain runs south through the west half of
+its stripe and back north through the east half, so it starts and ends near
+its pins on the north edge. No chain ends on the first stage of a
+synchroniser (``dtu_sync``, ``dtu_reset_sync``).
+
+The scan flop (SDFHx1 and its larger drives) has only an inverted output, so
+every register inverts the shifted stream once. A register ``k`` places from
+``scan_in`` holds the shifted bit inverted ``k`` times. The cell at a
+chain's ``scan_out`` is an inverter on a chain of odd length and a buffer
+otherwise, so every chain gives out the stream that it took in. The report
+``scan_chains.txt`` of each level lists the registers of every chain in
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - cell at ``scan_out``
+   * - slice chain 0, 1, 2
+     - ``core_clk``
+     - 990 each
+     - buffer
+   * - slice chain 3
+     - ``core_clk``
+     - 991
+     - inverter
+   * - 0 to 15
+     - ``core_clk``
+     - those of the slice chain ``k`` mod 4
+     - the slice's
+   * - 16
+     - ``core_clk``
+     - 2,010
+     - buffer
+   * - 17
+     - ``core_clk``
+     - 2,011
+     - inverter
+   * - 18
+     - ``reg_clk``
+     - 88
+     - buffer
+
+The top's chains 0 to 15 are the slices' own chains between the top's scan
+pins and the slice pins, and have no top register. The lengths follow the
+netlist and change with it.
 
 Sizes and margins
 -----------------

@@ -1404,6 +1404,7 @@ module dtu_tb;
   task automatic test_xlat();
     logic [13:0] page;
     logic [13:0] set_pages [$];
+    logic [13:0] way_pages [$];
     logic [13:0] touched [$];
     wait_sweep();
     l2_settings(100, 20, 40, 0, 100);
@@ -1471,6 +1472,27 @@ module dtu_tb;
       quiesce();
     end
     check_walks("four ways of one set");
+
+    // complementary physical pages in all four ways of four sets, then hits from new tiles
+    for (int group = 0; group < 4; group++) begin
+      logic [23:0] pattern;
+      pattern = (group < 2) ? 24'h6A_5A50 : 24'h7C_963C;
+      if (group % 2 == 1) pattern = ~pattern;
+      for (int way = 0; way < 4; way++) begin
+        page = 14'((4 + way) * 256 + 16'h60 + group);
+        u_l2.write_pte(pt_base_model, page, pte(1'b1, pattern ^ 24'(way)));
+        way_pages.push_back(page);
+        touched.push_back(page);
+        send(way, random_packet(way, page, 4));
+        quiesce();
+      end
+    end
+    check_walks("walks into every way");
+    foreach (way_pages[j])
+      for (int s = 0; s < slice_count; s++)
+        send(s, make_packet(way_pages[j], slice_tile(s, 8 + j % 4), 3'(j % 8), gen.func(), 8'hFF, random_row()));
+    quiesce();
+    check_walks("hits in every way");
 
     // invalidates that land while the page is being walked
     page = mapped_page(70);
@@ -1647,6 +1669,26 @@ module dtu_tb;
     adopt_l2(1'b0);
     check_bounds(mapped_page(1));
     check_bounds(mapped_page(2));
+
+    // packets that pass no sample leave cached and new tiles clean
+    beats = u_l2.beats_seen;
+    for (int s = 0; s < slice_count; s++) begin
+      for (int t = 0; t < 8; t++) begin
+        send(s, make_packet(mapped_page(1), slice_tile(s, t), 3'(t), REF_NEVER, 8'hFF, flat_row(F_HALF)));
+        send(s, make_packet(mapped_page(2), slice_tile(s, t), 3'(7 - t), REF_ALWAYS, 8'h00, flat_row(F_HALF)));
+      end
+      for (int t = 0; t < 20; t++) begin
+        send(s, make_packet(mapped_page(5), slice_tile(s, t), 3'(t % 8), REF_LESS, 8'hFF, flat_row(F_INF)));
+        send(s, make_packet(mapped_page(5), slice_tile(s, t), 3'(t % 8), REF_GREATER, 8'hFF, flat_row(F_NEG_INF)));
+        send(s, make_packet(mapped_page(5), slice_tile(s, t), 3'(t % 8), REF_EQUAL, 8'hFF, flat_row(F_NAN)));
+      end
+    end
+    quiesce();
+    if (u_l2.beats_seen != beats)
+      fail($sformatf("evictions wrote back %0d beats of tiles that no sample passed on", u_l2.beats_seen - beats));
+    flush_check();
+    if (u_l2.beats_seen != beats)
+      fail($sformatf("%0d beats were written back for tiles that no sample passed on", u_l2.beats_seen - beats));
 
     // remap, unmap and remap again, each followed by INVAL_PAGE
     page = mapped_page(3);
