@@ -35,8 +35,8 @@ signoff_step() {
 
 # SPECIFICATION AND BENCH
 step lock signoff lock
-signoff_step top-function run signoff/dtu_top.toml --only lock,design,bench,mutants
-signoff_step slice-function run signoff/dtu_slice.toml --only lock,design,bench,mutants
+signoff_step top-function run signoff/dtu_top.toml --only lock,design,bench,coverage,mutants
+signoff_step slice-function run signoff/dtu_slice.toml --only lock,design,bench,coverage,mutants
 step fourstate bash scripts/fourstate.sh
 
 # FLOW THROUGH PLACEMENT

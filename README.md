@@ -23,7 +23,8 @@ The picture is `dtu_top` after detailed placement (run C1): the four slices in t
 | layers | slice M1-M6, top M7, M8-M9 supply | held by `make check-floorplan` on the placed databases | C1 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | not measured | -- |
 | port budgets and constraints | locked limits | `signoff --early` passes at both levels | C1 |
-| bench mutants | 26 of 30, 14 of 20 control | pass at both levels, 3 survivors each | C1 |
+| bench coverage | 90% of lines and branches | top 99.4% lines, 99.0% branches; slice 100% and 100% | signoff coverage at `1bdf347` |
+| bench mutants | 26 of 30, 14 of 20 control | pass at both levels (top 28 of 30 and 18 of 20, slice 28 of 30 and 20 of 20 at `1bdf347`) | signoff mutants |
 | DRC, LVS, antennas, flat timing | clean | not run | -- |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C1 is the CI sequence run in a clean clone at commit `3f349f9`.
@@ -32,8 +33,9 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C1 is t
 
 - Clock trees, routing, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC); then `make signoff` and the project's own checks for flat timing, IR drop, pin order on the final layout and the scan shift simulation.
 - Scan chains are not stitched: the flow swaps every flip-flop to the scan flop, and the scan outputs are tied low.
-- Coverage is not yet measured. Six mutants survive the bench (three at each level); they are listed with the bench's answer in [runs/mutants_bounds_select.rst](runs/mutants_bounds_select.rst) and the review table.
+- Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), and the slice's translation-done flag outside the wait state (no response can arrive there). The survivor in the residency queue's full term still needs its test. [runs/mutants.rst](runs/mutants.rst) lists them.
 - The slice's `mem_wr_ready` input reaches the tile-cache read address without a register inside the slice; it passes against its 500 ps budget but is at risk once the top's wire replaces the budget.
+- Both levels rely on the macros holding their read data between reads, as our models do (see the plan, Memories).
 - The protocol model checks data across two slices only with one depth value, because the full model did not finish in five minutes (see the document "Protocol models").
 
 ## Tools
