@@ -22,4 +22,4 @@ every merge wrote an empty slot back.
 The slot is now chosen by a compare in a loop over the 16 slots, which reads
 the same in every tool and costs the same multiplexers. The next mutant check
 passed (2 of 2 items, 254 s) with three survivors, which are listed with the
-bench's answer to them in the README.
+bench's answer to them in the `mutant survivors <mutants.rst>`_.
