@@ -51,9 +51,13 @@ Survivors that no port shows
   state: it would only drop a response that arrives with no request
   outstanding, which the port contract rules out.
 
-Open
-----
-
-* ``top_residency.sv:71``, a term of the residency queue's full condition
-  stuck at 0. It appeared with a timing change of that module and has no
-  test yet.
+* ``top_residency.sv:71``, the count terms of the residency queue's full
+  condition stuck at 0. The queue is four deep but never holds more than two
+  entries: it drains one entry every two cycles, and each slice has at most
+  one translation request outstanding and needs at least 19 cycles between
+  two of them. ``test=xlat`` now sends waves of misses on 32 fresh pages from
+  every slice with register reads in the middle, and reads back all 16,384
+  residency bits; the highest queue count seen in all 12 runs, with and
+  without the mutant, was 2 (measured on a copy of the RTL with a probe).
+  The same check after this test (``--out build/signoff/bench3_top``) caught
+  46 and left the same 4 survivors.

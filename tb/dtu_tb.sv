@@ -1406,6 +1406,7 @@ module dtu_tb;
     logic [13:0] set_pages [$];
     logic [13:0] way_pages [$];
     logic [13:0] touched [$];
+    logic [13:0] burst_pages [$];
     wait_sweep();
     l2_settings(100, 20, 40, 0, 100);
 
@@ -1521,6 +1522,33 @@ module dtu_tb;
     for (int s = 0; s < slice_count; s++) send(s, random_packet(s, page, 16));
     quiesce();
     check_walks("remap after restart");
+
+    // every slice misses with each packet, over 32 fresh pages, residency read mid-burst
+    l2_settings(100, 2, 4, 0, 100);
+    for (int k = 0; k < 32; k++) burst_pages.push_back(14'(16'h1000 + k * 8 + ((k % 2 == 0) ? 7 : 3)));
+    for (int wave = 0; wave < 4; wave++) begin
+      for (int k = 0; k < 8; k++)
+        for (int s = 0; s < slice_count; s++)
+          send(s, make_packet(burst_pages[(wave * 8 + k + s * 5) % 32], slice_tile(s, 16 * (wave % 2) + 2 * k + s % 2),
+                              3'(k), gen.func(), 8'hFF, random_row()));
+      wait_cycles(20 + 10 * wave);
+      check_residency(burst_pages[wave * 8]);
+      check_residency(burst_pages[wave * 8 + 4]);
+    end
+    quiesce();
+
+    // the same pages again, now cached, so requests follow each other as fast as fills end
+    for (int k = 0; k < 16; k++)
+      for (int s = 0; s < slice_count; s++)
+        send(s, make_packet(burst_pages[(k * 3 + s * 7) % 32], slice_tile(s, 40 + k), 3'(k), REF_LESS, 8'hFF,
+                            random_row()));
+    wait_cycles(30);
+    check_residency(burst_pages[0]);
+    quiesce();
+    check_walks("translation bursts");
+
+    // every group of pages, touched ones set and the rest clear
+    for (int group = 0; group < 512; group++) check_residency(14'(group * 32));
 
     foreach (touched[i]) check_residency(touched[i]);
     flush_check();

@@ -33,7 +33,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C1 is t
 
 - Clock trees, routing, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC); then `make signoff` and the project's own checks for flat timing, IR drop, pin order on the final layout and the scan shift simulation.
 - Scan chains are not stitched: the flow swaps every flip-flop to the scan flop, and the scan outputs are tied low.
-- Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), and the slice's translation-done flag outside the wait state (no response can arrive there). The survivor in the residency queue's full term still needs its test. [runs/mutants.rst](runs/mutants.rst) lists them.
+- Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), and the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
 - The slice's `mem_wr_ready` input reaches the tile-cache read address without a register inside the slice; it passes against its 500 ps budget but is at risk once the top's wire replaces the budget.
 - Both levels rely on the macros holding their read data between reads, as our models do (see the plan, Memories).
 - The protocol model checks data across two slices only with one depth value, because the full model did not finish in five minutes (see the document "Protocol models").
