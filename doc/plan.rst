@@ -625,8 +625,11 @@ the chains after global placement, at both levels, replacing the ties. The
 registers of one clock are cut into stripes of equal count from west to
 east, one stripe for each chain. A chain runs south through the west half of
 its stripe and back north through the east half, so it starts and ends near
-its pins on the north edge. No chain ends on the first stage of a
-synchroniser (``dtu_sync``, ``dtu_reset_sync``).
+its pins on the north edge. At the top, the registers behind one clock gate
+follow each other in a chain, since every gate has a subtree of its own and a
+chain that changes subtree at every register gathers their skew as hold
+misses in shift. No chain ends on the first stage of a synchroniser
+(``dtu_sync``, ``dtu_reset_sync``).
 
 The scan flop (SDFHx1 and its larger drives) has only an inverted output, so
 every register inverts the shifted stream once. A register ``k`` places from

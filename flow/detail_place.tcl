@@ -22,12 +22,6 @@ check_supply
 estimate_parasitics -placement
 set reports $::build/reports
 file mkdir $reports
-proc report_to {file command} {
-  sta::redirect_file_begin $file
-  uplevel 1 $command
-  sta::redirect_file_end
-  puts [string trim [read [open $file]]]
-}
 report_to $reports/placed_summary.txt {
   report_worst_slack -max
   report_tns

@@ -32,7 +32,7 @@ export PLACE_DENSITY := 0.65
 export STAGE_VARIABLES := FLOW_THREADS FLOW_CORNERS DONT_USE SLICE_UTILIZATION SLICE_ASPECT TOP_MARGIN TOP_CHANNEL \
   TOP_TRACK_USE TOP_KEEPOUT TOP_MACRO_CHANNEL PLACE_DENSITY
 
-.PHONY: synth-slice place-slice abstract-slice synth-top place-top check-floorplan ci-flow FORCE
+.PHONY: synth-slice place-slice abstract-slice cts-slice final-slice cts-top synth-top place-top check-floorplan ci-flow FORCE
 FORCE:
 
 # SYNTHESIS
@@ -71,12 +71,16 @@ ENV_dtu_top := LEVEL=dtu_top BUILD_DIR=$(TOP_BUILD) SDC_FILE=constraints/dtu_top
 VIEW_CORNERS := SS TT FF
 SLICE_VIEWS := $(SLICE_BUILD)/dtu_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/dtu_slice_$(corner).lib)
 VIEWS_dtu_top := $(SLICE_VIEWS)
+ROUTED_VIEWS := $(SLICE_BUILD)/routed/dtu_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/routed/dtu_slice_$(corner).lib)
 
 define stage
-$(BUILD)/$(1)/$(2).odb: $(3) $$(VIEWS_$(1)) FORCE
-	@$(STAGE) $$@ $(BUILD)/$(1)/logs/$(2).log flow/$(4) $(3) $$(VIEWS_$(1)) $(FLOW_TCL) $$(SDC_$(1)) -- \
-	  env $$(ENV_$(1)) $(OPENROAD) flow/$(4)
+$(BUILD)/$(1)/$(2).odb: $(3) $$(VIEWS_$(1)) $(6) FORCE
+	@$(STAGE) $$@ $(BUILD)/$(1)/logs/$(2).log flow/$(4) $(3) $$(VIEWS_$(1)) $(6) $(FLOW_TCL) $$(SDC_$(1)) -- \
+	  env $$(ENV_$(1)) $(5) $(OPENROAD) flow/$(4)
 endef
+
+# From the clock tree on, setup and hold are repaired at the slow and the fast corner together.
+BOTH_CORNERS := FLOW_CORNERS="SS FF"
 
 $(eval $(call stage,dtu_slice,floorplan,$(SLICE_BUILD)/synth.v,slice_floorplan.tcl))
 $(eval $(call stage,dtu_slice,macros,$(SLICE_BUILD)/floorplan.odb,slice_macros.tcl))
@@ -85,7 +89,8 @@ $(eval $(call stage,dtu_slice,taps,$(SLICE_BUILD)/pins.odb,taps.tcl))
 $(eval $(call stage,dtu_slice,scan,$(SLICE_BUILD)/taps.odb,scan.tcl))
 $(eval $(call stage,dtu_slice,pdn,$(SLICE_BUILD)/scan.odb,slice_pdn.tcl))
 $(eval $(call stage,dtu_slice,global_place,$(SLICE_BUILD)/pdn.odb,global_place.tcl))
-$(eval $(call stage,dtu_slice,repair,$(SLICE_BUILD)/global_place.odb,repair.tcl))
+$(eval $(call stage,dtu_slice,stitch,$(SLICE_BUILD)/global_place.odb,stitch.tcl))
+$(eval $(call stage,dtu_slice,repair,$(SLICE_BUILD)/stitch.odb,repair.tcl))
 $(eval $(call stage,dtu_slice,placed,$(SLICE_BUILD)/repair.odb,detail_place.tcl))
 
 $(eval $(call stage,dtu_top,floorplan,$(TOP_BUILD)/synth.v,top_floorplan.tcl))
@@ -95,22 +100,63 @@ $(eval $(call stage,dtu_top,taps,$(TOP_BUILD)/pins.odb,taps.tcl))
 $(eval $(call stage,dtu_top,scan,$(TOP_BUILD)/taps.odb,scan.tcl))
 $(eval $(call stage,dtu_top,pdn,$(TOP_BUILD)/scan.odb,top_pdn.tcl))
 $(eval $(call stage,dtu_top,global_place,$(TOP_BUILD)/pdn.odb,global_place.tcl))
-$(eval $(call stage,dtu_top,repair,$(TOP_BUILD)/global_place.odb,repair.tcl))
+$(eval $(call stage,dtu_top,stitch,$(TOP_BUILD)/global_place.odb,stitch.tcl))
+$(eval $(call stage,dtu_top,repair,$(TOP_BUILD)/stitch.odb,repair.tcl))
 $(eval $(call stage,dtu_top,placed,$(TOP_BUILD)/repair.odb,detail_place.tcl))
+
+$(eval $(call stage,dtu_slice,cts,$(SLICE_BUILD)/placed.odb,cts.tcl,$(BOTH_CORNERS)))
+$(eval $(call stage,dtu_slice,cts_repair,$(SLICE_BUILD)/cts.odb,cts_repair.tcl,$(BOTH_CORNERS)))
+$(eval $(call stage,dtu_slice,global_route,$(SLICE_BUILD)/cts_repair.odb,global_route.tcl,$(BOTH_CORNERS)))
+$(eval $(call stage,dtu_slice,route,$(SLICE_BUILD)/global_route.odb,route.tcl,$(BOTH_CORNERS)))
+$(eval $(call stage,dtu_slice,fill,$(SLICE_BUILD)/route.odb,fill.tcl,$(BOTH_CORNERS)))
+$(eval $(call stage,dtu_slice,final,$(SLICE_BUILD)/fill.odb,final.tcl,$(BOTH_CORNERS)))
+
+# The top's tree is balanced to the insertion delay in the routed slice's views, which it reads from here on.
+TOP_CLOCKED := $(BOTH_CORNERS) SLICE_DIR=$(SLICE_BUILD)/routed
+$(eval $(call stage,dtu_top,cts,$(TOP_BUILD)/placed.odb,cts.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
+$(eval $(call stage,dtu_top,cts_repair,$(TOP_BUILD)/cts.odb,cts_repair.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
 
 place-slice: $(SLICE_BUILD)/placed.odb
 place-top: $(TOP_BUILD)/placed.odb
+cts-slice: $(SLICE_BUILD)/cts_repair.odb
+cts-top: $(TOP_BUILD)/cts_repair.odb
 
 # SLICE VIEWS
-# One session a corner: with several corners loaded, every view would get the slow clock-to-output.
+# One session a corner: with several corners loaded, every view would get the slow clock-to-output. The views of the
+# placed slice let the top start early; those of the routed slice are in routed/.
 $(SLICE_BUILD)/dtu_slice.lef: $(SLICE_BUILD)/placed.odb FORCE
 	@$(STAGE) $@ $(SLICE_BUILD)/logs/abstract_lef.log flow/abstract.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
-	  env $(ENV_dtu_slice) FLOW_CORNERS=SS VIEW=lef $(OPENROAD) flow/abstract.tcl
+	  env $(ENV_dtu_slice) FLOW_CORNERS=SS VIEW=lef VIEW_STAGE=placed $(OPENROAD) flow/abstract.tcl
 $(SLICE_BUILD)/dtu_slice_%.lib: $(SLICE_BUILD)/placed.odb FORCE
 	@$(STAGE) $@ $(SLICE_BUILD)/logs/abstract_$*.log flow/abstract.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
-	  env $(ENV_dtu_slice) FLOW_CORNERS=$* VIEW=lib $(OPENROAD) flow/abstract.tcl
+	  env $(ENV_dtu_slice) FLOW_CORNERS=$* VIEW=lib VIEW_STAGE=placed $(OPENROAD) flow/abstract.tcl
+
+$(SLICE_BUILD)/routed/dtu_slice.lef: $(SLICE_BUILD)/final.odb FORCE
+	@$(STAGE) $@ $(SLICE_BUILD)/logs/routed_lef.log flow/abstract.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
+	  env $(ENV_dtu_slice) FLOW_CORNERS=SS VIEW=lef VIEW_STAGE=final $(OPENROAD) flow/abstract.tcl
+$(SLICE_BUILD)/routed/dtu_slice_%.lib: $(SLICE_BUILD)/final.odb FORCE
+	@$(STAGE) $@ $(SLICE_BUILD)/logs/routed_$*.log flow/abstract.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
+	  env $(ENV_dtu_slice) FLOW_CORNERS=$* VIEW=lib VIEW_STAGE=final $(OPENROAD) flow/abstract.tcl
 
 abstract-slice: $(SLICE_VIEWS)
+
+# GDS
+# Cells come from the kit's GDS. The fake macros have no layout and stay empty cells, which GDS_ALLOW_EMPTY admits.
+# The technology file is written next to the DEF, because KLayout finds its LEFs from the DEF's folder.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEFS_dtu_slice := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_dtu_slice := $(KIT_GDS)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb FORCE
+	@$(STAGE) $@ $(BUILD)/$*/logs/gds.log $< $(LEFS_$*) $(GDS_$*) -- bash -c '\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BUILD)/$*/klayout.lyt --lef-files $(LEFS_$*) --reference-dir $(BUILD)/$* && \
+	  GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
+	    -rd in_files="$(GDS_$*)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    -rd tech_file=$(BUILD)/$*/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py'
+
+final-slice: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.png $(ROUTED_VIEWS)
 
 # CHECKS
 # It reads the saved databases as they stand and runs no stage.
@@ -127,6 +173,9 @@ ci-flow:
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb FORCE
 	@$(STAGE) $@ $(BUILD)/$*/logs/image.log flow/image.py flow/write_def.tcl $< -- bash -c \
 	  'env BUILD_DIR=$(BUILD)/$* $(OPENROAD) flow/write_def.tcl && \
-	  klayout -zz -r flow/image.py -rd build=$(BUILD)/$* -rd picture=$@'
+	  klayout -zz -r flow/image.py -rd build=$(BUILD)/$* -rd layout=placed -rd picture=$@'
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb FORCE
+	@$(STAGE) $@ $(BUILD)/$*/logs/final_image.log flow/image.py $< -- \
+	  klayout -zz -r flow/image.py -rd build=$(BUILD)/$* -rd layout=final -rd picture=$@
 place-slice: $(SLICE_BUILD)/placed.png
 place-top: $(TOP_BUILD)/placed.png

@@ -59,6 +59,59 @@ proc save_stage {name} {
   write_db $::build/$name.odb
 }
 
+# Clock port behind a net, through buffers, inverters and, unless ungated is set, clock gates.
+proc clock_source {net {ungated 0}} {
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {$ungated && [$inst findITerm CLK] ne "NULL"} {
+        return ""
+      }
+      foreach pin {CLK A} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# REPORTS
+proc report_to {file command} {
+  sta::redirect_file_begin $file
+  uplevel 1 $command
+  sta::redirect_file_end
+  set stream [open $file]
+  puts [string trim [read $stream]]
+  close $stream
+}
+
+# Worst endpoint of each corner, then the worst slack and TNS over all loaded corners.
+proc report_slacks {} {
+  foreach corner $::env(FLOW_CORNERS) {
+    foreach side {max min} {
+      report_checks -path_delay $side -scenes $corner -format end -group_path_count 1
+    }
+  }
+  foreach side {max min} {
+    report_worst_slack -$side
+    report_tns -$side
+  }
 }

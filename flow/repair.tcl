@@ -1,5 +1,5 @@
 source flow/load.tcl
-open_stage global_place
+open_stage stitch
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set_dont_use $::env(DONT_USE)

@@ -2,10 +2,12 @@ Runs
 ====
 
 One row for each run that decided something. Stages are those of
-``flow/flow.mk``; every run used 8 threads, the SS corner and placement
-parasitics with ideal clocks, since no clock tree is built yet. Hold,
-global-route overflow and DRC are not measured before routing, so those
-columns are empty until then.
+``flow/flow.mk``, and every run used 8 threads. Runs up to C1 used the SS
+corner and placement parasitics with ideal clocks. From K1 on, clocks are
+propagated, setup is read at SS and hold at FF, and routed runs are read
+from extracted parasitics. Hold, global-route overflow and DRC are not
+measured before routing, so those columns are empty until then; DRC here
+counts the router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +111,50 @@ columns are empty until then.
      - --
      - 47,230
      - this table
+   * - K3
+     - after ``9cb9d48``
+     - slice
+     - clock tree and repair
+     - +3.5
+     - 0
+     - +3.0
+     - --
+     - --
+     - 4,293
+     - `Slice clock tree and routing <slice_clock_route.rst>`_
+   * - R2
+     - after ``9cb9d48``
+     - slice
+     - GDS
+     - +8.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 4,517
+     - `Slice clock tree and routing <slice_clock_route.rst>`_
+   * - R9
+     - after ``9cb9d48``, port buffers
+     - slice
+     - GDS
+     - -0.1
+     - -0.1
+     - -4.6
+     - 0
+     - 0
+     - 4,401
+     - `Slice clock tree and routing <slice_clock_route.rst>`_
+   * - T4
+     - after ``9cb9d48``
+     - top
+     - clock tree and repair
+     - +6.8
+     - 0
+     - +8.7
+     - 167,169 (trial)
+     - --
+     - 47,583
+     - `Top clock tree <top_clock_tree.rst>`_
 
 Run C1 is the whole CI sequence (``bash .ci/run``) in a clean clone with an
 empty home folder: 9 steps passed, 0 failed, in 12 min 50 s. Its top netlist

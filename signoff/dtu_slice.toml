@@ -1,10 +1,13 @@
 include = "signoff/dtu_slice.limits.toml"
 design = "designs/dtu_slice.json"
 
+[vars]
+slice_dir = "build/dtu_slice"
+
 [files]
-synth = "build/dtu_slice/synth.v"
-odb = "build/dtu_slice/final.odb"
-gds = "build/dtu_slice/final.gds"
+synth = "$slice_dir/synth.v"
+odb = "$slice_dir/final.odb"
+gds = "$slice_dir/final.gds"
 
 [[mode]]
 name = "func"
