@@ -7,12 +7,13 @@ JOBS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: help ci lock lint bench-slice bench-top mutants early fourstate model model-faults signoff
+.PHONY: help ci lock lint fourstate scan-shift model model-faults signoff
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
 	@echo "make lint        Verilator lint of both levels"
 	@echo "make fourstate   four-state reset run in Icarus"
+	@echo "make scan-shift  scan shift through every chain of the routed netlists"
 	@echo "make model       Murphi protocol and pipeline models (outside CI)"
 	@echo "make place-slice, make place-top   flow through placement"
 	@echo "make signoff     every level to GDS and the full sign-off (hours)"
@@ -38,10 +39,19 @@ lint:
 fourstate:
 	bash scripts/fourstate.sh
 
+scan-shift:
+	bash scripts/scan_shift.sh
+
 model:
-	$(MAKE) -C murphi all
+	$(MAKE) -C murphi model
 
 model-faults:
-	$(MAKE) -C murphi faults
+	$(MAKE) -C murphi model-faults
 
--include flow/flow.mk
+# FULL SIGN-OFF
+# Every level to GDS, then the sign-off command and the project's own checks.
+signoff:
+	$(MAKE) final-slice final-top
+	bash scripts/signoff.sh
+
+include flow/flow.mk

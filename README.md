@@ -56,6 +56,7 @@ This is what `.ci/run` calls. It runs, in order: `signoff lock`; `signoff run` w
 |---|---|
 | `make lint` | Verilator lint of both levels |
 | `make fourstate` | four-state reset run in Icarus |
+| `make scan-shift` | shift through every scan chain of the routed netlists of both levels in Icarus |
 | `make model` | Murphi protocol and pipeline models (outside CI) |
 | `make synth-slice`, `make synth-top` | ORFS synthesis |
 | `make place-slice`, `make place-top` | floorplan to detailed placement, a database after each stage |
