@@ -195,8 +195,9 @@ Scan
 
 The block has 19 chains (Interface, section Ports of ``dtu_top``), each on
 one clock. ``scan_en`` must be held at 0 in functional mode. In shift mode
-both clocks run at 10 ns. Until the chains are stitched the scan outputs are
-tied low.
+both clocks run at 10 ns, and the tester drives both clock pins from one
+source. The flow stitches the chains after placement; in the RTL the scan
+outputs are tied low.
 
 Hand-off views
 --------------

@@ -738,5 +738,5 @@ Scan
 
 In functional mode ``scan_en`` is held at 0. In shift mode both clocks run
 at 10 ns and ``scan_in`` shifts into the chains. No chain mixes
-``core_clk`` and ``reg_clk`` registers. Until the chains are stitched the
-scan outputs are tied low.
+``core_clk`` and ``reg_clk`` registers. The RTL ties the scan outputs low;
+the flow stitches the chains after placement and replaces the ties.

@@ -6,14 +6,14 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is `dtu_top` after detailed placement (run C1): the four slices in the west, the hub band between their rows, the bounds macros at the north-east and the mapping and residency macros at the east end of the band.
 
-**The design is not signed off.** It has been taken through placement at both levels. No clock tree, routing, GDS or full `signoff` run exists yet.
+**The design is not signed off.** The slice is routed to GDS and has had a full `signoff` run (F1: 24 checks passed, the misses are in `signoff/pending`). The top has its scan chains and clock tree but is not routed: its global routing overflows over the south slices and needs a floorplan change.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | slice +34.1 ps, top +3.4 ps, TNS 0 (placement, ideal clocks, placement parasitics) | C1 |
-| hold at FF | slack >= 0 with 8 ps uncertainty | not measured (no clock tree) | -- |
+| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | slice routed and extracted -0.07 ps (one clock-gate enable); top after its clock tree +6.8 ps | R9, T4 |
+| hold at FF | slack >= 0 with 8 ps uncertainty | slice routed -4.6 ps on tile-cache input pins; top after its clock tree +8.7 ps | R9, T4 |
 | samples per clock, hit workload | 32 | 32 | signoff bench, C1 |
 | translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every bench run | signoff bench, C1 |
 | slice utilization | 54% | floorplan sized at 54% of the synthesised area; 55% after placement | C1 |
@@ -21,18 +21,20 @@ The picture is `dtu_top` after detailed placement (run C1): the four slices in t
 | SLVT share | at most 35% of cells | slice 11.7%, top 3.1% after placement | T2 |
 | cells | slice at most 44,000, top at most 28,000 | slice 17,097, top 17,893 (synthesis) | C1 |
 | layers | slice M1-M6, top M7, M8-M9 supply | held by `make check-floorplan` on the placed databases | C1 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | not measured | -- |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.68% VDD, 0.67% VSS (over its 0.6% share); top not measured | F1 |
 | port budgets and constraints | locked limits | `signoff --early` passes at both levels | C1 |
 | bench coverage | 90% of lines and branches | top 99.4% lines, 99.0% branches; slice 100% and 100% | signoff coverage at `1bdf347` |
 | bench mutants | 26 of 30, 14 of 20 control | pass at both levels (top 28 of 30 and 18 of 20, slice 28 of 30 and 20 of 20 at `1bdf347`) | signoff mutants |
-| DRC, LVS, antennas, flat timing | clean | not run | -- |
+| DRC, LVS, routing | clean | slice: 0 router violations, DRC and LVS checks pass (ASAP7 has no antenna rules); top not routed | F1 |
+| scan shift through every chain | every chain | slice 4 chains of 990 and 991 pass; top only on its placed database | `make scan-shift` |
+| flat timing across both levels | every target | not run (no routed top) | -- |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C1 is the CI sequence run in a clean clone at commit `3f349f9`.
 
 ## What is open
 
-- Clock trees, routing, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC); then `make signoff` and the project's own checks for flat timing, IR drop, pin order on the final layout and the scan shift simulation.
-- Scan chains are not stitched: the flow swaps every flip-flop to the scan flop, and the scan outputs are tied low.
+- The top's routing: a global-route trial overflowed by 167,169 (M5 and M6 over the south slices, where the slice abstract leaves the top only M7); then its GDS, the hand-off views, `make signoff` and the project's own checks for flat timing, total IR drop, clock slew, channels, SLVT share and pin order on the final layout (`scripts/signoff.sh` fails each by name until it exists).
+- The slice's last setup and hold misses (run R9) and its IR drop, which needs straps over the tile-cache macros.
 - Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), and the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
 - The slice's `mem_wr_ready` input reaches the tile-cache read address without a register inside the slice; it passes against its 500 ps budget but is at risk once the top's wire replaces the budget.
 - Both levels rely on the macros holding their read data between reads, as our models do (see the plan, Memories).
