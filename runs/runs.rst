@@ -156,6 +156,20 @@ counts the router's violations.
      - 47,583
      - `Top clock tree <top_clock_tree.rst>`_
 
+   * - C2
+     - ``c931dfa``
+     - slice, top
+     - detailed placement (CI)
+     - slice +26.5, top +1.8
+     - 0
+     - --
+     - --
+     - --
+     - 3,879 and 47,272
+     - this table
+
+Run C2 repeats the CI sequence in a clean clone after scan stitching and port
+buffering entered the flow: 9 steps passed, 0 failed, in 14 min 5 s.
 Run C1 is the whole CI sequence (``bash .ci/run``) in a clean clone with an
 empty home folder: 9 steps passed, 0 failed, in 12 min 50 s. Its top netlist
 has 17,893 cells of its own, 478 more than at S1, mostly the 256 flip-flops of

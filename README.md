@@ -29,7 +29,7 @@ The picture is `dtu_top` after detailed placement (run C1): the four slices in t
 | scan shift through every chain | every chain | slice 4 chains of 990 and 991 pass; top only on its placed database | `make scan-shift` |
 | flat timing across both levels | every target | not run (no routed top) | -- |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C1 is the CI sequence run in a clean clone at commit `3f349f9`.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C1 and C2 are the CI sequence run in a clean clone at commits `3f349f9` and `c931dfa` (C2: 9 of 9 steps passed in 14 min 5 s; placed setup WNS slice +26.5 ps, top +1.8 ps).
 
 ## What is open
 
