@@ -158,6 +158,26 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb FORCE
 
 final-slice: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.png $(ROUTED_VIEWS)
 
+# ECO
+# Hold and setup repair on the extracted final database. Only the new and resized cells move, and only their nets
+# are routed again. Four threads, whatever FLOW_THREADS says.
+ECO_THREADS := 4
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/final.odb FORCE
+	@$(STAGE) $@ $(SLICE_BUILD)/logs/eco.log flow/eco.tcl $< $(SLICE_BUILD)/final.spef $(FLOW_TCL) $(SDC_dtu_slice) -- \
+	  env $(ENV_dtu_slice) $(BOTH_CORNERS) FLOW_THREADS=$(ECO_THREADS) \
+	    openroad -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl
+
+$(SLICE_BUILD)/eco.gds: $(SLICE_BUILD)/eco.odb FORCE
+	@$(STAGE) $@ $(SLICE_BUILD)/logs/eco_gds.log $< $(LEFS_dtu_slice) $(GDS_dtu_slice) -- bash -c '\
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(SLICE_BUILD)/klayout.lyt --lef-files $(LEFS_dtu_slice) --reference-dir $(SLICE_BUILD) && \
+	  GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=dtu_slice -rd in_def=$(SLICE_BUILD)/eco.def \
+	    -rd in_files="$(GDS_dtu_slice)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    -rd tech_file=$(SLICE_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py'
+
+.PHONY: eco-slice
+eco-slice: $(SLICE_BUILD)/eco.gds
+
 # CHECKS
 # It reads the saved databases as they stand and runs no stage.
 check-floorplan:

@@ -1,0 +1,141 @@
+source flow/load.tcl
+source flow/checks.tcl
+set ::clock_tree_built 1
+open_stage final
+
+set signal_layers $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $signal_layers -clock [regsub {^M\d} $signal_layers M4]
+set_dont_use $::env(DONT_USE)
+set_propagated_clock [all_clocks]
+set reports $::build/reports
+
+# EXTRACTED TIMING BEFORE
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $build/final.spef
+}
+report_to $reports/eco_before.txt {
+  report_slacks
+}
+
+# HOLD REPAIR
+remove_fillers
+global_route -start_incremental
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
+# Endpoints that miss hold at FF by extraction, each net's failing loads behind one buffer of their own.
+set hold_loads [dict create]
+foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  dict lappend hold_loads $net [get_full_name $pin]
+}
+set resized {}
+set index 0
+dict for {net pins} $hold_loads {
+  puts "hold buffer on $net: $pins"
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pins] -buffer_name eco_hold_$index \
+    -net_name eco_hold_net_$index
+  incr index
+}
+
+# SETUP REPAIR
+# A setup miss at SS behind a BUFx3 gets a BUFx4f of the same Vt there.
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 10 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -quiet -of_objects $net -filter direction==output] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regsub {^BUFx3_} $master BUFx4f_ stronger]} {
+      puts "setup resize [get_full_name $cell] $master to $stronger"
+      replace_cell $cell $stronger
+      lappend resized [get_full_name $cell]
+    }
+  }
+}
+
+# New and resized cells, and the nets on their pins
+set new_cells $resized
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+set touched {}
+foreach name $new_cells {
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+
+# LEGALIZATION
+# Only the new and resized cells move.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact $new_cells [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach name $new_cells {
+  set inst [[ord::get_db_block] findInst $name]
+  puts "placed $name [[$inst getMaster] getName] at [$inst getLocation]"
+}
+check_placement -verbose
+
+# INCREMENTAL ROUTE
+foreach name $touched {
+  set net [[ord::get_db_block] findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "rerouted net $name"
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supply
+
+# DATABASE
+# Written before extraction, which drops the router's patches.
+save_stage eco
+write_def $build/eco.def
+write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build/eco.v
+
+# EXTRACTED TIMING AFTER
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $build/eco.spef
+}
+report_to $reports/eco_summary.txt {
+  report_checks -path_delay max -scenes SS -format end -group_path_count 5
+  report_checks -path_delay min -scenes FF -format end -group_path_count 5
+  report_slacks
+  report_design_area
+}
+report_to $reports/eco_drv.txt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
