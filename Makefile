@@ -51,7 +51,7 @@ model-faults:
 # FULL SIGN-OFF
 # Every level to GDS, then the sign-off command and the project's own checks.
 signoff:
-	$(MAKE) final-slice final-top
+	$(MAKE) final-slice eco-slice final-top
 	bash scripts/signoff.sh
 
 include flow/flow.mk

@@ -168,6 +168,18 @@ counts the router's violations.
      - 3,879 and 47,272
      - this table
 
+   * - E1
+     - ``68a8d60``
+     - slice
+     - ECO on the routed database
+     - +5.7 (signoff +9.8)
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 4,402
+     - `Slice ECO <slice_eco.rst>`_
+
 Run C2 repeats the CI sequence in a clean clone after scan stitching and port
 buffering entered the flow: 9 steps passed, 0 failed, in 14 min 5 s.
 Run C1 is the whole CI sequence (``bash .ci/run``) in a clean clone with an

@@ -6,8 +6,8 @@ slice_dir = "build/dtu_slice"
 
 [files]
 synth = "$slice_dir/synth.v"
-odb = "$slice_dir/final.odb"
-gds = "$slice_dir/final.gds"
+odb = "$slice_dir/eco.odb"
+gds = "$slice_dir/eco.gds"
 
 [[mode]]
 name = "func"

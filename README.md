@@ -12,8 +12,8 @@ The picture is `dtu_top` after detailed placement (run C1): the four slices in t
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | slice routed and extracted -0.07 ps (one clock-gate enable); top after its clock tree +6.8 ps | R9, T4 |
-| hold at FF | slack >= 0 with 8 ps uncertainty | slice routed -4.6 ps on tile-cache input pins; top after its clock tree +8.7 ps | R9, T4 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | slice routed, after the ECO, in signoff's timing check +9.8 ps; top after its clock tree +6.8 ps | E1, T4 |
+| hold at FF | slack >= 0 with 8 ps uncertainty | slice +0.2 ps after the ECO (signoff); top after its clock tree +8.7 ps | E1, T4 |
 | samples per clock, hit workload | 32 | 32 | signoff bench, C1 |
 | translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every bench run | signoff bench, C1 |
 | slice utilization | 54% | floorplan sized at 54% of the synthesised area; 55% after placement | C1 |
@@ -34,7 +34,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C1 and 
 ## What is open
 
 - The top's routing: a global-route trial overflowed by 167,169 (M5 and M6 over the south slices, where the slice abstract leaves the top only M7); then its GDS, the hand-off views, `make signoff` and the project's own checks for flat timing, total IR drop, clock slew, channels, SLVT share and pin order on the final layout (`scripts/signoff.sh` fails each by name until it exists).
-- The slice's last setup and hold misses (run R9) and its IR drop, which needs straps over the tile-cache macros.
+- The slice's IR drop (0.68% against its 0.6% share), which needs straps over the tile-cache macros, and the slice views for the top, still written before the ECO.
 - Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), and the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
 - The slice's `mem_wr_ready` input reaches the tile-cache read address without a register inside the slice; it passes against its 500 ps budget but is at risk once the top's wire replaces the budget.
 - Both levels rely on the macros holding their read data between reads, as our models do (see the plan, Memories).
