@@ -182,6 +182,8 @@ counts the router's violations.
 
 Run C2 repeats the CI sequence in a clean clone after scan stitching and port
 buffering entered the flow: 9 steps passed, 0 failed, in 14 min 5 s.
+The same sequence at ``744dca3``, after the ECO stage and the sign-off
+configuration changes, passed 9 of 9 steps in 15 min 55 s.
 Run C1 is the whole CI sequence (``bash .ci/run``) in a clean clone with an
 empty home folder: 9 steps passed, 0 failed, in 12 min 50 s. Its top netlist
 has 17,893 cells of its own, 478 more than at S1, mostly the 256 flip-flops of
