@@ -7,7 +7,7 @@ JOBS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: help ci lock lint fourstate scan-shift model model-faults signoff final-top
+.PHONY: help ci lock lint fourstate scan-shift model model-faults signoff
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
@@ -53,10 +53,5 @@ model-faults:
 signoff:
 	$(MAKE) final-slice eco-slice final-top
 	bash scripts/signoff.sh
-
-# The top's global routing still overflows over the south slices, so its routing stages are not in the flow.
-final-top:
-	@echo "final-top: the top's routing stages are not in the flow yet (see the record of the top's clock tree)"
-	@false
 
 include flow/flow.mk

@@ -402,11 +402,11 @@ estimates.
    | S1  R180    | | S2  MX      | bounds macros x4          |
    |             | |             | (north-east)              |
    |             |c|             +---------------------------+
-   +=============+=+=============+ mapping x4, residency,    |
-   |         hub band            | xlat, walker              |
+   +=============+=+=============+ band ends, regs, bounds   |
+   |         hub band            | logic                     |
    +=============+=+=============+---------------------------+
-   |             |c|             | L2 read and write logic   |
-   | S0  R0      | | S3  MY      | (south-east)              |
+   |             |c|             | mapping x4, residency,    |
+   | S0  R0      | | S3  MY      | xlat, walker; L2 logic    |
    +-------------+-+-------------+---------------------------+
       S0    S1         S2    S3        L2 read      L2 write
                   south edge pins, west to east
@@ -441,7 +441,11 @@ Top
   registers that the 1 ns period needs along them.
 * The mapping macros and the residency macro stand in one row at the east
   end of the band, in facing pairs with ``top_xlat``, ``top_walker`` and
-  ``top_residency`` in the channels between them.
+  ``top_residency`` in the channels between them. The row ends 1 um below
+  the band, so the band's buses run on into the east column between the
+  mapping and bounds rows. With the row level with the band, as first
+  planned, every band net had to cross the macros on M6 alone, and the
+  global router overflowed there.
 * The four bounds macros stand in one row at the north-east, in two facing
   pairs with ``top_bounds`` in the two channels. ``top_regs`` sits at the
   north end of the western channel, near the register pins.
@@ -450,6 +454,12 @@ Top
   room for about five hold buffers on each input.
 * The top routes signals up to M7, over the slices too, and uses M8 and M9
   for supply only.
+* OpenROAD's global router treats the layer above a block's highest
+  obstruction as blocked too, so with the slice's M6 obstruction it left
+  the top no M7 over the slices. The top therefore reads the slice LEF
+  without its M6 obstruction and places the same rectangle as an M6
+  obstruction of its own over each slice. The detailed router and the
+  hand-off LEF keep the full obstruction.
 
 Clocks and modes
 ----------------
@@ -833,9 +843,10 @@ The die width is 2 + 103.25 + 12 + 103.25 + 159 + 2 = 381.5 um, and the
 outline is about 381.5 x 193.81 um, 1.97 times as wide as tall.
 
 The east column is 189.81 um tall inside the margins. The bounds row takes
-86 um at the top and the mapping row 44 um below it, which puts the mapping
-row level with the lower two thirds of the band and leaves 59.81 um at the
-south-east for the L2 logic.
+86 um at the top. The mapping row, 42 um tall, ends 1 um below the band
+(about 31.5 to 73.5 um above the core's lower edge), which leaves the band's
+height open into the east column and about 29 um under the row, and the
+east of it, for the L2 logic.
 
 The top's cells fit with room. We plan about 18,000 top cells: 14,000 of
 its own logic, about 1,900 port buffers, and about 2,100 hold buffers as the

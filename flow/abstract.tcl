@@ -9,7 +9,7 @@ if {$stage eq "placed"} {
   estimate_parasitics -placement
 } else {
   set ::clock_tree_built 1
-  open_stage final
+  open_stage $stage
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -24,9 +24,12 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
-# Endpoints that miss hold at FF by extraction, each net's failing loads behind one buffer of their own.
+# Endpoints under the hold margin at FF by extraction, each net's failing loads behind one buffer of their own.
+# Hold inside a block reads 4 to 6 ps worse in flat timing than in the block alone, so the margin is 6 ps.
+set hold_margin 6
 set hold_loads [dict create]
-foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 400 \
+    -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   set net [get_full_name [get_nets -of_objects $pin]]
   dict lappend hold_loads $net [get_full_name $pin]

@@ -32,7 +32,8 @@ export PLACE_DENSITY := 0.65
 export STAGE_VARIABLES := FLOW_THREADS FLOW_CORNERS DONT_USE SLICE_UTILIZATION SLICE_ASPECT TOP_MARGIN TOP_CHANNEL \
   TOP_TRACK_USE TOP_KEEPOUT TOP_MACRO_CHANNEL PLACE_DENSITY
 
-.PHONY: synth-slice place-slice abstract-slice cts-slice final-slice cts-top synth-top place-top check-floorplan ci-flow FORCE
+.PHONY: synth-slice place-slice abstract-slice cts-slice final-slice cts-top synth-top place-top final-top global-route-top \
+  check-floorplan check-floorplan-level ci-flow FORCE
 FORCE:
 
 # SYNTHESIS
@@ -115,6 +116,10 @@ $(eval $(call stage,dtu_slice,final,$(SLICE_BUILD)/fill.odb,final.tcl,$(BOTH_COR
 TOP_CLOCKED := $(BOTH_CORNERS) SLICE_DIR=$(SLICE_BUILD)/routed
 $(eval $(call stage,dtu_top,cts,$(TOP_BUILD)/placed.odb,cts.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
 $(eval $(call stage,dtu_top,cts_repair,$(TOP_BUILD)/cts.odb,cts_repair.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
+$(eval $(call stage,dtu_top,global_route,$(TOP_BUILD)/cts_repair.odb,global_route.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
+$(eval $(call stage,dtu_top,route,$(TOP_BUILD)/global_route.odb,route.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
+$(eval $(call stage,dtu_top,fill,$(TOP_BUILD)/route.odb,fill.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
+$(eval $(call stage,dtu_top,final,$(TOP_BUILD)/fill.odb,final.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
 
 place-slice: $(SLICE_BUILD)/placed.odb
 place-top: $(TOP_BUILD)/placed.odb
@@ -123,7 +128,7 @@ cts-top: $(TOP_BUILD)/cts_repair.odb
 
 # SLICE VIEWS
 # One session a corner: with several corners loaded, every view would get the slow clock-to-output. The views of the
-# placed slice let the top start early; those of the routed slice are in routed/.
+# placed slice let the top start early; those of the routed slice, after its ECO, are in routed/.
 $(SLICE_BUILD)/dtu_slice.lef: $(SLICE_BUILD)/placed.odb FORCE
 	@$(STAGE) $@ $(SLICE_BUILD)/logs/abstract_lef.log flow/abstract.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
 	  env $(ENV_dtu_slice) FLOW_CORNERS=SS VIEW=lef VIEW_STAGE=placed $(OPENROAD) flow/abstract.tcl
@@ -131,12 +136,12 @@ $(SLICE_BUILD)/dtu_slice_%.lib: $(SLICE_BUILD)/placed.odb FORCE
 	@$(STAGE) $@ $(SLICE_BUILD)/logs/abstract_$*.log flow/abstract.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
 	  env $(ENV_dtu_slice) FLOW_CORNERS=$* VIEW=lib VIEW_STAGE=placed $(OPENROAD) flow/abstract.tcl
 
-$(SLICE_BUILD)/routed/dtu_slice.lef: $(SLICE_BUILD)/final.odb FORCE
+$(SLICE_BUILD)/routed/dtu_slice.lef: $(SLICE_BUILD)/eco.odb FORCE
 	@$(STAGE) $@ $(SLICE_BUILD)/logs/routed_lef.log flow/abstract.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
-	  env $(ENV_dtu_slice) FLOW_CORNERS=SS VIEW=lef VIEW_STAGE=final $(OPENROAD) flow/abstract.tcl
-$(SLICE_BUILD)/routed/dtu_slice_%.lib: $(SLICE_BUILD)/final.odb FORCE
+	  env $(ENV_dtu_slice) FLOW_CORNERS=SS VIEW=lef VIEW_STAGE=eco $(OPENROAD) flow/abstract.tcl
+$(SLICE_BUILD)/routed/dtu_slice_%.lib: $(SLICE_BUILD)/eco.odb FORCE
 	@$(STAGE) $@ $(SLICE_BUILD)/logs/routed_$*.log flow/abstract.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
-	  env $(ENV_dtu_slice) FLOW_CORNERS=$* VIEW=lib VIEW_STAGE=final $(OPENROAD) flow/abstract.tcl
+	  env $(ENV_dtu_slice) FLOW_CORNERS=$* VIEW=lib VIEW_STAGE=eco $(OPENROAD) flow/abstract.tcl
 
 abstract-slice: $(SLICE_VIEWS)
 
@@ -147,6 +152,10 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LEFS_dtu_slice := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 GDS_dtu_slice := $(KIT_GDS)
+# The top's GDS takes each slice from the slice's GDS after its ECO.
+LEFS_dtu_top := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(SLICE_BUILD)/routed/dtu_slice.lef
+GDS_dtu_top := $(KIT_GDS) $(SLICE_BUILD)/eco.gds
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb FORCE
 	@$(STAGE) $@ $(BUILD)/$*/logs/gds.log $< $(LEFS_$*) $(GDS_$*) -- bash -c '\
@@ -157,6 +166,8 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb FORCE
 	    -rd tech_file=$(BUILD)/$*/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py'
 
 final-slice: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.png $(ROUTED_VIEWS)
+final-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+global-route-top: $(TOP_BUILD)/global_route.odb
 
 # ECO
 # Hold and setup repair on the extracted final database. Only the new and resized cells move, and only their nets
@@ -183,6 +194,10 @@ eco-slice: $(SLICE_BUILD)/eco.gds
 check-floorplan:
 	env $(ENV_dtu_slice) $(OPENROAD) scripts/check_floorplan.tcl
 	env $(ENV_dtu_top) $(OPENROAD) scripts/check_floorplan.tcl
+
+# One level and stage, as LEVEL, BUILD_DIR, SIGNAL_LAYERS and CHECK_STAGE in the environment say.
+check-floorplan-level:
+	$(OPENROAD) scripts/check_floorplan.tcl
 
 # The slice through global placement, which stops on check_setup, a constraint that matches nothing, an illegal
 # macro placement or an unconnected supply pin.

@@ -32,8 +32,25 @@ proc read_lefs {} {
   } else {
     read_lef $::platform/lef/fakeram_256x64.lef
     read_lef $::platform/lef/fakeram7_256x256.lef
-    read_lef $::env(SLICE_DIR)/dtu_slice.lef
+    read_lef [slice_lef_for_top]
   }
+}
+
+# The global router takes the layer above a block's highest obstruction as blocked too, which leaves the top no M7
+# over the slices. The top therefore reads the slice's LEF without its M6 obstruction, and the macro stage puts an
+# M6 obstruction of its own over each slice.
+proc slice_lef_for_top {} {
+  set stream [open $::env(SLICE_DIR)/dtu_slice.lef]
+  set text [read $stream]
+  close $stream
+  if {![regsub {(\n  OBS\n(?:.*\n)*?)    LAYER M6 ;\n(?:     RECT [^\n]*\n)+} $text {\1} text]} {
+    error "no M6 obstruction in $::env(SLICE_DIR)/dtu_slice.lef"
+  }
+  set path $::build/dtu_slice_top.lef
+  set stream [open $path w]
+  puts -nonewline $stream $text
+  close $stream
+  return $path
 }
 
 proc read_liberties {} {

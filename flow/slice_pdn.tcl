@@ -20,9 +20,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The tile-cache macros bring their supply on M4, which the M5 straps cross.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1 1 1 1}
+# The tile-cache macros bring their supply on M4. Each draws 3 mW through its own corner of the grid, so M5 straps
+# run over them every 1.08 um, five times the core's density, and meet the core's M6 straps, which cross them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_supply

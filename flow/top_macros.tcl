@@ -73,6 +73,35 @@ foreach inst [instances_of dtu_slice] {
 }
 set east_left [expr {$east_slices + $slice_width}]
 
+# The slice's M6 obstruction, which the top's copy of its LEF leaves out, returns here as an obstruction of the top.
+# It takes the outline of the M5 obstruction, turned with the slice.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [instances_of dtu_slice] {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set obstruction {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M5"} {
+      set obstruction [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$obstruction eq ""} {
+    error "slice master has no M5 obstruction"
+  }
+  lassign $obstruction x1 y1 x2 y2
+  switch [$inst getOrient] {
+    R0 { set turned [list $x1 $y1 $x2 $y2] }
+    MX { set turned [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] }
+    MY { set turned [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] }
+    R180 { set turned [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] }
+  }
+  lassign $turned x1 y1 x2 y2
+  set origin [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}] \
+    [expr {[$origin xMin] + $x2}] [expr {[$origin yMin] + $y2}]
+}
+
 # MAPPING AND RESIDENCY
 # The four ways answer the slices' translation requests, the residency macro does not. Its read data reaches no
 # slice pin within three register stages.
@@ -105,12 +134,12 @@ if {[llength $ways] != 4 || [llength $residency] != 1} {
   error "mapping ways [lmap inst $ways {$inst getName}], residency [lmap inst $residency {$inst getName}]"
 }
 
-# The mapping row stands at the east end of the band, below the bounds row, in facing pairs with the translation
-# logic in the channels. The residency macro closes the row, facing east.
-set bounds_height [microns [[[lindex [instances_of fakeram7_256x256] 0] getMaster] getHeight]]
+# The mapping row stands at the east end of the band, in facing pairs with the translation logic in the channels.
+# The residency macro closes the row, facing east. The row ends a keep-out below the band, so that the band's buses
+# enter the east column between the mapping and bounds rows and need not cross the macros on M6 alone.
 set map_width [microns [[[lindex $ways 0] getMaster] getWidth]]
 set map_height [microns [[[lindex $ways 0] getMaster] getHeight]]
-set y [expr {$core_top - $bounds_height - 2 * $keepout - $map_height - $keepout}]
+set y [expr {$core_bottom + $slice_height - $keepout - $map_height}]
 set x [expr {$east_left + $keepout}]
 foreach inst $ways orientation {MY R0 MY R0} gap [list $channel [expr {2 * $keepout}] $channel [expr {2 * $keepout}]] {
   place $inst $x $y $orientation
@@ -120,6 +149,7 @@ place [lindex $residency 0] $x $y MY
 
 # BOUNDS
 # Two facing pairs at the north-east, the pin edges towards the update logic in each pair's channel.
+set bounds_height [microns [[[lindex [instances_of fakeram7_256x256] 0] getMaster] getHeight]]
 set y [expr {$core_top - $keepout - $bounds_height}]
 set x [expr {$east_left + $keepout}]
 set bounds_width [microns [[[lindex [instances_of fakeram7_256x256] 0] getMaster] getWidth]]

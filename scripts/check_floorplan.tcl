@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
-set build build/$level
-read_db $build/placed.odb
+set build $::env(BUILD_DIR)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+read_db $build/$stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set faults {}
@@ -47,6 +48,9 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} {
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {![$master isBlock]} {
     incr cells

@@ -29,19 +29,14 @@ run slice verdict run signoff/dtu_slice.toml -j 8
 run top verdict run signoff/dtu_top.toml -j 8
 
 # OWN CHECKS
+# Utilization, channels, SLVT share, pin order and sides, macro orientation, chains and layers on the final
+# databases. The SDC sets no clock-path transition limit, so there is no clock slew check of our own.
 run fourstate bash scripts/fourstate.sh
-run floorplan make check-floorplan
+run floorplan-slice env LEVEL=dtu_slice BUILD_DIR=build/dtu_slice CHECK_STAGE=eco SIGNAL_LAYERS=M2-M6 make check-floorplan-level
+run floorplan-top env LEVEL=dtu_top BUILD_DIR=build/dtu_top CHECK_STAGE=final SIGNAL_LAYERS=M2-M7 make check-floorplan-level
 run scan-shift make scan-shift
-
-# Checks that are not written yet fail here rather than pass by absence.
-for check in flat_timing total_ir clock_slew slice_channels slvt_share pin_order; do
-  if [ -x "scripts/$check.sh" ]; then
-    run "$check" bash "scripts/$check.sh"
-  else
-    echo "=== $check: FAILED, scripts/$check.sh does not exist yet"
-    failed+=("$check")
-  fi
-done
+run total-ir bash scripts/total_ir.sh
+run flat-timing bash scripts/flat_timing.sh
 
 echo "sign-off: ${failed[*]:-nothing failed}"
 [ ${#failed[@]} -eq 0 ]

@@ -1,0 +1,54 @@
+Own checks on bad inputs
+========================
+
+Each check of our own was run once on an input that must fail it. The inputs
+were made outside the repository and are described here.
+
+Floorplan check on a final or placed database
+---------------------------------------------
+
+``make check-floorplan-level`` runs ``scripts/check_floorplan.tcl`` on one
+level and stage (``CHECK_STAGE``, ``placed`` by default, ``eco`` or ``final``
+in ``make signoff``). It covers utilization, SLVT share, the channel between
+the slice columns, keep-outs, pin sides and order, macro orientation, scan
+chains and layers. Fill and decap cells are left out of the utilization.
+
+Good inputs: the slice's routed database of run E1 passed (60,786 checks,
+utilization 62.1%, SLVT 8.6%), and the top's placement of run G3 passed
+(39,037 checks, utilization 66.7%, SLVT 2.8%).
+
+Bad input: G3's placement with S2 and S3 moved 1 um east and every RVT cell
+that has an SLVT twin swapped to it::
+
+   utilization 66.7%, 26486 cells, SLVT 40.5%
+   39087 checks, 4 faults
+   SLVT at 40.5% of cells
+   PHY_EDGE_ROW_696_3_Left_2580 sits in the keep-out of u_slice2
+   place3942 sits in the keep-out of u_slice3
+   channel between slice columns is 12.81 um
+
+Total static IR drop
+--------------------
+
+``scripts/total_ir.sh`` adds the worst percentage drop of each rail at the
+top and in the slice, from the sign-off runs of the two levels, and holds the
+sum to 3%. Test folders held copies of the slice's IR logs of run F1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - slice and top logs both at 0.68% (VDD) and 0.67% (VSS)
+     - pass, 1.36% and 1.34%
+   * - both logs edited to 2.50%
+     - fail, ``TOTAL IR FAIL: VDD, VSS over 3% for top and slice together``
+   * - top folder missing
+     - fail, ``TOTAL IR FAIL: top: no sign-off folder``
+
+Not measured
+------------
+
+The SDC sets no transition limit on clock paths, so there is no clock slew
+check of our own. Sign-off's electrical check still holds every pin,
+clock pins included, to the Liberty limits.

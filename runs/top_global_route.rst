@@ -1,0 +1,122 @@
+Top global routing
+==================
+
+The first global-route trial of the top (run T4's database) overflowed over
+the whole area of the south slices, S0 and S3, and along the west edge of the
+east column. Three trials found two separate causes.
+
+Run G1: the layer above the slice's obstruction
+-----------------------------------------------
+
+The slice's abstract obstructs M1 to M6 over the slice, so the top should
+still have M7 there. The congestion report showed the fragment buses with no
+vertical room at all over the slices, although the guides put them on M7::
+
+   violation type: Vertical congestion
+       srcs: net:frag0_depth[227] net:frag0_depth[228]
+       comment: capacity:0 usage:2 overflow:2
+       bbox = (40.4700, 38.7600) - (41.0400, 39.3300) on Layer -
+
+We ran the global router on the same DEF with edited copies of the slice LEF
+and read its routing resources (GRT-0053, original resources in tracks by
+gcell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice obstruction
+     - M5
+     - M6
+     - M7
+   * - M1 to M6, as written
+     - 1,259,836
+     - 1,072,283
+     - 1,085,116
+   * - M1 to M5
+     - 1,259,836
+     - 1,359,810
+     - 1,781,525
+   * - M1 to M4
+     - 1,778,934
+     - 1,762,188
+     - 1,781,525
+   * - M1 to M5, and an M6 obstruction of the top over each slice
+     - 1,259,836
+     - 1,058,723
+     - 1,781,525
+
+So this OpenROAD's global router takes M7 over a block as blocked when the
+block's own obstruction reaches M6, but not when the same rectangle is an
+obstruction of the top. The top now reads a copy of the slice LEF without
+the M6 obstruction (``slice_lef_for_top`` in ``flow/load.tcl``) and the
+macro stage puts the slice's obstruction rectangle, turned with the slice,
+on M6 as an obstruction of the top. The detailed router sees the same
+obstruction either way, and the hand-off LEF keeps it. The top's power grid
+was checked to add no M6 strap over a slice (28 M6 shapes touch S0's
+outline, as before).
+
+Run G2: the band walled in by the macros
+----------------------------------------
+
+With the obstruction fixed, 15 iterations on the same database left 11,112
+overflow, 10,476 of it on M6, in a strip at the east end of the band and the
+west edge of the east column (x 200 to 240 um, y 30 to 150 um). The mapping
+row stood at y 61 to 103 um and the bounds row at 105 to 189 um, both
+starting at x 219 um, so the band (y 74.5 to 118.3 um) met a wall of macros
+with a 2 um gap. Every band net on its way to the east column, the fill
+broadcast and the write-back data to the L2 registers among them, had to
+cross the macros on M6 alone. Guides then ran in steps over the slice where
+no horizontal layer is free, for example ``frag3_tile[5]``.
+
+The mapping row now ends 1 um below the band (y 31.5 to 73.5 um), so the band
+runs on into the east column between the two macro rows.
+
+Run G3: both fixes
+------------------
+
+Placement of the top with both fixes (scratch build with the slice's views
+of the time), then global routing with the flow's layer adjustment of 0.25
+and 30 congestion iterations at four threads::
+
+   Total          5493257       1137311           20.70%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 704307 um
+   [INFO GRT-0303] Global routing runtime = 00:01:10
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - change
+     - iterations
+     - overflow
+     - time
+   * - G1
+     - T4 clock tree
+     - none
+     - 30
+     - 167,169 (M5 73,981, M6 79,167, M7 6,603)
+     - about 45 min
+   * - G1
+     - T4 clock tree
+     - none
+     - 2
+     - 124,151
+     - 23 s
+   * - G2
+     - T4 clock tree
+     - M6 obstruction of the top
+     - 15
+     - 11,112 (M6 10,476)
+     - 4 min 53 s
+   * - G3
+     - placed, before the tree
+     - and the mapping row below the band
+     - 30
+     - 0
+     - 1 min 10 s
+
+``scripts/check_floorplan.tcl`` passes on G3's placement (39,037 checks, 0
+faults, utilization 66.7%, SLVT 2.8%). G3 has no clock tree and no hold
+buffers yet. The top's routing stages are back in ``flow/flow.mk``, and the
+top's flow run on the current slice views is recorded in the runs table.
