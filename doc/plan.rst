@@ -931,3 +931,33 @@ output is unknown after reset, and the floorplan check holds the placed
 design to the pin sides, macro orientations, keep-outs and utilization of
 this plan. Which case each run covers is listed in Design review, and the
 results are kept with the runs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1bdf347``, the last commit that changed
+``rtl/``. The bench covers 99.4% of lines and 99.0% of branches at the top
+and 100% of both in the slice (sign-off's coverage check), and CI runs that
+check on every landing. From here an RTL change needs a reason from a
+report, a review finding or a failing test.
+
+The measured outlines at freeze are below. The slice outline is set at 54%
+of the synthesised scan netlist's cell area; repair, the clock tree and the
+ECO raise the routed slice to 62%. The top's figure counts its own cells,
+taps and the four slices, on its core area, after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - utilization
+     - run
+   * - ``dtu_slice``
+     - 101.952 x 71.820
+     - 54% at the floorplan, 62% routed after the ECO
+     - C2, E2
+   * - ``dtu_top``
+     - 379.836 x 192.780
+     - 66.7% after placement
+     - G3

@@ -52,3 +52,30 @@ Not measured
 The SDC sets no transition limit on clock paths, so there is no clock slew
 check of our own. Sign-off's electrical check still holds every pin,
 clock pins included, to the Liberty limits.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` reads the netlists of both levels, links
+``dtu_top``, and reads the top's SPEF and the slice's SPEF once for each
+copy (``read_spef -path u_sliceN``), one session for each corner and mode
+(SS and FF, ``func`` and ``shift``). It fails on a missing input, an
+unlinked module, a SPEF line that is not read, a driver without parasitics,
+or a negative slack. ``scripts/flat_timing.sh slice`` runs the same script on
+the slice alone, which tests its timing part against the slice's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the top today (no ``final.v`` or ``final.spef``)
+     - fail, ``missing input build/dtu_top/final.v``
+   * - slice of run E1 alone, ``func`` at SS and FF
+     - pass, setup +9.37 ps (sign-off +9.77), hold +0.20 ps (sign-off +0.198)
+   * - slice of run R11 alone, ``func``
+     - pass, setup +4.95 ps at SS, hold +5.93 ps at FF
+   * - R11's netlist with the SPEF from before its ECO
+     - fail, 66 drivers without parasitics and ``Warning 1651`` on SPEF lines
+
+Flat timing of the top has not run, since the top is not routed.

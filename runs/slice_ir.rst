@@ -1,0 +1,42 @@
+Slice IR drop and the straps over the tile cache
+================================================
+
+Run F1's sign-off read 0.68% of drop on VDD and 0.67% on VSS, against the
+slice's 0.6% share of the 3% budget. The worst nodes were the four tile-cache
+macros themselves::
+
+   u_store.gen_bank\[0\].u_sram.u_macro,VDD,M1,5.0440,17.5200,0.695251
+   u_store.gen_bank\[2\].u_sram.u_macro,VDD,M1,96.8980,17.5200,0.695274
+
+Each macro draws 3 mW through its 45 M4 supply stripes a rail. The core grid
+crossed a macro with only two M5 straps a rail (pitch 5.4 um over a macro
+8.36 um wide), which gave 88 vias from M4 to M5 a rail and 14 from M5 to M6.
+
+Run R10: straps of the macro grid on M5 and M6
+----------------------------------------------
+
+The first change gave the macro grid its own M5 straps every 1.08 um and M6
+straps every 2.7 um, with a 1 um halo. The flow ran to the ECO (setup
++0.87 ps at SS, hold +6.05 ps at FF, 66 hold buffers), but sign-off's grid
+check failed::
+
+   FAIL  grid         5 of 7 items passed, 13 s
+         fail connected/VDD: 260 pins and shapes are cut off: u_store.gen_bank[0].u_sram.u_macro/VDD, ...
+         fail connected/VSS: 2000 pins and shapes are cut off: PHY_EDGE_ROW_253_Left_515/VSS, ...
+
+The macro grid's M6 straps stood at the macro's own offset, so they never
+met the core's M6 straps, which now stopped at the macro. The macro's straps
+were an island. The halo also took the core's M2 to M5 vias of the rows next
+to the macros (PDN-0195, seven vias at each of four places), which cut off
+row ends. ``check_power_grid`` showed the same (PSM-0038 on the macro's M4
+stripes), where the old grid reported every shape connected.
+
+Run R11: M5 straps only, no halo
+--------------------------------
+
+The macro grid now has M5 straps only, every 1.08 um, without a halo. The
+core's M6 straps cross the macro as before and the macro grid joins M4 to M5
+and M5 to M6. ``check_power_grid`` reports every shape of both rails
+connected, with 352 vias from M4 to M5 and 56 from M5 to M6 a rail over each
+macro, four times the old count. The sign-off figures of this run are in the
+runs table.
