@@ -86,6 +86,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend locked $inst
   }
 }
+# A new cell that abuts a fixed one can leave that cell's pin without an access point (DRT-1231), so new cells keep
+# a site free on each side.
+set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -97,6 +100,25 @@ foreach name $new_cells {
 check_placement -verbose
 
 # INCREMENTAL ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on an untouched net next to a new cell, so the
+# signal nets of every cell within 1.5 um of a new one are routed again as well.
+set reach [expr {round(1.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach name $new_cells {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
+    if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+}
+set touched [lsort -unique $touched]
 foreach name $touched {
   set net [[ord::get_db_block] findNet $name]
   set wire [$net getWire]
@@ -106,7 +128,43 @@ foreach name $touched {
   puts "rerouted net $name"
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A pin that the router finds without an access point (DRT-1231) has its net's wires removed, and the round
+# starts again. The pin is read from this stage's log, since the error itself carries only its number.
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$round > 3 || $message ne "DRT-1231"} {
+    error $message
+  }
+  flush stdout
+  set log [open $::env(ECO_LOG)]
+  set text [read $log]
+  close $log
+  set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
+  if {![llength $pins]} {
+    error "DRT-1231 without a pin in $::env(ECO_LOG)"
+  }
+  global_route -start_incremental
+  foreach pin $pins {
+    set name $pin
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL"} {
+      set name [string map {\\ {}} $pin]
+      set iterm [[ord::get_db_block] findITerm $name]
+    }
+    if {$iterm eq "NULL"} {
+      error "no pin $name"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "round $round: rerouted net [$net getName] of pin $name"
+  }
+  global_route -end_incremental
+}
 
 # FILL
 set fillers {}

@@ -179,6 +179,66 @@ counts the router's violations.
      - 0
      - 4,402
      - `Slice ECO <slice_eco.rst>`_
+   * - G1
+     - ``4afa7e8``, T4's database
+     - top
+     - global route trial
+     - --
+     - --
+     - --
+     - 167,169
+     - --
+     - --
+     - `Top global routing <top_global_route.rst>`_
+   * - G2
+     - scratch, T4's database
+     - top
+     - global route trial, M6 obstruction of the top
+     - --
+     - --
+     - --
+     - 11,112
+     - --
+     - --
+     - `Top global routing <top_global_route.rst>`_
+   * - G3
+     - ``1b952fa``, earlier slice views
+     - top
+     - global route trial on the placed top
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - `Top global routing <top_global_route.rst>`_
+   * - R10
+     - before ``1b952fa``
+     - slice
+     - ECO; sign-off grid check failed
+     - +0.87
+     - 0
+     - +6.05
+     - 0
+     - 0
+     - 4,414
+     - `Slice IR drop <slice_ir.rst>`_
+   * - R11
+     - ``1b952fa``
+     - slice
+     - final, before the ECO
+     - -16.28
+     - -23.28
+     - -13.96
+     - 0
+     - --
+     - --
+     - `Slice IR drop <slice_ir.rst>`_
+
+Run C4 repeats the CI sequence in a clean clone at ``1b952fa``, after the
+top's floorplan change and the slice's new straps: 9 steps passed, 0 failed,
+in 14 min 2 s, with placed setup WNS +26.5 ps in the slice and +2.1 ps at the
+top.
 
 Run C2 repeats the CI sequence in a clean clone after scan stitching and port
 buffering entered the flow: 9 steps passed, 0 failed, in 14 min 5 s.

@@ -120,3 +120,26 @@ and 30 congestion iterations at four threads::
 faults, utilization 66.7%, SLVT 2.8%). G3 has no clock tree and no hold
 buffers yet. The top's routing stages are back in ``flow/flow.mk``, and the
 top's flow run on the current slice views is recorded in the runs table.
+
+Timing at global route
+----------------------
+
+The scratch build of G3 went on through the clock tree, repair and the
+global-route stage of the flow, still with the slice's earlier views. After
+the tree the top read +6.49 ps of setup at SS and +8.76 ps of hold at FF.
+On global-route parasitics, before repair, it read -126.6 ps and -41.97 ps;
+after the stage's repair -81.01 ps (TNS -662.88 ps) and -7.65 ps, with 0
+overflow. The worst setup path runs in the page-bounds merge::
+
+   u_bounds.op_vpage[12]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)     644.1
+   place8572/Y (BUFx24_ASAP7_75t_L), fanout 162, 123.6 fF      811.7
+   _20484_/Y (OA211x2_ASAP7_75t_R), slew 264 ps                1064.7
+   u_bounds.merged_slot[12]$_DFFE_PP_/D                        1581.4
+   slack (VIOLATED)                                             -81.0
+
+One bit of the page being merged is compared in every slot, so it drives 162
+loads spread over both bounds channels, and the repair left a slew of 264 ps
+on the way. A copy of that register in each channel, or one merge unit in one
+channel, is the fix to try next; the stage's repair alone does not reach it.
+The detailed route of this build was stopped, because the flow's own run on
+the new slice views was to replace it.
