@@ -226,7 +226,7 @@ counts the router's violations.
    * - R11
      - ``1b952fa``
      - slice
-     - final, before the ECO
+     - final, before the ECO; IR 0.605% VDD, 0.622% VSS
      - -16.28
      - -23.28
      - -13.96

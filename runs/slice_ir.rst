@@ -38,5 +38,33 @@ The macro grid now has M5 straps only, every 1.08 um, without a halo. The
 core's M6 straps cross the macro as before and the macro grid joins M4 to M5
 and M5 to M6. ``check_power_grid`` reports every shape of both rails
 connected, with 352 vias from M4 to M5 and 56 from M5 to M6 a rail over each
-macro, four times the old count. The sign-off figures of this run are in the
-runs table.
+macro, four times the old count.
+
+Sign-off's ir check alone (``signoff run signoff/dtu_slice.toml --only ir``)
+on R11's final database, before its ECO::
+
+   OPEN  ir           0 of 2 items passed, 186 s
+         fail drop/VDD: 0.60457 % (at most 0.6), 4.23 mV at clkbuf_macro_2_core_clk (91.152, 32.67)
+         fail drop/VSS: 0.622 % (at most 0.6), 4.35 mV at clkbuf_macro_3_core_clk (91.152, 65.88)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VSS
+     - worst node
+   * - F1
+     - 0.68%
+     - 0.67%
+     - the tile-cache macros
+   * - R11
+     - 0.605%
+     - 0.622%
+     - the macros' clock buffers, beside the east macros
+
+The macros are no longer the worst nodes. What remains sits in the cells
+next to the east macros, which reach the M6 straps only through the core's M5
+straps every 5.4 um. Denser core M5 straps beside the macros, or the macro
+clock buffers placed away from the macro edge, is the next step; neither has
+run. The ECO adds a few buffers and was not measured separately.

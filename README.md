@@ -21,7 +21,7 @@ The picture is `dtu_top` after detailed placement (run T5): the four slices in t
 | SLVT share | at most 35% of cells | slice 11.7%, top 3.1% after placement | T2 |
 | cells | slice at most 44,000, top at most 28,000 | slice 17,097, top 17,893 (synthesis) | C1 |
 | layers | slice M1-M6, top M7, M8-M9 supply | held by `make check-floorplan` on the placed databases, and on the final ones in `make signoff` | C4 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.68% VDD, 0.67% VSS (over its 0.6% share; run R11 adds straps over the tile cache, not yet measured by sign-off); top not measured; `scripts/total_ir.sh` fails for want of the top's run | F1 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.605% VDD, 0.622% VSS after the straps over the tile cache, still over its 0.6% share (0.68% and 0.67% before, F1); top not measured; `scripts/total_ir.sh` fails for want of the top's run | R11 |
 | port budgets and constraints | locked limits | `signoff --early` passes at both levels | C1 |
 | bench coverage | 90% of lines and branches | top 99.4% lines, 99.0% branches; slice 100% and 100% | signoff coverage at `1bdf347` |
 | bench mutants | 26 of 30, 14 of 20 control | pass at both levels (top 28 of 30 and 18 of 20, slice 28 of 30 and 20 of 20 at `1bdf347`) | signoff mutants |
