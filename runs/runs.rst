@@ -234,6 +234,17 @@ counts the router's violations.
      - --
      - --
      - `Slice IR drop <slice_ir.rst>`_
+   * - E2
+     - ``b8cce87``
+     - slice
+     - ECO of R11, second routing round after DRT-1231
+     - -7.37
+     - -7.37
+     - +2.67
+     - 0
+     - 1,950 in the router's report
+     - --
+     - `Slice IR drop <slice_ir.rst>`_
 
 Run C4 repeats the CI sequence in a clean clone at ``1b952fa``, after the
 top's floorplan change and the slice's new straps: 9 steps passed, 0 failed,

@@ -68,3 +68,22 @@ next to the east macros, which reach the M6 straps only through the core's M5
 straps every 5.4 um. Denser core M5 straps beside the macros, or the macro
 clock buffers placed away from the macro edge, is the next step; neither has
 run. The ECO adds a few buffers and was not measured separately.
+
+Run E2: the ECO of R11
+----------------------
+
+The ECO put hold buffers where FF hold was under its new 6 ps margin. Its
+detailed route stopped in the first round on a pin that no new cell touched::
+
+   [ERROR DRT-1231] Pin u_tags.gen_slot\[5\].ppn\[0\]$_DFF_P_/SE does not have access point
+
+Rerouting the nets of every cell within 1.5 um of a new cell (2,502 nets) and
+a free site beside each new cell did not avoid it. The stage now reads the
+named pins from its log, removes their nets' wires and routes again; the
+second round ran through. The flow then read setup -7.37 ps at SS and hold
++2.67 ps at FF, but the router's DRC report written at the end lists 1,950
+violations (873 shorts, 771 end-of-line keep-outs), and the stage's own log
+check failed the stage on the recovered DRT-1231 line, so the database has no
+stamp. That log check now leaves DRT-1231 out and the stage runs again; the
+stage's log of E2 was overwritten by that run. E2 is not a usable database,
+and the slice's sign-off still reads E1's figures.
