@@ -251,6 +251,9 @@ top's floorplan change and the slice's new straps: 9 steps passed, 0 failed,
 in 14 min 2 s, with placed setup WNS +26.5 ps in the slice and +2.1 ps at the
 top.
 
+Run C5 repeats it at ``7eed6a7``, after the ECO and stage-script changes:
+9 steps passed, 0 failed, in 12 min 21 s.
+
 Run C2 repeats the CI sequence in a clean clone after scan stitching and port
 buffering entered the flow: 9 steps passed, 0 failed, in 14 min 5 s.
 The same sequence at ``744dca3``, after the ECO stage and the sign-off
