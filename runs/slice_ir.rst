@@ -84,6 +84,6 @@ second round ran through. The flow then read setup -7.37 ps at SS and hold
 +2.67 ps at FF, but the router's DRC report written at the end lists 1,950
 violations (873 shorts, 771 end-of-line keep-outs), and the stage's own log
 check failed the stage on the recovered DRT-1231 line, so the database has no
-stamp. That log check now leaves DRT-1231 out and the stage runs again; the
-stage's log of E2 was overwritten by that run. E2 is not a usable database,
+stamp. That log check now leaves DRT-1231 out. A rerun of the stage was stopped
+unfinished, and it overwrote the stage's log of E2. E2 is not a usable database,
 and the slice's sign-off still reads E1's figures.

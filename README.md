@@ -35,7 +35,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C1, C2 
 
 - The top's detailed routing, GDS, hand-off views and sign-off, then flat timing (`scripts/flat_timing.sh`, which fails today on the missing top netlist and SPEF) and the total IR drop (`scripts/total_ir.sh`, which fails today on the missing top IR run). `make signoff` runs the whole sequence and has not been run to its end.
 - Top timing on global-route parasitics: a trial with the slice's earlier views (scratch run after G3) read -81 ps of setup at SS after repair, on the page-bounds merge, where one bit of `u_bounds.op_vpage` drives 162 loads across both bounds channels, and -7.7 ps of hold at FF. The record of the top's global routing gives the path.
-- The slice after the strap change (run R11): setup at SS -16.3 ps before the ECO, on `mem_rd_valid` to the fill clock gate's enable, and IR 0.605% and 0.622% against 0.6%. Its ECO (E2) read -7.37 ps of setup and +2.67 ps of hold, but ended with 1,950 router violations in its report, so it is not a usable database; the ECO stage was running again when this was written. The slice's sign-off figures in the table are still those of E1 and F1.
+- The slice after the strap change (run R11): setup at SS -16.3 ps before the ECO, on `mem_rd_valid` to the fill clock gate's enable, and IR 0.605% and 0.622% against 0.6%. Its ECO (E2) read -7.37 ps of setup and +2.67 ps of hold, but ended with 1,950 router violations in its report, so it is not a usable database. A rerun of the ECO stage with the changed log check was stopped before it ended. The slice's sign-off figures in the table are still those of E1 and F1.
 - Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), and the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
 - The slice's `mem_wr_ready` input reaches the tile-cache read address without a register inside the slice; it passes against its 500 ps budget but is at risk once the top's wire replaces the budget.
 - Both levels rely on the macros holding their read data between reads, as our models do (see the plan, Memories).
