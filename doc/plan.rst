@@ -961,3 +961,21 @@ taps and the four slices, on its core area, after placement.
      - 379.836 x 192.780
      - 66.7% after placement
      - G3
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - reason
+   * - ``top_bounds``
+     - The merge selects its slot through 64 one-hot select registers, one
+       for each macro and slot, loaded with the page register. Each macro's
+       write data is its own read word with the merged slot inserted, so no
+       256-bit word crosses between the macros.
+     - The top's global-route timing (run G3, scratch build) missed setup by
+       81.0 ps at ``u_bounds.merged_slot``, where one bit of the page register
+       drove 162 loads across both bounds channels with a slew of 264 ps.

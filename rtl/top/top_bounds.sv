@@ -40,7 +40,7 @@ module top_bounds
   logic [MACROS-1:0]        ram_en;
   logic                     ram_write;
   logic [7:0]               ram_addr;
-  logic [255:0]             ram_wdata;
+  logic [MACROS-1:0][255:0] ram_wdata;
   logic [MACROS-1:0][255:0] ram_rdata;
 
   // REDUCTION REGISTERS
@@ -57,11 +57,12 @@ module top_bounds
   logic        read_go;
   logic        read_pending;
   logic [13:0] read_page;
-  logic [13:0] op_vpage;
+  logic [13:4] op_vpage;
+  logic [13:0] next_vpage;
+  logic [MACROS-1:0][15:0] op_select;   // one-hot macro and slot of op_vpage
   logic [7:0]  op_min_code;
   logic [7:0]  op_max_code;
   logic [15:0] merged_slot;
-  logic [255:0] op_word;
   logic [15:0] old_slot;
   logic        clear_pending;
   logic        sweep_active;
@@ -75,7 +76,7 @@ module top_bounds
       .en(ram_en[macro]),
       .wr_en(ram_write),
       .addr(ram_addr),
-      .wr_data(ram_wdata),
+      .wr_data(ram_wdata[macro]),
       .rd_data(ram_rdata[macro])
     );
   end
@@ -119,21 +120,35 @@ module top_bounds
   end
 
   // MERGE
-  // The macro holds its read data until the next read, so the write cycle
-  // rebuilds the word from the macro output and the merged slot.
-  assign op_word = ram_rdata[op_vpage[13:12]];
-  assign old_slot = op_word[16 * op_vpage[3:0] +: 16];
-
-  // The slot is chosen by compare rather than by a variable part-select, since a
-  // shifted insert simulates as zeros in some netlist readers.
+  // Each macro and slot has a select register of its own, placed by its
+  // macro, because a single page register fanned out to all 1,024 data bits
+  // of the four macros missed setup after global routing.
   always_comb begin
-    for (int slot = 0; slot < 16; slot++) begin
-      if (sweep_active) begin
-        ram_wdata[16 * slot +: 16] = EMPTY_SLOT;
-      end else if (op_vpage[3:0] == 4'(slot)) begin
-        ram_wdata[16 * slot +: 16] = merged_slot;
-      end else begin
-        ram_wdata[16 * slot +: 16] = op_word[16 * slot +: 16];
+    old_slot = '0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        if (op_select[macro][slot]) begin
+          old_slot = old_slot | ram_rdata[macro][16 * slot +: 16];
+        end
+      end
+    end
+  end
+
+  // The macro holds its read data until the next read, so the write cycle
+  // rebuilds each word from its own macro output and the merged slot. Only the
+  // selected macro is enabled. The slot is chosen by a select bit rather than by
+  // a variable part-select, since a shifted insert simulates as zeros in some
+  // netlist readers.
+  always_comb begin
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        if (sweep_active) begin
+          ram_wdata[macro][16 * slot +: 16] = EMPTY_SLOT;
+        end else if (op_select[macro][slot]) begin
+          ram_wdata[macro][16 * slot +: 16] = merged_slot;
+        end else begin
+          ram_wdata[macro][16 * slot +: 16] = ram_rdata[macro][16 * slot +: 16];
+        end
       end
     end
   end
@@ -158,6 +173,8 @@ module top_bounds
       ram_en[held_vpage[grant_index][13:12]] = 1'b1;
     end
   end
+
+  assign next_vpage = read_go ? read_page : held_vpage[grant_index];
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -239,10 +256,16 @@ module top_bounds
       read_page <= read_vpage;
     end
 
-    if (read_go) begin
-      op_vpage <= read_page;
-    end else if (update_go) begin
-      op_vpage <= held_vpage[grant_index];
+    if (read_go || update_go) begin
+      op_vpage <= next_vpage[13:4];
+      for (int macro = 0; macro < MACROS; macro++) begin
+        for (int slot = 0; slot < 16; slot++) begin
+          op_select[macro][slot] <= (next_vpage[13:12] == 2'(macro)) && (next_vpage[3:0] == 4'(slot));
+        end
+      end
+    end
+
+    if (update_go) begin
       op_min_code <= depth_code(held_min[grant_index]);
       op_max_code <= depth_code(held_max[grant_index]);
     end
