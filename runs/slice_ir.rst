@@ -87,3 +87,90 @@ check failed the stage on the recovered DRT-1231 line, so the database has no
 stamp. That log check now leaves DRT-1231 out. A rerun of the stage was stopped
 unfinished, and it overwrote the stage's log of E2. E2 is not a usable database,
 and the slice's sign-off still reads E1's figures.
+
+The rerun's log shows where the 1,950 came from. The first round's router
+stopped with DRT-1231 from a worker in the middle of its 0th iteration, with
+1,950 violations open, and the second round in the same session began at
+8,602 and stayed at exactly 1,950 for all 64 iterations::
+
+   [INFO DRT-0199]   Number of violations = 8602.
+   [INFO DRT-0199]   Number of violations = 2873.
+   [INFO DRT-0199]   Number of violations = 1950.
+   ... (60 more iterations at 1950)
+
+A router call that ends on an error leaves its work in the database, so a
+second call in the same session repairs nothing. Of the 1,306 nets in the
+report, 462 were among the rerouted ones.
+
+Run E3: the ECO routes the whole block again
+--------------------------------------------
+
+The ECO stage no longer reroutes selected nets. After the hold buffers and
+the setup repair it runs the incremental global route, removes the wires of
+every signal net (24,324 nets) and routes the whole block in detail on the
+updated guides, once. The retry loop and the log check's exception for
+DRT-1231 are gone, so a DRT-1231 now fails the stage. The setup repair is now
+``repair_timing`` with sizing and Vt swaps only, so every net keeps its
+extracted parasitics. On R11's final database (scratch run at four threads)::
+
+   [INFO RSZ-0051] Resized 10 instances: 9 up, 0 up match, 0 down, 1 VT
+   resized _27353_ AO21x1_ASAP7_75t_SL to AO21x2_ASAP7_75t_SL
+   resized place2065 BUFx12f_ASAP7_75t_SL to BUFx24_ASAP7_75t_SL
+   [INFO DRT-0199]   Number of violations = 6673.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup SS (ps)
+     - hold FF (ps)
+     - router violations
+     - time
+   * - R11 final
+     - -16.28
+     - -13.96
+     - 0
+     - --
+   * - E2
+     - -7.37
+     - +2.67
+     - 1,950
+     - --
+   * - E3
+     - +0.63
+     - +1.54
+     - 0
+     - 14 min 3 s
+
+The hold buffers go in at a 6 ps margin, and the full route takes 4 ps of it
+back. E3 was a trial on R11 and is not the slice's database.
+
+Run R12: core M5 straps every 2.7 um
+------------------------------------
+
+R11's worst nodes were the cells next to the east macros, which reach the M6
+straps through the core's M5 straps every 5.4 um. R12 halves the core M5
+pitch to 2.7 um. Global routing still ends with 0 overflow (M5 at 19.8% of its
+resources), and the final stage reads setup +5.19 ps at SS and hold -2.88 ps
+at FF before the ECO. Sign-off's ir check alone, on R12's final database::
+
+   pass drop/VDD: 0.36529 % (at most 0.6), 2.56 mV at clkbuf_macro_0_core_clk (10.8, 32.67)
+   pass drop/VSS: 0.33257 % (at most 0.6), 2.33 mV at clkbuf_macro_0_core_clk (10.8, 32.4)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core M5 pitch
+     - VDD
+     - VSS
+   * - R11
+     - 5.4 um
+     - 0.605%
+     - 0.622%
+   * - R12
+     - 2.7 um
+     - 0.365%
+     - 0.333%
