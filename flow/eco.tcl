@@ -34,7 +34,6 @@ foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_marg
   set net [get_full_name [get_nets -of_objects $pin]]
   dict lappend hold_loads $net [get_full_name $pin]
 }
-set resized {}
 set index 0
 dict for {net pins} $hold_loads {
   puts "hold buffer on $net: $pins"
@@ -44,38 +43,25 @@ dict for {net pins} $hold_loads {
 }
 
 # SETUP REPAIR
-# A setup miss at SS behind a BUFx3 gets a BUFx4f of the same Vt there.
-foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 10 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  set net [get_nets -of_objects $pin]
-  foreach driver [get_pins -quiet -of_objects $net -filter direction==output] {
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[regsub {^BUFx3_} $master BUFx4f_ stronger]} {
-      puts "setup resize [get_full_name $cell] $master to $stronger"
-      replace_cell $cell $stronger
-      lappend resized [get_full_name $cell]
-    }
-  }
+# Sizing only, so every net keeps its extracted parasitics.
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+repair_timing -setup -setup_margin 8 -sequence "sizeup,vt_swap" -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -max_passes 50
 
 # New and resized cells, and the nets on their pins
-set new_cells $resized
+set new_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend new_cells [$inst getName]
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend new_cells $name
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    puts "resized $name [dict get $masters $name] to [[$inst getMaster] getName]"
+    lappend new_cells $name
   }
 }
-set touched {}
-foreach name $new_cells {
-  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend touched [$net getName]
-    }
-  }
-}
-set touched [lsort -unique $touched]
 
 # LEGALIZATION
 # Only the new and resized cells move.
@@ -86,8 +72,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend locked $inst
   }
 }
-# A new cell that abuts a fixed one can leave that cell's pin without an access point (DRT-1231), so new cells keep
-# a site free on each side.
 set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
@@ -99,72 +83,22 @@ foreach name $new_cells {
 }
 check_placement -verbose
 
-# INCREMENTAL ROUTE
-# The router can stop on a pin without an access point (DRT-1231) on an untouched net next to a new cell, so the
-# signal nets of every cell within 1.5 um of a new one are routed again as well.
-set reach [expr {round(1.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-foreach name $new_cells {
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
-    if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
-    if {[[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend touched [$net getName]
-      }
-    }
-  }
-}
-set touched [lsort -unique $touched]
-foreach name $touched {
-  set net [[ord::get_db_block] findNet $name]
+# ROUTE
+# Routing only the touched nets left the router on a pin without an access point (DRT-1231) next to new cells, and
+# a second round in the same session kept 1,950 shorts. Every signal wire is therefore removed and the whole block
+# is routed again on the updated guides.
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set removed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr removed
   }
-  puts "rerouted net $name"
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# A pin that the router finds without an access point (DRT-1231) has its net's wires removed, and the round
-# starts again. The pin is read from this stage's log, since the error itself carries only its number.
-for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  if {$round > 3 || $message ne "DRT-1231"} {
-    error $message
-  }
-  flush stdout
-  set log [open $::env(ECO_LOG)]
-  set text [read $log]
-  close $log
-  set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
-  if {![llength $pins]} {
-    error "DRT-1231 without a pin in $::env(ECO_LOG)"
-  }
-  global_route -start_incremental
-  foreach pin $pins {
-    set name $pin
-    set iterm [[ord::get_db_block] findITerm $name]
-    if {$iterm eq "NULL"} {
-      set name [string map {\\ {}} $pin]
-      set iterm [[ord::get_db_block] findITerm $name]
-    }
-    if {$iterm eq "NULL"} {
-      error "no pin $name"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "round $round: rerouted net [$net getName] of pin $name"
-  }
-  global_route -end_incremental
-}
+puts "wires removed from $removed nets"
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # FILL
 set fillers {}

@@ -175,7 +175,7 @@ global-route-top: $(TOP_BUILD)/global_route.odb
 ECO_THREADS := 4
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/final.odb FORCE
 	@$(STAGE) $@ $(SLICE_BUILD)/logs/eco.log flow/eco.tcl $< $(SLICE_BUILD)/final.spef $(FLOW_TCL) $(SDC_dtu_slice) -- \
-	  env $(ENV_dtu_slice) $(BOTH_CORNERS) FLOW_THREADS=$(ECO_THREADS) ECO_LOG=$(SLICE_BUILD)/logs/eco.log \
+	  env $(ENV_dtu_slice) $(BOTH_CORNERS) FLOW_THREADS=$(ECO_THREADS) \
 	    openroad -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl
 
 $(SLICE_BUILD)/eco.gds: $(SLICE_BUILD)/eco.odb FORCE

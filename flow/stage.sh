@@ -32,9 +32,8 @@ if ! timeout "${STAGE_TIMEOUT:-7200}" "$@" > "$log" 2>&1; then
   exit 1
 fi
 
-# A constraint that matches nothing is only a warning in OpenSTA. DRT-1231 is left out, because the ECO stage
-# recovers from it and stops by itself when it can't.
-if grep -E '\[(WARNING|ERROR) STA-0(349|354|363|366|471)\]|^\[ERROR' "$log" | grep -v '^\[ERROR DRT-1231\]'; then
+# A constraint that matches nothing is only a warning in OpenSTA.
+if grep -E '\[(WARNING|ERROR) STA-0(349|354|363|366|471)\]|^\[ERROR' "$log"; then
   echo "$output: constraint that matches nothing or tool error, see $log"
   exit 1
 fi

@@ -16,9 +16,9 @@ sdc = ["constraints/dtu_top.shift.sdc"]
 
 [[macro]]
 name = "dtu_slice"
-lef = "build/dtu_slice/dtu_slice.lef"
-gds = "build/dtu_slice/final.gds"
-lib = { slow = "build/dtu_slice/dtu_slice_SS.lib", fast = "build/dtu_slice/dtu_slice_FF.lib", typical = "build/dtu_slice/dtu_slice_TT.lib" }
+lef = "build/dtu_slice/routed/dtu_slice.lef"
+gds = "build/dtu_slice/eco.gds"
+lib = { slow = "build/dtu_slice/routed/dtu_slice_SS.lib", fast = "build/dtu_slice/routed/dtu_slice_FF.lib", typical = "build/dtu_slice/routed/dtu_slice_TT.lib" }
 report = "build/signoff/dtu_slice/report.json"
 
 [[macro]]
