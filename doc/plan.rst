@@ -973,9 +973,13 @@ Changes after freeze
      - reason
    * - ``top_bounds``
      - The merge selects its slot through 64 one-hot select registers, one
-       for each macro and slot, loaded with the page register. Each macro's
+       for each macro and slot, loaded with the page register. A select cycle
+       registers each macro's 16-bit slot by that macro, so an update takes
+       four cycles (idle, select, merge, write) and a read three. Each macro's
        write data is its own read word with the merged slot inserted, so no
        256-bit word crosses between the macros.
      - The top's global-route timing (run G3, scratch build) missed setup by
        81.0 ps at ``u_bounds.merged_slot``, where one bit of the page register
        drove 162 loads across both bounds channels with a slew of 264 ps.
+       With the select registers alone, the same path read -196.5 ps on fresh
+       global routes of run T6, through two long wires between the channels.

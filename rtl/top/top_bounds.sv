@@ -29,8 +29,9 @@ module top_bounds
   localparam int MACROS = 4;
   localparam logic [15:0] EMPTY_SLOT = 16'h00FF;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     STAGE_IDLE,
+    STAGE_SELECT,
     STAGE_MERGE,
     STAGE_WRITE,
     STAGE_READ
@@ -60,6 +61,9 @@ module top_bounds
   logic [13:4] op_vpage;
   logic [13:0] next_vpage;
   logic [MACROS-1:0][15:0] op_select;   // one-hot macro and slot of op_vpage
+  logic        op_read;
+  logic [MACROS-1:0][15:0] selected_word;
+  logic [MACROS-1:0][15:0] slot_word;
   logic [7:0]  op_min_code;
   logic [7:0]  op_max_code;
   logic [15:0] merged_slot;
@@ -120,17 +124,24 @@ module top_bounds
   end
 
   // MERGE
-  // Each macro and slot has a select register of its own, placed by its
-  // macro, because a single page register fanned out to all 1,024 data bits
-  // of the four macros missed setup after global routing.
+  // Each macro's slot is selected into a register by that macro in the select
+  // cycle, and only the four 16-bit words meet in the merge cycle. Selecting
+  // across all four macros in one cycle missed setup after global routing.
+  always_comb begin
+    for (int macro = 0; macro < MACROS; macro++) begin
+      selected_word[macro] = '0;
+      for (int slot = 0; slot < 16; slot++) begin
+        if (op_select[macro][slot]) begin
+          selected_word[macro] = selected_word[macro] | ram_rdata[macro][16 * slot +: 16];
+        end
+      end
+    end
+  end
+
   always_comb begin
     old_slot = '0;
     for (int macro = 0; macro < MACROS; macro++) begin
-      for (int slot = 0; slot < 16; slot++) begin
-        if (op_select[macro][slot]) begin
-          old_slot = old_slot | ram_rdata[macro][16 * slot +: 16];
-        end
-      end
+      old_slot = old_slot | slot_word[macro];
     end
   end
 
@@ -182,6 +193,7 @@ module top_bounds
       held <= '0;
       zr_ready <= '0;
       stage <= STAGE_IDLE;
+      op_read <= 1'b0;
       read_pending <= 1'b0;
       read_done <= 1'b0;
       clear_pending <= 1'b0;
@@ -210,11 +222,13 @@ module top_bounds
 
       case (stage)
         STAGE_IDLE: begin
-          if (read_go) begin
-            stage <= STAGE_READ;
-          end else if (update_go) begin
-            stage <= STAGE_MERGE;
+          if (read_go || update_go) begin
+            stage <= STAGE_SELECT;
+            op_read <= read_go;
           end
+        end
+        STAGE_SELECT: begin
+          stage <= op_read ? STAGE_READ : STAGE_MERGE;
         end
         STAGE_MERGE: begin
           stage <= STAGE_WRITE;
@@ -268,6 +282,10 @@ module top_bounds
     if (update_go) begin
       op_min_code <= depth_code(held_min[grant_index]);
       op_max_code <= depth_code(held_max[grant_index]);
+    end
+
+    if (stage == STAGE_SELECT) begin
+      slot_word <= selected_word;
     end
 
     if (stage == STAGE_MERGE) begin
