@@ -7,7 +7,7 @@ JOBS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: help ci lock lint fourstate scan-shift model model-faults signoff
+.PHONY: help ci lock lint fourstate scan-shift model model-faults signoff signoff-slice
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
@@ -49,9 +49,14 @@ model-faults:
 	$(MAKE) -C murphi model-faults
 
 # FULL SIGN-OFF
-# Every level to GDS, then the sign-off command and the project's own checks.
+# Every level to GDS, then the sign-off command and the project's own checks. The slice's sign-off runs while the
+# top is built, since it reads nothing of the top.
 signoff:
-	$(MAKE) final-slice eco-slice final-top
-	bash scripts/signoff.sh
+	$(MAKE) final-slice eco-slice
+	$(MAKE) -j 2 signoff-slice final-top
+	bash scripts/signoff.sh top
+
+signoff-slice:
+	bash scripts/signoff.sh slice
 
 include flow/flow.mk
