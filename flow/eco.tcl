@@ -24,15 +24,26 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
-# Endpoints under the hold margin at FF by extraction, each net's failing loads behind one buffer of their own.
-# Hold inside a block reads 4 to 6 ps worse in flat timing than in the block alone, so the margin is 6 ps.
-set hold_margin 6
+# Endpoints under the hold margin at FF by extraction, each net's failing loads behind one buffer of their own. An
+# endpoint within 30 ps of setup gets none, since a buffer there took drop_page[7] to -8 ps of setup in run E7.
+# The margin covers the 4 to 6 ps by which hold inside a block reads worse in flat timing than alone, and the 9 ps
+# that the full reroute below took from a buffered endpoint.
+set hold_margin 12
 set hold_loads [dict create]
+# Endpoint names are taken first, because a slack query frees the path ends that find_timing_paths returned.
+set hold_pins {}
 foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 400 \
     -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
+  lappend hold_pins [get_full_name [get_property $path endpoint]]
+}
+foreach name $hold_pins {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] < 30} {
+    puts "no hold buffer on $name: setup slack [get_property $pin slack_max]"
+    continue
+  }
   set net [get_full_name [get_nets -of_objects $pin]]
-  dict lappend hold_loads $net [get_full_name $pin]
+  dict lappend hold_loads $net $name
 }
 set index 0
 dict for {net pins} $hold_loads {
@@ -43,13 +54,84 @@ dict for {net pins} $hold_loads {
 }
 
 # SETUP REPAIR
-# Sizing only, so every net keeps its extracted parasitics.
+# Sizing only, so every net keeps its extracted parasitics. The margin covers the 8 ps that the full reroute took
+# from an endpoint at +5 ps.
 set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -setup_margin 8 -sequence "sizeup,vt_swap" -skip_buffering -skip_gate_cloning \
+set setup_margin 15
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -max_passes 50
+
+# Repair can leave a gate of drive 1 on a near-critical path, as it left the AO21x1 ahead of the fill clock gate's
+# enable, which the full reroute then took from +5 to -6 ps. Each such gate within 30 ps gets the drive-2 cell of
+# its family.
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 30 -group_path_count 20 \
+    -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF|ICG)} $master]} continue
+    if {[regsub {x1_(ASAP7_75t_[A-Z]+)$} $master {x2_\1} stronger] && [llength [get_lib_cells -quiet */$stronger]]} {
+      puts "setup resize [get_full_name $cell] $master to $stronger"
+      replace_cell $cell $stronger
+    }
+  }
+}
+
+# A gate on a near-critical path that hangs on the leaf net of a large buffer tree moves to the tree's first net,
+# which the input buffer drives. The full reroute took the fill clock gate's enable, at the end of a 101-load leaf
+# net of mem_rd_valid, from +5 to -7 ps, and a stronger gate there gained nothing. One gate moves to a net, whose
+# driver then becomes a BUFx4f, because two more loads on the input buffer took the rest of that tree to -10 ps
+# in run E7.
+proc buffer_tree_root {net} {
+  while 1 {
+    set driver [get_pins -quiet -of_objects $net -filter direction==output]
+    if {[llength $driver] != 1} {
+      return $net
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      return $net
+    }
+    set upper [get_nets -of_objects [get_pins -of_objects $cell -filter direction==input]]
+    if {![llength [get_pins -quiet -of_objects $upper -filter direction==output]]} {
+      return $net
+    }
+    set net $upper
+  }
+}
+set moved [dict create]
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 30 -group_path_count 20 \
+    -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} continue
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -of_objects $net -filter direction==input]] < 32} continue
+    set root [get_full_name [buffer_tree_root $net]]
+    if {$root eq [get_full_name $net]} continue
+    if {[dict exists $moved $root]} continue
+    dict set moved $root 1
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    $iterm disconnect
+    $iterm connect [[ord::get_db_block] findNet $root]
+    puts "moved [get_full_name $pin] from [get_full_name $net] to $root"
+  }
+}
+foreach root [dict keys $moved] {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $root] -filter direction==output]]
+  set master [get_property $driver ref_name]
+  if {[regsub {^BUFx[23]_} $master BUFx4f_ stronger] && [llength [get_lib_cells -quiet */$stronger]]} {
+    puts "root resize [get_full_name $driver] $master to $stronger"
+    replace_cell $driver $stronger
+  }
+}
 
 # New and resized cells, and the nets on their pins
 set new_cells {}
