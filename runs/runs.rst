@@ -245,6 +245,94 @@ counts the router's violations.
      - 1,950 in the router's report
      - --
      - `Slice IR drop <slice_ir.rst>`_
+   * - E3
+     - ``a6b1dc3``
+     - slice
+     - ECO of R11 with the whole block routed again (trial)
+     - +0.63
+     - 0
+     - +1.54
+     - 0
+     - 0
+     - --
+     - `Slice IR drop <slice_ir.rst>`_
+   * - R12
+     - ``58135d8``
+     - slice
+     - final, before the ECO; IR 0.365% VDD, 0.333% VSS
+     - +5.19
+     - 0
+     - -2.88
+     - 0
+     - 0
+     - --
+     - `Slice IR drop <slice_ir.rst>`_
+   * - E4
+     - ``a6b1dc3``
+     - slice
+     - ECO of R12, margins 6 and 8 ps
+     - -2.37
+     - -2.37
+     - -3.21
+     - 0
+     - 0
+     - --
+     - `Slice IR drop <slice_ir.rst>`_
+   * - E5
+     - ``a6b1dc3`` and margins 12 and 15 ps
+     - slice
+     - ECO of R12; sign-off's slack check -2.47 setup, +6.87 hold
+     - -5.61
+     - -5.61
+     - +6.81
+     - 0
+     - 0
+     - --
+     - `Slice IR drop <slice_ir.rst>`_
+   * - E6
+     - ``a1792c4`` and drive-2 step
+     - slice
+     - ECO of R12
+     - -7.41
+     - -7.41
+     - +7.68
+     - 0
+     - 0
+     - --
+     - `Slice IR drop <slice_ir.rst>`_
+   * - E7
+     - E6 and load moves
+     - slice
+     - ECO of R12
+     - -9.83
+     - -49.84
+     - +9.52
+     - 0
+     - 0
+     - --
+     - `Slice IR drop <slice_ir.rst>`_
+   * - T6
+     - ``7f5bd68``
+     - top
+     - global route (trial, E4 views)
+     - -23.81
+     - -497.83
+     - +1.88
+     - 0
+     - --
+     - --
+     - `Top global routing <top_global_route.rst>`_
+   * - T7
+     - ``171b5e3``
+     - top
+     - placement
+     - +42.88
+     - 0
+     - --
+     - --
+     - --
+     - 47,355
+     - `Top global routing <top_global_route.rst>`_
 
 Run C4 repeats the CI sequence in a clean clone at ``1b952fa``, after the
 top's floorplan change and the slice's new straps: 9 steps passed, 0 failed,

@@ -174,3 +174,54 @@ at FF before the ECO. Sign-off's ir check alone, on R12's final database::
      - 2.7 um
      - 0.365%
      - 0.333%
+
+Runs E4 to E7: the ECO of R12
+-----------------------------
+
+Routing the whole block again moves every endpoint by a few picoseconds, so
+each ECO round was judged on the extracted result after its route, and the
+next round's rule was written from the path that it left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - hold buffers
+     - setup SS (ps)
+     - hold FF (ps)
+   * - R12 final
+     - --
+     - --
+     - +5.19
+     - -2.88
+   * - E4
+     - hold margin 6 ps, setup repair margin 8 ps
+     - 30
+     - -2.37
+     - -3.21
+   * - E5
+     - hold margin 12 ps, setup repair margin 15 ps
+     - 399
+     - -5.61
+     - +6.81
+   * - E6
+     - and every drive-1 gate on a path within 30 ps takes drive 2
+     - 399
+     - -7.41
+     - +7.68
+
+Every round left the same endpoint, the fill clock gate's enable behind
+``mem_rd_valid``. Sign-off's slack check alone on E5 read -2.47 ps of setup
+and +6.87 ps of hold. E6 gave the AO21 ahead of the enable drive 2 and gained
+nothing, because its delay is the wire of the 101-load leaf net that feeds
+it::
+
+   78   55.1  101.0   40.8  849.7 v place2067/Y (BUFx5_ASAP7_75t_SL)
+  101   69.8   47.2   51.8  901.5 v place2065/Y (BUFx12f_ASAP7_75t_SL)
+    1    3.9   31.6  128.3 1029.8 v _27353_/Y (AO21x2_ASAP7_75t_SL)
+
+E7 moves a gate on a path within 30 ps from the leaf net of a buffer tree of
+32 loads or more to the tree's first net, after the input buffer, at most
+four gates to a net. On E6's database the move alone read +179 ps at that
+enable, on estimated wires.

@@ -143,3 +143,40 @@ on the way. A copy of that register in each channel, or one merge unit in one
 channel, is the fix to try next; the stage's repair alone does not reach it.
 The detailed route of this build was stopped, because the flow's own run on
 the new slice views was to replace it.
+
+Run T6: select registers in the bounds merge
+--------------------------------------------
+
+The bounds merge got one select register for each macro and slot in place of
+the page register's fan-out, and each macro its own write word. T6 took that
+netlist through the tree and the global-route stage in a scratch build, with
+the slice views of ECO run E4. After the tree the top read +1.29 ps of setup
+and +8.94 ps of hold. The global-route stage reported -23.81 ps of setup
+(TNS -497.83 ps) and +1.88 ps of hold after repair, with 0 overflow.
+
+A fresh global route of T6's database in a separate session, with the same
+layer adjustment, read much worse on the same netlist, and its worst path
+still ran from the select registers of one channel through long wires to the
+other::
+
+   u_bounds.op_select[26]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)     653.7
+   place5426/Y (BUFx2_ASAP7_75t_L), 40.0 fF                     981.2
+   _25741_/Y (AO221x1_ASAP7_75t_R)                              1220.5
+   place5364/Y (BUFx2_ASAP7_75t_L), 27.1 fF                    1270.8
+   u_bounds.merged_slot[2]$_DFFE_PP_/D                         1708.5
+   slack (VIOLATED)                                             -196.5
+
+The next worst were the mapping macros' addresses (-52.9 ps at
+``u_xlat.g_way[1].u_ram.u_macro/addr_in[3]``, through a 35.8 fF address net
+shared by the four ways) and the fragment valid into slices 2 and 3 (-16.0
+and -12.1 ps). We did not find why the stage and the separate session differ
+by this much; the detailed route and extraction of the real run decide.
+
+Run T7: a select cycle in the bounds merge
+------------------------------------------
+
+The merge now registers each macro's 16-bit slot by its macro in a cycle of
+its own, so only four 16-bit words cross between the channels. An update
+takes four cycles and a read of the bounds three. The top bench, coverage and
+mutant runs pass as before. After placement, with ideal clocks, T7 reads
++42.88 ps of setup (T6's placement read -13.18 ps, on a scan output).
