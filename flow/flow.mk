@@ -157,21 +157,24 @@ LEFS_dtu_top := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DI
   $(SLICE_BUILD)/routed/dtu_slice.lef
 GDS_dtu_top := $(KIT_GDS) $(SLICE_BUILD)/eco.gds
 
+# KLayout also reads every LEF in the DEF's folder, where the top keeps its edited slice LEF, so the DEF is streamed
+# from a folder of its own.
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb FORCE
 	@$(STAGE) $@ $(BUILD)/$*/logs/gds.log $< $(LEFS_$*) $(GDS_$*) -- bash -c '\
+	  mkdir -p $(BUILD)/$*/stream && cp $(BUILD)/$*/final.def $(BUILD)/$*/stream/final.def && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(BUILD)/$*/klayout.lyt --lef-files $(LEFS_$*) --reference-dir $(BUILD)/$* && \
-	  GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
+	    --output $(BUILD)/$*/stream/klayout.lyt --lef-files $(LEFS_$*) --reference-dir $(BUILD)/$*/stream && \
+	  GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/stream/final.def \
 	    -rd in_files="$(GDS_$*)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	    -rd tech_file=$(BUILD)/$*/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py'
+	    -rd tech_file=$(BUILD)/$*/stream/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py'
 
 final-slice: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.png $(ROUTED_VIEWS)
 final-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 global-route-top: $(TOP_BUILD)/global_route.odb
 
 # ECO
-# Hold and setup repair on the extracted final database. Only the new and resized cells move, and only their nets
-# are routed again. Four threads, whatever FLOW_THREADS says.
+# Hold and setup repair on the extracted final database. Only the new and resized cells move, and the whole block
+# is then routed again in detail. Four threads, whatever FLOW_THREADS says.
 ECO_THREADS := 4
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/final.odb FORCE
 	@$(STAGE) $@ $(SLICE_BUILD)/logs/eco.log flow/eco.tcl $< $(SLICE_BUILD)/final.spef $(FLOW_TCL) $(SDC_dtu_slice) -- \

@@ -217,7 +217,7 @@ if {$level eq "dtu_slice"} {
     set west_edge [[[lindex $west_column 0] getBBox] xMax]
     set east_edge [[[lindex $east_column 0] getBBox] xMin]
     if {[$box xMin] >= $west_edge && [$box xMax] <= $east_edge
-        && ![regexp {^(BUF|INV|HB|TAPCELL)} [[$inst getMaster] getName]]} {
+        && ![regexp {^(BUF|INV|HB|TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
       set inside 0
       foreach slice $slices {
         set slice_box [$slice getBBox]

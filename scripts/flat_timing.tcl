@@ -78,10 +78,39 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "unexpected report_parasitic_annotation output: $annotation"
 }
+# A driver whose net has no load (an unused macro output or input port) has no wire to extract, so it is listed
+# apart and not counted.
+set loadless 0
 if {$unannotated || $partial} {
-  sta::redirect_file_begin $reports/${name}_unannotated.txt
-  report_parasitic_annotation -report_unannotated
-  sta::redirect_file_end
+  with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+  set stream [open $reports/${name}_unannotated.txt w]
+  foreach line [split $listing "\n"] {
+    set driver [string trim $line]
+    if {$driver eq "" || [string match Found* $driver]} {
+      puts $stream $line
+      continue
+    }
+    if {[llength [get_pins -quiet $driver]]} {
+      set net [get_nets -quiet -of_objects [get_pins $driver]]
+    } elseif {[llength [get_ports -quiet $driver]]} {
+      set net [get_nets -quiet $driver]
+    } else {
+      error "unannotated driver $driver not found"
+    }
+    set loads 0
+    if {[llength $net]} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter direction==input]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter direction==output]]
+    }
+    if {$loads} {
+      puts $stream $line
+    } else {
+      puts $stream "$line (no load)"
+      incr loadless
+    }
+  }
+  close $stream
+  set unannotated [expr {$unannotated - $loadless}]
 }
 
 # SLACKS
@@ -93,7 +122,8 @@ proc slack_text {value} {
 }
 
 set failures {}
-set lines [list "$level $mode $corner" "  drivers without parasitics: $unannotated, partly: $partial"]
+set lines [list "$level $mode $corner" \
+  "  drivers without parasitics: $unannotated, partly: $partial, without a load (not counted): $loadless"]
 if {$unannotated || $partial} {
   lappend failures "nets without parasitics (${name}_unannotated.txt)"
 }
