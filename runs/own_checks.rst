@@ -79,3 +79,18 @@ the slice alone, which tests its timing part against the slice's sign-off.
      - fail, 66 drivers without parasitics and ``Warning 1651`` on SPEF lines
 
 Flat timing of the top has not run, since the top is not routed.
+
+Changes after the first make signoff run
+----------------------------------------
+
+Two checks failed in run M1 on faults of their own, and were changed:
+
+- ``scripts/check_floorplan.tcl`` took the filler cells that the top's fill
+  stage puts in the channel between the slice columns for logic. Filler and
+  decap cells are now left out there, as buffers and taps already were. Its
+  failure on a channel of 12.81 um is unchanged.
+- ``scripts/flat_timing.sh`` counted 130 drivers without parasitics, each an
+  unused macro output or an unread input port, whose nets have no load and
+  no wire. They are now listed apart as "no load" and not counted. A driver
+  with a load and no parasitics still fails the run, as the mismatched SPEF
+  above showed with 66 drivers; that case was not run again after the change.

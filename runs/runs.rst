@@ -311,6 +311,17 @@ counts the router's violations.
      - 0
      - --
      - `Slice IR drop <slice_ir.rst>`_
+   * - E8
+     - ``a923908``
+     - slice
+     - ECO of R12, the slice's database for the sign-off run
+     - -10.14
+     - -43.07
+     - +8.06
+     - 0
+     - 0
+     - --
+     - `Slice IR drop <slice_ir.rst>`_
    * - T6
      - ``7f5bd68``
      - top
@@ -333,11 +344,48 @@ counts the router's violations.
      - --
      - 47,355
      - `Top global routing <top_global_route.rst>`_
+   * - T8
+     - ``a923908``
+     - top
+     - global route (flow stage), views of E8
+     - -15.42
+     - -24.53
+     - +6.24
+     - 0
+     - --
+     - 47,716
+     - `First make signoff run <signoff_run.rst>`_
+   * - T8
+     - ``a923908``
+     - top
+     - final, extracted
+     - -54.67
+     - -589.13
+     - -3.76
+     - 0
+     - 0
+     - 47,716
+     - `First make signoff run <signoff_run.rst>`_
+   * - M1
+     - ``a923908``
+     - slice, top
+     - sign-off of both levels (slice OPEN, top FAIL) and own checks
+     - -7.18 slice, -54.67 top
+     - --
+     - +7.62 slice, -332.39 top (shift)
+     - 0
+     - 0 slice, 3 top
+     - --
+     - `First make signoff run <signoff_run.rst>`_
 
 Run C4 repeats the CI sequence in a clean clone at ``1b952fa``, after the
 top's floorplan change and the slice's new straps: 9 steps passed, 0 failed,
 in 14 min 2 s, with placed setup WNS +26.5 ps in the slice and +2.1 ps at the
 top.
+
+Run C6 repeats it at ``11f5e32``, after the bounds merge change, the new slice
+straps and the ECO changes: 9 steps passed, 0 failed, in 17 min 54 s, beside
+the sign-off run.
 
 Run C5 repeats it at ``7eed6a7``, after the ECO and stage-script changes:
 9 steps passed, 0 failed, in 12 min 21 s.

@@ -225,3 +225,39 @@ E7 moves a gate on a path within 30 ps from the leaf net of a buffer tree of
 32 loads or more to the tree's first net, after the input buffer, at most
 four gates to a net. On E6's database the move alone read +179 ps at that
 enable, on estimated wires.
+
+E7 fixed that enable but moved two gates onto the input buffer's net, whose
+slower edge then took the rest of the ``mem_rd_valid`` tree to -9.83 ps
+(``u_miss.store_wr_data[178]``, TNS -49.84 ps). A hold buffer of the ECO also
+sat on ``u_miss.drop_page[7]``, which came to -8.0 ps. E8 moves one gate to a
+net, makes its driver a BUFx4f, and puts no hold buffer on an endpoint within
+30 ps of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup SS (ps)
+     - TNS (ps)
+     - hold FF (ps)
+   * - E7
+     - loads moved up buffer trees, four to a net
+     - -9.83
+     - -49.84
+     - +9.52
+   * - E8
+     - one load to a net, its driver a BUFx4f, no hold buffer near setup
+     - -10.14
+     - -43.07
+     - +8.06
+
+E8 left the ``drop_page`` registers behind ``cmd_valid``, which passes the two
+hold buffers of the flow and the input buffer before a 31-load net, at -10.14
+ps. Its pre-ECO setup slack was over 30 ps, so the new rule did not keep the
+ECO's hold buffers off it. E8 is the slice's database for this pass, and the
+top is built on its views. The best of the eight rounds by sign-off is E5
+(-2.47 ps); its rules are not the committed ones, so it was not kept. Every
+round has moved the worst endpoint by 5 to 15 ps through the full reroute,
+which is the weakness of this ECO: a round that rerouted only the touched nets
+would keep the rest, but it met DRT-1231 in E2.
