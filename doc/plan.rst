@@ -983,3 +983,9 @@ Changes after freeze
        drove 162 loads across both bounds channels with a slew of 264 ps.
        With the select registers alone, the same path read -196.5 ps on fresh
        global routes of run T6, through two long wires between the channels.
+   * - ``slice_frag_in``, ``dtu_slice``
+     - The simulation-only assertions are armed by the first reset that the
+       slice sees. The synthesised logic is unchanged.
+     - The top's gate-level simulation from a random start state (sign-off
+       run M1) stopped at 1 ns on the skid assertion, before the top's reset
+       tree had reached the slice.

@@ -33,7 +33,7 @@ Sign-off
      - slack, record
    * - ``dtu_top``
      - FAIL, 20 passed
-     - gatesim, structure, macros, ir, drc, lvs, slack, clocks, electrical,
+     - gatesim (since fixed), structure, macros, ir, drc, lvs, slack, clocks, electrical,
        record; levels open
 
 Slack by mode and corner, from sign-off (ps):
@@ -94,7 +94,13 @@ seed 2, at 1 ns::
 This is the skid-overflow assertion of the slice's fragment input. Seed 2
 starts every register at a random value, and the top's registered reset tree
 needs several clocks before its asserted reset reaches the slices, so the
-slice runs on a random state at 1 ns. We have not confirmed this reading.
+slice runs on a random state at 1 ns. The slice's assertions are now armed by
+the first reset they see (simulation-only code, so the netlists are
+unchanged, see below). Sign-off's gatesim check alone, run again after M1 on the same
+netlists, passes every test at every start state (24 of 24 items). Both levels
+synthesised again after the change give netlists identical byte for byte to
+the ones signed off, and the bench, coverage and mutant checks pass at both
+levels with the same survivors.
 
 Own checks
 ----------

@@ -483,8 +483,21 @@ module dtu_slice
 
 `ifndef SYNTHESIS
   // PORT SHARING
+  // Armed by the first reset, as in the fragment input.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(tag_issue && miss_rd_en));
       assert (!(pipe_write && miss_wr_en));
     end

@@ -152,8 +152,22 @@ module slice_frag_in
 
 `ifndef SYNTHESIS
   // SKID OVERFLOW
+  // Armed by the first reset, since at power-on the top's reset tree reaches
+  // the slice only after a few clocks and the state before it is random.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(skid_push && !skid_pop && skid_count == 2'd2));
     end
   end

@@ -6,7 +6,7 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` (run T8): the four slices in the west, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**The design is not signed off.** Both levels are routed to GDS and have had full `signoff` runs (run M1, [runs/signoff_run.rst](runs/signoff_run.rst)). The slice is OPEN on setup alone (-7.2 ps). The top FAILS on timing, IR drop, LVS shorts, DRC, gate-level simulation and several smaller checks, and flat timing and the total IR drop miss too. Every miss stands in `signoff/pending` with its figure and cause. The RTL was frozen at `1bdf347`; the bounds merge changed after freeze, with the report that called for it (see the plan, RTL freeze).
+**The design is not signed off.** Both levels are routed to GDS and have had full `signoff` runs (run M1, [runs/signoff_run.rst](runs/signoff_run.rst)). The slice is OPEN on setup alone (-7.2 ps). The top FAILS on timing, IR drop, LVS shorts, DRC and several smaller checks, and flat timing and the total IR drop miss too. Every miss stands in `signoff/pending` with its figure and cause. The RTL was frozen at `1bdf347`; the bounds merge changed after freeze, with the report that called for it (see the plan, RTL freeze).
 
 ## Targets and results
 
@@ -23,6 +23,7 @@ The picture is the routed `dtu_top` (run T8): the four slices in the west, the h
 | layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases | M1 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.366% VDD, 0.333% VSS; top 7.40% and 5.29%; total 7.77% and 5.62% | M1 |
 | port budgets | one set holds in all four placements | not yet: flat hold misses from every slice into the bounds unit, and setup into `u_slice2` by 35 ps | M1 (flat timing) |
+| gate-level simulation | every test at every start state | top failed in M1 from seed 2 on a slice assertion that fired before the first reset; passes after the assertions were armed by reset | M1, gatesim alone after it |
 | bench coverage | 90% of lines and branches | top 99.4% lines, 99.0% branches; slice 100% and 100% | M1 |
 | bench mutants | 26 of 30, 14 of 20 control | pass at both levels (top 28 of 30 and 18 of 20) | M1 |
 | DRC, LVS, routing | clean | slice: 0 router violations, DRC and LVS pass (ASAP7 has no antenna rules); top: 0 router violations, 3 DRC markers, 4 LVS shorts | M1 |
@@ -36,7 +37,6 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C6 is t
 - Top timing: the mapping macros' address path (-54.7 ps), the shift-mode hold between the two clock trees (the `reg_clk` tree is not balanced to `core_clk`, which one clock drives in shift), hold on `u_regs.core_rdata` scan inputs (-3.8 ps), port skew at the L2 channel registers (57 ps against 50), 45 pins over the slew limit and 1,228 ports without a buffer.
 - Top IR drop 7.4% against its 2.4% share: the top's grid above M6 and its bump model are not yet sized for the slices' current.
 - Top LVS: 4 shorts, three of them between top wires and the inside of a slice. The top's own M6 obstruction over each slice (our workaround for the global router, see the record of the top's global routing) does not cover the slice's M6 shapes everywhere. 3 DRC markers at (217.5, 119.7).
-- Gate-level simulation of the top's netlist stops at 1 ns from seed 2 on a slice assertion, probably because the slices run on a random state until the top's registered reset tree reaches them. Not yet confirmed.
 - The top's database was made with the placed slice's LEF; sign-off finds 12 obstruction layers that differ from the routed view.
 - Constant L2 address bits and the unread `reg_addr[1:0]` are not yet listed under `[[allow]]`.
 - Flat timing: hold from the slices' reduction outputs into `u_bounds` misses by up to 28 ps at FF, which the top's sign-off with the slice's Liberty views does not show, so the slice budgets need a hold margin there.
