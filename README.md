@@ -42,7 +42,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C6 is t
 - Flat timing: hold from the slices' reduction outputs into `u_bounds` misses by up to 28 ps at FF, which the top's sign-off with the slice's Liberty views does not show, so the slice budgets need a hold margin there.
 - Slice setup -7.18 ps: every round of the ECO reroutes the whole slice, which moves the worst endpoint by 5 to 15 ps (runs E4 to E8). The best round by sign-off was E5 (-2.47 ps).
 - `make signoff` stopped at the top's GDS in its first run (M1); the GDS rule is fixed, and the rest was run by hand. It has not yet run from end to end in one piece.
-- Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
+- Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
 - The slice's `mem_wr_ready` input reaches the tile-cache read address without a register inside the slice.
 - Both levels rely on the macros holding their read data between reads, as our models do (see the plan, Memories). Every figure that depends on the macros rests on their typical-only timing views and is an estimate.
 - The protocol model checks data across two slices only with one depth value, because the full model did not finish in five minutes (see the document "Protocol models").
