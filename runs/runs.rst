@@ -383,6 +383,10 @@ top's floorplan change and the slice's new straps: 9 steps passed, 0 failed,
 in 14 min 2 s, with placed setup WNS +26.5 ps in the slice and +2.1 ps at the
 top.
 
+Run C8 repeats it at ``5d7ac1e``, after the slice assertions were armed by
+reset: 9 steps passed, 0 failed, in 14 min 23 s. Run C7 at ``aca1ca1`` was
+stopped unfinished, because C8 replaced it.
+
 Run C6 repeats it at ``11f5e32``, after the bounds merge change, the new slice
 straps and the ECO changes: 9 steps passed, 0 failed, in 17 min 54 s, beside
 the sign-off run.

@@ -30,7 +30,7 @@ The picture is the routed `dtu_top` (run T8): the four slices in the west, the h
 | scan shift through every chain | every chain | slice 4 chains, top 19 chains (2,138 shifts), pass on the routed netlists | M1 |
 | flat timing across both levels | every target | fails in both modes, table in the record of M1 | M1 |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C6 is the CI sequence run in a clean clone with an empty home folder at `11f5e32`: 9 of 9 steps passed in 17 min 54 s.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C8 is the CI sequence run in a clean clone with an empty home folder at `5d7ac1e`: 9 of 9 steps passed in 14 min 23 s.
 
 ## What is open
 
