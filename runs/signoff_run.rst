@@ -33,7 +33,7 @@ Sign-off
      - slack, record
    * - ``dtu_top``
      - FAIL, 20 passed
-     - gatesim (since fixed), structure, macros, ir, drc, lvs, slack, clocks, electrical,
+     - gatesim and structure (both since fixed), macros, ir, drc, lvs, slack, clocks, electrical,
        record; levels open
 
 Slack by mode and corner, from sign-off (ps):
@@ -85,6 +85,11 @@ wires and the inside of a slice; port skew 57.1 ps (limit 50 ps); 45 pins over
 the slew limit; 0 router violations; 67.4% utilization. The slice: IR 0.366%
 VDD and 0.333% VSS, DRC and LVS pass, 0 router violations. ASAP7 has no
 antenna rules, so antennas are N/A at both levels.
+
+The structure check failed on the L2 address bits 4:0, tied low because the
+addresses are 32-byte aligned, and on the ignored ``reg_addr[1:0]``. Both are
+now listed under ``[[allow]]`` with that reason, and the check alone passes
+when run again after M1.
 
 The gate-level run of the top's synthesised netlist stops in every test from
 seed 2, at 1 ns::

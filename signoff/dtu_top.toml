@@ -39,6 +39,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties the top's own scan outputs low"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["l2_rd_req_addr[0]", "l2_rd_req_addr[1]", "l2_rd_req_addr[2]", "l2_rd_req_addr[3]", "l2_rd_req_addr[4]", "l2_wr_addr[0]", "l2_wr_addr[1]", "l2_wr_addr[2]", "l2_wr_addr[3]", "l2_wr_addr[4]"]
+reason = "L2 addresses are 32-byte aligned, so their bits 4:0 are tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the registers are 32-bit words, so bits 1:0 of the byte address are ignored"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -38,7 +38,6 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C8 is t
 - Top IR drop 7.4% against its 2.4% share: the top's grid above M6 and its bump model are not yet sized for the slices' current.
 - Top LVS: 4 shorts, three of them between top wires and the inside of a slice. The top's own M6 obstruction over each slice (our workaround for the global router, see the record of the top's global routing) does not cover the slice's M6 shapes everywhere. 3 DRC markers at (217.5, 119.7).
 - The top's database was made with the placed slice's LEF; sign-off finds 12 obstruction layers that differ from the routed view.
-- Constant L2 address bits and the unread `reg_addr[1:0]` are not yet listed under `[[allow]]`.
 - Flat timing: hold from the slices' reduction outputs into `u_bounds` misses by up to 28 ps at FF, which the top's sign-off with the slice's Liberty views does not show, so the slice budgets need a hold margin there.
 - Slice setup -7.18 ps: every round of the ECO reroutes the whole slice, which moves the worst endpoint by 5 to 15 ps (runs E4 to E8). The best round by sign-off was E5 (-2.47 ps).
 - `make signoff` stopped at the top's GDS in its first run (M1); the GDS rule is fixed, and the rest was run by hand. It has not yet run from end to end in one piece.
