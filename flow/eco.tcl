@@ -195,24 +195,22 @@ check_placement -verbose
 check_supply
 
 # DATABASE
-# Written before extraction, which drops the router's patches.
-save_stage eco
-write_def $build/eco.def
-write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build/eco.v
+# Written before extraction, which drops the router's patches. The Vt swaps of eco_vt.tcl follow.
+save_stage eco_route
 
 # EXTRACTED TIMING AFTER
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
+write_spef $build/eco_route.spef
 foreach corner $::env(FLOW_CORNERS) {
-  read_spef -corner $corner $build/eco.spef
+  read_spef -corner $corner $build/eco_route.spef
 }
-report_to $reports/eco_summary.txt {
+report_to $reports/eco_route_summary.txt {
   report_checks -path_delay max -scenes SS -format end -group_path_count 5
   report_checks -path_delay min -scenes FF -format end -group_path_count 5
   report_slacks
   report_design_area
 }
-report_to $reports/eco_drv.txt {
+report_to $reports/eco_route_drv.txt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }

@@ -1,0 +1,14 @@
+name,figure,value
+dtu_slice,bench_samples_per_clock,32
+dtu_slice,cell_area_um2,3288.49
+dtu_slice,core_area_um2,7089.85
+dtu_slice,die_area_um2,7322.19
+dtu_slice,excepted_endpoints,0
+dtu_slice,exceptions,1
+dtu_slice,hold_slack_ns,0.007615
+dtu_slice,period_ns,1
+dtu_slice,power_mw,38.2714
+dtu_slice,setup_slack_ns,0.010476
+dtu_slice,synth_cells,17093
+dtu_slice,timed_endpoints,21654
+dtu_slice,wire_length_um,153389
