@@ -322,6 +322,17 @@ counts the router's violations.
      - 0
      - --
      - `Slice IR drop <slice_ir.rst>`_
+   * - E9
+     - ``06c0add``
+     - slice
+     - Vt swaps on the routed slice, signed off
+     - +10.48
+     - 0
+     - +7.62
+     - 0
+     - 0
+     - --
+     - `Slice IR drop <slice_ir.rst>`_
    * - T6
      - ``7f5bd68``
      - top

@@ -261,3 +261,45 @@ top is built on its views. The best of the eight rounds by sign-off is E5
 round has moved the worst endpoint by 5 to 15 ps through the full reroute,
 which is the weakness of this ECO: a round that rerouted only the touched nets
 would keep the rest, but it met DRT-1231 in E2.
+
+E9: Vt swaps after the reroute
+------------------------------
+
+Every reroute moved the worst endpoint, so E9 leaves the routing alone. The
+ECO of E8 now ends in ``eco_route.odb``, and a stage of its own
+(``flow/eco_vt.tcl``) reads that database with its extracted parasitics and
+swaps the gates on every path under 5 ps of setup at SS from the regular to
+the low Vt, or from the low to the super-low Vt while that share stays under
+33%. A gate whose output has less than 15 ps of hold slack is skipped. The
+cells of the three Vt flavors share footprints and pins, so no cell moves and
+no wire changes, and the GDS is streamed again.
+
+The rerun of E8's ECO at 4 threads reproduced its figures (-10.14 ps, TNS
+-43.07 ps). Fourteen gates were swapped (three hold buffers among them), and
+the super-low share stayed at 8.8% of 23,897 cells::
+
+    vt swap: 14 cells, super-low Vt 8.8% of 23897
+    u_depth.test_row[15]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1164.16 1153.68   10.48 (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup SS (ps)
+     - TNS (ps)
+     - hold FF (ps)
+     - sign-off
+   * - E8
+     - -10.14 (sign-off -7.18)
+     - -43.07
+     - +8.06 (sign-off +7.62)
+     - OPEN on slack
+   * - E9
+     - +10.48 (sign-off +10.48)
+     - 0
+     - +8.06 (sign-off +7.62)
+     - PASS, 27 checks
+
+The sign-off run on E9 (``signoff run signoff/dtu_slice.toml -j 6 --record``)
+gave SIGNOFF PASS and wrote the slice's figures to ``runs/signoff.csv``. The
+slice views were written again from E9, so the top is rebuilt on them.
