@@ -53,7 +53,7 @@ model-faults:
 # top is built, since it reads nothing of the top.
 signoff:
 	$(MAKE) final-slice eco-slice
-	$(MAKE) -j 2 signoff-slice final-top
+	$(MAKE) -j 2 signoff-slice eco-top
 	bash scripts/signoff.sh top
 
 signoff-slice:

@@ -35,8 +35,8 @@ Every pin is on M7. The full port list is in Interface, section Ports of
      - L2 write channel
      - 331
    * - north
-     - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``, register
-       port, scan
+     - ``core_clk``, then the register port with ``reg_clk`` and
+       ``reg_rst_n``, then ``core_rst_n`` and scan
      - 122
    * - east, west
      - none

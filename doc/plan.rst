@@ -423,7 +423,11 @@ Slices
   the edge.
 * S0 and S3 take their fragment buses from the south edge straight up over
   themselves on M7. The buses of S1 and S2 also run up over S0 and S3 and
-  continue across the band, with repeaters in the band.
+  continue across the band. The fragment and pass ports have no buffer at
+  the top, since no row lies under the buses: each meets the slice's own port
+  buffer right behind the slice pin. Buffers in the band next to the slice
+  pins were tried (run T10) and cost 41 to 58 ps of setup at the slices'
+  fragment inputs.
 * R180 (S1) and MY (S3) reverse the bit order along the pin edge. Undoing it
   in wiring would need 303 horizontal tracks over the band, about 8 um more
   band height. Instead ``cfg_reverse`` is tied high on S1 and S3 and the
@@ -494,6 +498,13 @@ pin edge, all four orientations put the pins at the same distance from that
 point. The top's own tree is balanced to the slice's insertion delay, taken
 from the slice's timing views. ``reg_clk`` enters on the north edge near
 ``top_regs``.
+
+In ``shift`` one source drives both clock pins, so the two trees must reach
+their registers together, or the register handshake and the scan output of
+the ``reg_clk`` chain miss hold. The ECO of the top therefore puts delay
+buffers of the tree's own cell at the ``reg_clk`` port until the mean arrival
+at the ``reg_clk`` registers is within 12 ps of the ``core_clk`` mean at the
+top's registers, and repairs what hold remains in ``shift``.
 
 In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift`` it is
 left free and timed against the 10 ns clocks, so that shift and capture

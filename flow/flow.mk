@@ -65,14 +65,22 @@ OPENROAD := openroad -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_TCL := flow/load.tcl flow/checks.tcl flow/pins.tcl
 ENV_dtu_slice := LEVEL=dtu_slice BUILD_DIR=$(SLICE_BUILD) SDC_FILE=constraints/dtu_slice.func.sdc \
   NETLIST=$(SLICE_BUILD)/synth.v SIGNAL_LAYERS=M2-M6
-ENV_dtu_top := LEVEL=dtu_top BUILD_DIR=$(TOP_BUILD) SDC_FILE=constraints/dtu_top.func.sdc \
-  NETLIST=$(TOP_BUILD)/synth.v SIGNAL_LAYERS=M2-M7 SLICE_DIR=$(SLICE_BUILD)
+ENV_dtu_top = LEVEL=dtu_top BUILD_DIR=$(TOP_BUILD) SDC_FILE=constraints/dtu_top.func.sdc \
+  NETLIST=$(TOP_BUILD)/synth.v SIGNAL_LAYERS=M2-M7 SLICE_DIR=$(TOP_SLICE_DIR)
 
-# The top reads the slice's views in every stage.
+# The top reads the slice's views in every stage: those of the routed slice after its ECO, or with TOP_SLICE=placed
+# those of the placed slice, so that CI can place the top without routing the slice.
 VIEW_CORNERS := SS TT FF
 SLICE_VIEWS := $(SLICE_BUILD)/dtu_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/dtu_slice_$(corner).lib)
-VIEWS_dtu_top := $(SLICE_VIEWS)
 ROUTED_VIEWS := $(SLICE_BUILD)/routed/dtu_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/routed/dtu_slice_$(corner).lib)
+TOP_SLICE ?= routed
+ifeq ($(TOP_SLICE),placed)
+VIEWS_dtu_top := $(SLICE_VIEWS)
+TOP_SLICE_DIR := $(SLICE_BUILD)
+else
+VIEWS_dtu_top := $(ROUTED_VIEWS)
+TOP_SLICE_DIR := $(SLICE_BUILD)/routed
+endif
 
 define stage
 $(BUILD)/$(1)/$(2).odb: $(3) $$(VIEWS_$(1)) $(6) FORCE
@@ -168,6 +176,15 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb FORCE
 	    -rd in_files="$(GDS_$*)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	    -rd tech_file=$(BUILD)/$*/stream/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py'
 
+$(TOP_BUILD)/eco.gds: $(TOP_BUILD)/eco.odb FORCE
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_gds.log $< $(LEFS_dtu_top) $(GDS_dtu_top) -- bash -c '\
+	  mkdir -p $(TOP_BUILD)/stream && cp $(TOP_BUILD)/eco.def $(TOP_BUILD)/stream/eco.def && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(TOP_BUILD)/stream/klayout.lyt --lef-files $(LEFS_dtu_top) --reference-dir $(TOP_BUILD)/stream && \
+	  GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=dtu_top -rd in_def=$(TOP_BUILD)/stream/eco.def \
+	    -rd in_files="$(GDS_dtu_top)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    -rd tech_file=$(TOP_BUILD)/stream/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py'
+
 final-slice: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.png $(ROUTED_VIEWS)
 final-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 global-route-top: $(TOP_BUILD)/global_route.odb
@@ -186,7 +203,6 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco_route.odb FORCE
 	  env $(ENV_dtu_slice) $(BOTH_CORNERS) FLOW_THREADS=$(ECO_THREADS) \
 	    openroad -no_splash -exit -threads $(ECO_THREADS) flow/eco_vt.tcl
 
-
 $(SLICE_BUILD)/eco.gds: $(SLICE_BUILD)/eco.odb FORCE
 	@$(STAGE) $@ $(SLICE_BUILD)/logs/eco_gds.log $< $(LEFS_dtu_slice) $(GDS_dtu_slice) -- bash -c '\
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -195,8 +211,27 @@ $(SLICE_BUILD)/eco.gds: $(SLICE_BUILD)/eco.odb FORCE
 	    -rd in_files="$(GDS_dtu_slice)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	    -rd tech_file=$(SLICE_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py'
 
-.PHONY: eco-slice
+# The sign-off configuration's feed points of the top's supply, under the bumps, from the top's grid.
+.PHONY: bump-sources
+bump-sources: $(TOP_BUILD)/pdn.odb
+	env BUILD_DIR=$(TOP_BUILD) openroad -no_splash -exit flow/bump_sources.tcl
+
+.PHONY: eco-slice eco-top
 eco-slice: $(SLICE_BUILD)/eco.gds
+
+# The top's ECO has two sessions: the func constraints for the clock delay, hold, setup and design rules, then the
+# shift constraints for the hold paths between the two clock trees, and the full reroute.
+$(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/final.odb FORCE
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_func.log flow/top_eco.tcl flow/eco_steps.tcl $< $(TOP_BUILD)/final.spef $(ROUTED_VIEWS) \
+	  $(FLOW_TCL) $(SDC_dtu_top) -- env $(ENV_dtu_top) $(TOP_CLOCKED) $(OPENROAD) flow/top_eco.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb FORCE
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco.log flow/top_eco_route.tcl flow/eco_steps.tcl $< $(ROUTED_VIEWS) $(FLOW_TCL) \
+	  constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
+	  env $(ENV_dtu_top) $(TOP_CLOCKED) SDC_FILE=constraints/dtu_top.shift.sdc $(OPENROAD) flow/top_eco_route.tcl
+$(TOP_BUILD)/eco.png: $(TOP_BUILD)/eco.odb FORCE
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_image.log flow/image.py $< -- \
+	  klayout -zz -r flow/image.py -rd build=$(TOP_BUILD) -rd layout=eco -rd picture=$@
+eco-top: $(TOP_BUILD)/eco.gds $(TOP_BUILD)/eco.png
 
 # CHECKS
 # It reads the saved databases as they stand and runs no stage.

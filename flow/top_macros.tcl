@@ -73,33 +73,56 @@ foreach inst [instances_of dtu_slice] {
 }
 set east_left [expr {$east_slices + $slice_width}]
 
-# The slice's M6 obstruction, which the top's copy of its LEF leaves out, returns here as an obstruction of the top.
-# It takes the outline of the M5 obstruction, turned with the slice.
-set m6 [[ord::get_db_tech] findLayer M6]
+# SLICE OBSTRUCTIONS
+# The top's copy of the slice LEF has no M6 obstruction, so M6 over each slice is obstructed here at the top. The
+# slice's obstruction on M1 to M5 leaves a strip open along the three edges without pins, where the slice's layout
+# still has shapes, so those strips are obstructed here as well.
+proc turned {inst box} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign $box x1 y1 x2 y2
+  switch [$inst getOrient] {
+    R0 { set box [list $x1 $y1 $x2 $y2] }
+    MX { set box [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] }
+    MY { set box [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] }
+    R180 { set box [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] }
+  }
+  set origin [$inst getBBox]
+  lassign $box x1 y1 x2 y2
+  return [list [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}] [expr {[$origin xMin] + $x2}] \
+    [expr {[$origin yMin] + $y2}]]
+}
+
+set tech [ord::get_db_tech]
 foreach inst [instances_of dtu_slice] {
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
-  set obstruction {}
+  set inner {}
   foreach box [$master getObstructions] {
     if {[[$box getTechLayer] getName] eq "M5"} {
-      set obstruction [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set inner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  if {$obstruction eq ""} {
+  if {$inner eq ""} {
     error "slice master has no M5 obstruction"
   }
-  lassign $obstruction x1 y1 x2 y2
-  switch [$inst getOrient] {
-    R0 { set turned [list $x1 $y1 $x2 $y2] }
-    MX { set turned [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] }
-    MY { set turned [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] }
-    R180 { set turned [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] }
+  lassign $inner x1 y1 x2 y2
+  set strips {}
+  foreach strip [list [list 0 0 $x1 $height] [list $x2 0 $width $height] [list 0 0 $width $y1] \
+      [list 0 $y2 $width $height]] {
+    lassign $strip left bottom right top
+    if {$right > $left && $top > $bottom} {
+      lappend strips $strip
+    }
   }
-  lassign $turned x1 y1 x2 y2
-  set origin [$inst getBBox]
-  odb::dbObstruction_create $block $m6 [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}] \
-    [expr {[$origin xMin] + $x2}] [expr {[$origin yMin] + $y2}]
+  foreach layer {M1 M2 M3 M4 M5} {
+    foreach strip $strips {
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}[turned $inst $strip]
+    }
+  }
+  odb::dbObstruction_create $block [$tech findLayer M6] {*}[turned $inst [list 0 0 $width $height]]
 }
 
 # MAPPING AND RESIDENCY
@@ -161,7 +184,8 @@ foreach inst [instances_of fakeram7_256x256] orientation {MY R0 MY R0} \
 
 # CHANNEL
 # The channel between the slice columns stays plain. A soft blockage keeps the placer's cells out of it while
-# clock and repair buffers may still use it.
+# clock and repair buffers may still use it. The port buffers of the fragment buses, which global placement put there
+# (run T9), are placed in the band by the grid stage.
 foreach {bottom top} [list $core_bottom [expr {$core_bottom + $slice_height}] $north_slices $core_top] {
   set blockage [odb::dbBlockage_create $block [expr {round(($core_left + $slice_width) * $dbu)}] \
     [expr {round($bottom * $dbu)}] [expr {round($east_slices * $dbu)}] [expr {round($top * $dbu)}]]

@@ -39,19 +39,49 @@ set l2 [ports_in_order {l2_rd_req_valid l2_rd_req_ready l2_rd_req_addr l2_rd_req
 place_pin_row $l2 {M7} $east_left [expr {[microns [$die xMax]] - $margin}] 0
 
 # NORTH EDGE
-# core_clk enters above the channel between the slice columns, scan and the core reset over the east slice column,
-# and the register port over the western bounds channel, where the register logic sits.
+# core_clk enters above the channel between the slice columns and the register port over the western bounds
+# channel, where the register logic sits. Scan and the core reset follow it to the east, over rows: above the slices
+# a repair buffer on a scan input found no row within reach (run T10).
 set channel_left [microns [[[slice u_slice1] getBBox] xMax]]
 set channel_right [microns [[[slice u_slice2] getBBox] xMin]]
 place_pin_row {core_clk} {M7} $channel_left $channel_right $top
-place_pin_row [ports_in_order {core_rst_n scan_en scan_in scan_out}] {M7} $channel_right $east_left $top
 set register [ports_in_order {reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr reg_wdata reg_rdata}]
 place_pin_row $register {M7} $east_left [expr {$east_left + 60}] $top
+place_pin_row [ports_in_order {core_rst_n scan_en scan_in scan_out}] {M7} [expr {$east_left + 62}] \
+  [expr {[microns [$die xMax]] - $margin}] $top
 
 foreach bterm [$block getBTerms] {
   if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
     error "pin [$bterm getName] has no place"
   }
 }
+
+# PORT BUFFERS
+# Every port gets a buffer except the fragment and pass ports, which meet the slices' own port buffers right behind
+# the slice pins. No row lies under those buses, and buffers in the band next to the slice pins (run T10) took 41 to
+# 58 ps of setup at the slices' fragment inputs and crowded the band's first rows. The case on scan_en hides its port
+# from buffer_ports.
+set_dont_use $::env(DONT_USE)
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
+set slice_side {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^(frag|pass)\d} [$bterm getName]]} {
+        lappend slice_side [$inst getName]
+      }
+    }
+  }
+}
+if {![llength $slice_side]} {
+  error "buffer_ports gave the fragment and pass ports no buffer"
+}
+remove_buffers {*}$slice_side
+puts "port buffers: [llength $slice_side] taken off the fragment and pass ports"
 
 save_stage pins

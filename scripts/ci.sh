@@ -40,6 +40,8 @@ signoff_step slice-function run signoff/dtu_slice.toml --only lock,design,bench,
 step fourstate bash scripts/fourstate.sh
 
 # FLOW THROUGH PLACEMENT
+# The top is placed with the placed slice's views, since CI does not route the slice.
+export TOP_SLICE=placed
 step slice-flow make ci-flow
 step place make place-slice abstract-slice place-top
 step floorplan-check make check-floorplan

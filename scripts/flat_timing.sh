@@ -17,7 +17,7 @@ export FLAT_REPORTS=build/flat_timing/$level
 # INPUTS
 inputs=("$SLICE_DIR/eco.v" "$SLICE_DIR/eco.spef")
 if [ "$level" = top ]; then
-  inputs+=("$TOP_DIR/final.v" "$TOP_DIR/final.spef" constraints/dtu_top.common.sdc constraints/dtu_top.func.sdc
+  inputs+=("$TOP_DIR/eco.v" "$TOP_DIR/eco.spef" constraints/dtu_top.common.sdc constraints/dtu_top.func.sdc
     constraints/dtu_top.shift.sdc)
 else
   inputs+=(constraints/dtu_slice.common.sdc constraints/dtu_slice.func.sdc constraints/dtu_slice.shift.sdc)

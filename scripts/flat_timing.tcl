@@ -25,7 +25,7 @@ read_liberty $lib/fakeregfile_128x64.lib
 set link_make_black_boxes 0
 read_verilog $slice_dir/eco.v
 if {$level eq "top"} {
-  read_verilog $top_dir/final.v
+  read_verilog $top_dir/eco.v
   link_design dtu_top
   set slices {}
   foreach cell [get_cells -filter "ref_name == dtu_slice" *] {
@@ -43,7 +43,7 @@ if {$level eq "top"} {
 # PARASITICS
 proc read_parasitics {} {
   if {$::level eq "top"} {
-    read_spef $::top_dir/final.spef
+    read_spef $::top_dir/eco.spef
     foreach slice $::slices {
       read_spef -path $slice $::slice_dir/eco.spef
     }

@@ -21,13 +21,13 @@ shift_level() {
   local netlists=("$dir/$level.v")
   local reports=("build/$level/scan_chains.txt")
 
-  if [ ! -f "build/$level/final.odb" ]; then
-    echo "no final database build/$level/final.odb"
+  if [ ! -f "build/$level/eco.odb" ]; then
+    echo "no database after the ECO, build/$level/eco.odb"
     return 1
   fi
   if [ "$level" = dtu_top ]; then
-    if [ ! -f build/dtu_slice/final.odb ]; then
-      echo "no final database build/dtu_slice/final.odb for the slices"
+    if [ ! -f build/dtu_slice/eco.odb ]; then
+      echo "no database after the ECO, build/dtu_slice/eco.odb for the slices"
       return 1
     fi
     netlists+=("$dir/dtu_slice.v")
@@ -42,9 +42,9 @@ shift_level() {
 
   rm -rf "$dir"
   mkdir -p "$dir"
-  write_netlist "build/$level/final.odb" "$dir/$level.v" || { echo "openroad could not write the netlist, see $dir/$level.log"; return 1; }
+  write_netlist "build/$level/eco.odb" "$dir/$level.v" || { echo "openroad could not write the netlist, see $dir/$level.log"; return 1; }
   if [ "$level" = dtu_top ]; then
-    write_netlist build/dtu_slice/final.odb "$dir/dtu_slice.v" || { echo "openroad could not write the slice netlist"; return 1; }
+    write_netlist build/dtu_slice/eco.odb "$dir/dtu_slice.v" || { echo "openroad could not write the slice netlist"; return 1; }
   fi
 
   # An order that differs from the chain report fails the level, but the simulation still runs.

@@ -1,0 +1,80 @@
+source flow/load.tcl
+source flow/checks.tcl
+source flow/eco_steps.tcl
+set ::clock_tree_built 1
+# This session reads the shift constraints, in which one clock drives both clock pins.
+open_stage eco_func
+
+set signal_layers $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $signal_layers -clock [regsub {^M\d} $signal_layers M4]
+set_dont_use $::env(DONT_USE)
+set_propagated_clock [all_clocks]
+set reports $::build/reports
+set block [ord::get_db_block]
+
+# SHIFT HOLD
+# Paths between the two clock trees have hold checks in shift only: the register handshake and the reg_clk chain's
+# scan output. The ECO's first session balanced the trees, and what remains is repaired here.
+estimate_parasitics -placement
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+report_to $reports/eco_shift_before.txt {
+  report_slacks
+}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+puts "shift hold: [llength $new_cells] buffers"
+legalize_only $new_cells
+
+# ROUTE
+# Every signal wire is removed and the whole top is routed again, as in the slice's ECO.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL
+fill_rows
+check_supply
+
+# SLICE MASTER
+# The router read the slice without its M6 obstruction (see load.tcl). The master gets it back from the slice's LEF,
+# so that the database's slice is the slice's LEF.
+set stream [open $::env(SLICE_DIR)/dtu_slice.lef]
+set text [read $stream]
+close $stream
+if {![regexp {\n  OBS\n(?:.*\n)*?    LAYER M6 ;\n((?:     RECT [^\n]*\n)+)} $text -> rects]} {
+  error "no M6 obstruction in $::env(SLICE_DIR)/dtu_slice.lef"
+}
+set master [[ord::get_db] findMaster dtu_slice]
+set m6 [[ord::get_db_tech] findLayer M6]
+set dbu [$block getDbUnitsPerMicron]
+foreach {- x1 y1 x2 y2} [string map {; ""} $rects] {
+  odb::dbBox_create $master $m6 {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+}
+
+# DATABASE
+# Written before extraction, which drops the router's patches.
+save_stage eco
+write_def $build/eco.def
+write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build/eco.v
+
+# EXTRACTED TIMING AFTER, IN SHIFT
+extract_to $build/eco.spef
+report_to $reports/eco_shift_summary.txt {
+  report_slacks
+  report_design_area
+}
