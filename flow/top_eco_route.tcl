@@ -18,19 +18,24 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 report_to $reports/eco_shift_before.txt {
   report_slacks
 }
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+
+# DESIGN RULES
+# Without this pass the hold buffers and the reroute left 111 pins over the slew limit, up to 864 ps (run T10).
+repair_design -slew_margin 20 -cap_margin 20
 set new_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend new_cells [$inst getName]
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend new_cells $name
   }
 }
-puts "shift hold: [llength $new_cells] buffers"
+puts "shift hold and design rules: [llength $new_cells] new cells"
 legalize_only $new_cells
 
 # ROUTE
