@@ -8,9 +8,10 @@ over its area, M1 to M7 for signals and M8 and M9 for its supply, so the
 chip routes nothing across it. It is placed with its south edge against the
 raster crossbar and its L2 channels.
 
-The design is not signed off. The views listed at the end are preliminary
-until the sign-off runs pass at every level, and none of them has been built
-yet.
+The design is not signed off. The slice is, and its GDS, LEF and Liberty
+views come from ``make eco-slice`` and ``make abstract-slice``. The top's GDS
+comes from ``make eco-top`` but misses its targets, so every view of the top
+listed at the end is preliminary.
 
 Pins and edges
 --------------
@@ -188,7 +189,10 @@ chip's bump map must give at least this density over the block. The static
 IR limit of 3% per rail is taken from the bump sites down (2.4% in the top
 grid and 0.6% in each slice), so any drop above the bumps is the chip's. For
 IR analysis the macros are taken at 3 mW per 128x64, 2 mW per 256x64 and
-5 mW per 256x256. No IR run has been made yet.
+5 mW per 256x256. The grid's feed points for the IR analysis are in
+``signoff/dtu_top.toml``, 8 points under each bump, written by
+``flow/bump_sources.tcl``. The top's own drop is still over its share (see
+the README).
 
 Scan
 ----

@@ -926,8 +926,16 @@ points under a 16 um pad. At about 2.9 W/mm2 over the slices, 22 mW and
 34 mA a slice, one bump site carries about 7.4 mA of one rail. Fed from 50 um
 bumps as single points, the top was estimated to drop about 4.9%, which is
 why the pitch and the pad model were chosen. For the IR analysis the macros
-are taken at 3 mW per 128x64, 2 mW per 256x64 and 5 mW per 256x256. No IR
-run has been made yet.
+are taken at 3 mW per 128x64, 2 mW per 256x64 and 5 mW per 256x256.
+
+M8 and M9 carry supply only and are filled with straps 1.8 um wide every
+8 um per rail, the widest that needs no double cut, so the bump current
+spreads over two nearly solid layers and an M7 strap is never more than 4 um
+from an M8 strap of its rail. Sign-off feeds each rail at its 45 bumps, each
+as 8 points on the M9 straps under the pad (``flow/bump_sources.tcl``). The
+slice reads 0.37% and 0.33% (run E9) and the top 2.61% and 2.98% (run T11),
+over their shares; the M7 straps every 10.8 um over the slices are the next
+step.
 
 Verification
 ------------

@@ -388,6 +388,76 @@ counts the router's violations.
      - 0 slice, 3 top
      - --
      - `First make signoff run <signoff_run.rst>`_
+   * - T9
+     - before ``a97784a``
+     - top
+     - global route (stopped): port buffers in the channel
+     - --
+     - --
+     - --
+     - extra iterations
+     - --
+     - --
+     - `Top, second pass <top_second_pass.rst>`_
+   * - T10
+     - before ``a97784a``
+     - top
+     - global route, port buffers in the band
+     - -58.66
+     - -459.58
+     - -1.01
+     - 0 (after 30 extra iterations)
+     - --
+     - 47,841
+     - `Top, second pass <top_second_pass.rst>`_
+   * - T10
+     - before ``a97784a``
+     - top
+     - ECO, partial sign-off
+     - -199.44
+     - --
+     - -9.09 (func FF), shift SS passes
+     - 0
+     - 8
+     - 47,963
+     - `Top, second pass <top_second_pass.rst>`_
+   * - T11
+     - ``a97784a``
+     - top
+     - global route, no buffers on the slice buses
+     - -61.26
+     - -635.23
+     - -35.40
+     - 0 (after extra iterations)
+     - --
+     - --
+     - `Top, second pass <top_second_pass.rst>`_
+   * - T11
+     - ``a97784a``
+     - top
+     - final, extracted
+     - -49.57
+     - -1,323.62
+     - -32.51
+     - 0
+     - 5
+     - 47,666
+     - `Top, second pass <top_second_pass.rst>`_
+   * - T11
+     - ``76cfc92``
+     - top
+     - ECO, sign-off of the layout and timing checks
+     - -108.5 (output -165.9)
+     - --
+     - -1.7 func FF, -14.5 shift SS
+     - 0
+     - 5
+     - --
+     - `Top, second pass <top_second_pass.rst>`_
+
+Run C10 repeats the CI sequence in a clean clone at ``76cfc92``, after the
+top's second pass and the slice's Vt swaps: 9 steps passed, 0 failed, in
+13 min 37 s.
 
 Run C4 repeats the CI sequence in a clean clone at ``1b952fa``, after the
 top's floorplan change and the slice's new straps: 9 steps passed, 0 failed,
