@@ -154,6 +154,7 @@ What T11 traded: the new L2 port buffers and the full reroute cost the L2
 paths up to 166 ps, and the scan pins, now east of the register port, reach
 ``u_slice1`` 99 ps late in flat timing. The router's 5 violations sit against
 the obstructions that the top added for LVS, next to slice pins and at a
-slice's east edge. The bench, coverage, mutant and gate-level checks of the
-top were not run on T11; they depend on the RTL, which did not change, and CI
-runs the first three.
+slice's east edge. A second run (``--only gatesim,equiv --out build/signoff/t11_logic``)
+passed both: 24 of 24 gate-level tests and 6 of 6 equivalence items. The
+bench, coverage and mutant checks of the top were not run on T11; they read
+the RTL, which did not change, and CI runs them.

@@ -6,7 +6,7 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` after its ECO (run T11): the four slices in the west, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**The design is not signed off.** The slice is signed off: `signoff` gives SIGNOFF PASS on `dtu_slice` (run E9, [runs/slice_ir.rst](runs/slice_ir.rst)). The top is routed to GDS with its ECO (run T11, [runs/top_second_pass.rst](runs/top_second_pass.rst)) and still misses setup, IR drop, port skew, slews, port buffers on the slice buses and 5 router violations; flat timing and the total IR drop miss too. Every miss stands in `signoff/pending` with its figure and cause. The top's figures below come from a sign-off run of the layout and timing checks only (`--only`, see the record); the bench, coverage and mutant checks of the top were last run in M1 and run in CI. `make signoff` has not yet run from end to end in one piece. The RTL was frozen at `1bdf347`; the bounds merge changed after freeze, with the report that called for it (see the plan, RTL freeze).
+**The design is not signed off.** The slice is signed off: `signoff` gives SIGNOFF PASS on `dtu_slice` (run E9, [runs/slice_ir.rst](runs/slice_ir.rst)). The top is routed to GDS with its ECO (run T11, [runs/top_second_pass.rst](runs/top_second_pass.rst)) and still misses setup, IR drop, port skew, slews, port buffers on the slice buses and 5 router violations; flat timing and the total IR drop miss too. Every miss stands in `signoff/pending` with its figure and cause. The top's figures below come from a sign-off run of the layout and timing checks only (`--only`, see the record); the top's gate-level tests and equivalence pass on T11, and its bench, coverage and mutant checks were last run in full in M1 and run in CI. `make signoff` has not yet run from end to end in one piece. The RTL was frozen at `1bdf347`; the bounds merge changed after freeze, with the report that called for it (see the plan, RTL freeze).
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ The picture is the routed `dtu_top` after its ECO (run T11): the four slices in 
 | layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases | M1 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.37% VDD, 0.33% VSS; top 2.61% and 2.98% fed at the bumps; total 2.98% and 3.31% | E9, T11 |
 | port budgets | one set holds in all four placements | not yet: flat timing misses setup from the scan inputs into `u_slice1` (-99 ps) and hold into the bounds unit at FF (-2.6 ps) | T11 (flat timing) |
-| gate-level simulation | every test at every start state | slice 24 of 24; top passes gatesim alone after the slice assertions were armed by reset | E9, M1 |
+| gate-level simulation | every test at every start state | slice 24 of 24; top 24 of 24 on the ECO netlist, and equivalence passes | E9, T11 |
 | bench coverage | 90% of lines and branches | top 99.4% lines, 99.0% branches; slice 100% and 100% | E9, M1 |
 | bench mutants | 26 of 30, 14 of 20 control | pass at both levels (top 28 of 30 and 18 of 20) | E9, M1 |
 | DRC, LVS, routing | clean | slice: 0 router violations, DRC and LVS pass (ASAP7 has no antenna rules); top: LVS passes, 5 router violations, DRC in the record of T11 | E9, T11 |
