@@ -26,7 +26,7 @@ The picture is the routed `dtu_top` after its ECO (run T11): the four slices in 
 | gate-level simulation | every test at every start state | slice 24 of 24; top 24 of 24 on the ECO netlist, and equivalence passes | E9, T11 |
 | bench coverage | 90% of lines and branches | top 99.4% lines, 99.0% branches; slice 100% and 100% | E9, M1 |
 | bench mutants | 26 of 30, 14 of 20 control | pass at both levels (top 28 of 30 and 18 of 20) | E9, M1 |
-| DRC, LVS, routing | clean | slice: 0 router violations, DRC and LVS pass (ASAP7 has no antenna rules); top: LVS passes, 5 router violations, DRC in the record of T11 | E9, T11 |
+| DRC, LVS, routing | clean | slice: 0 router violations, DRC and LVS pass (ASAP7 has no antenna rules); top: DRC and LVS pass (the deck ran on 152 of 760 windows, as sign-off samples them), 5 router violations | E9, T11 |
 | scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | T11 |
 | flat timing across both levels | every target | fails in both modes, figures in `signoff/pending` | T11 |
 
