@@ -458,6 +458,8 @@ counts the router's violations.
 Run C10 repeats the CI sequence in a clean clone at ``76cfc92``, after the
 top's second pass and the slice's Vt swaps: 9 steps passed, 0 failed, in
 13 min 37 s.
+Run C11 repeats it at ``4ff8297``, with the records of T11: 9 steps passed,
+0 failed, in 11 min 45 s.
 
 Run C4 repeats the CI sequence in a clean clone at ``1b952fa``, after the
 top's floorplan change and the slice's new straps: 9 steps passed, 0 failed,
