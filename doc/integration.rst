@@ -36,8 +36,9 @@ Every pin is on M7. The full port list is in Interface, section Ports of
      - L2 write channel
      - 331
    * - north
-     - ``core_clk``, then the register port with ``reg_clk`` and
-       ``reg_rst_n``, then ``core_rst_n`` and scan
+     - ``scan_in`` and ``scan_out`` 0 to 7, ``core_clk``, ``scan_in`` and
+       ``scan_out`` 8 to 15, then the register port with ``reg_clk`` and
+       ``reg_rst_n``, then ``core_rst_n``, ``scan_en`` and chains 16 to 18
      - 122
    * - east, west
      - none
@@ -46,7 +47,9 @@ Every pin is on M7. The full port list is in Interface, section Ports of
 Each fragment group lies under the column of its slice and runs straight up
 to it. The order on the south edge is the crossbar's and is fixed.
 ``core_clk`` enters on the north edge about 111.25 um from the west corner
-(estimate), above the channel between the slice columns.
+(estimate), above the channel between the slice columns. The scan pins of
+the chains that run through the slices (0 to 15) flank it over the same
+channel.
 
 Crossbar
 --------

@@ -453,7 +453,11 @@ Top
 * The four bounds macros stand in one row at the north-east, in two facing
   pairs with ``top_bounds`` in the two channels. ``top_regs`` sits at the
   north end of the western channel, near the register pins.
-* The L2 logic owns the south-east, next to the L2 pins.
+* The L2 logic owns the south-east, next to the L2 pins. The 595 registers
+  within two gates of an L2 pin are placed in the rows nearest their pins
+  and fixed before global placement. Left to the placer in run T11, they
+  stood up to 200 um from their pins, and the path from
+  ``u_l2_wr.l2_wr_addr[37]`` to its pin took 555 ps of a 420 ps budget.
 * Along the pin edge of every mapping, residency and bounds macro there is
   room for about five hold buffers on each input.
 * The top routes signals up to M7, over the slices too, and uses M8 and M9
@@ -505,6 +509,14 @@ the ``reg_clk`` chain miss hold. The ECO of the top therefore puts delay
 buffers of the tree's own cell at the ``reg_clk`` port until the mean arrival
 at the ``reg_clk`` registers is within 12 ps of the ``core_clk`` mean at the
 top's registers, and repairs what hold remains in ``shift``.
+
+The tree builder balances a gated subtree only as far as its gate. The port
+registers of the L2 write data, all behind one gate, were clocked 63 ps
+ahead of the ``core_clk`` mean in run T11, where 50 ps is allowed. The ECO
+puts buffers of the tree's cell at the output of each gate whose port
+registers arrive more than 20 ps early, until they are within 8 ps. It also
+moves a register that stands far from its leaf buffer (more than 45 ps of
+clock slew at SS) to the nearest leaf of the same gate.
 
 In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift`` it is
 left free and timed against the 10 ns clocks, so that shift and capture

@@ -219,15 +219,19 @@ bump-sources: $(TOP_BUILD)/pdn.odb
 .PHONY: eco-slice eco-top
 eco-slice: $(SLICE_BUILD)/eco.gds
 
-# The top's ECO has two sessions: the func constraints for the clock delay, hold, setup and design rules, then the
-# shift constraints for the hold paths between the two clock trees, and the full reroute.
+# The top's ECO has three sessions: the func constraints for the clock delays, hold, setup and design rules, then the
+# shift constraints for the hold paths between the two clock trees and the full reroute, then the slice's Vt swaps
+# with the func constraints.
 $(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/final.odb FORCE
 	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_func.log flow/top_eco.tcl flow/eco_steps.tcl $< $(TOP_BUILD)/final.spef $(ROUTED_VIEWS) \
 	  $(FLOW_TCL) $(SDC_dtu_top) -- env $(ENV_dtu_top) $(TOP_CLOCKED) $(OPENROAD) flow/top_eco.tcl
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_func.odb FORCE
-	@$(STAGE) $@ $(TOP_BUILD)/logs/eco.log flow/top_eco_route.tcl flow/eco_steps.tcl $< $(ROUTED_VIEWS) $(FLOW_TCL) \
-	  constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
+$(TOP_BUILD)/eco_route.odb: $(TOP_BUILD)/eco_func.odb FORCE
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_route.log flow/top_eco_route.tcl flow/eco_steps.tcl $< $(ROUTED_VIEWS) \
+	  $(FLOW_TCL) constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
 	  env $(ENV_dtu_top) $(TOP_CLOCKED) SDC_FILE=constraints/dtu_top.shift.sdc $(OPENROAD) flow/top_eco_route.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_route.odb FORCE
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_vt.log flow/eco_vt.tcl flow/eco_steps.tcl $< $(ROUTED_VIEWS) $(FLOW_TCL) \
+	  $(SDC_dtu_top) -- env $(ENV_dtu_top) $(TOP_CLOCKED) $(OPENROAD) flow/eco_vt.tcl
 $(TOP_BUILD)/eco.png: $(TOP_BUILD)/eco.odb FORCE
 	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_image.log flow/image.py $< -- \
 	  klayout -zz -r flow/image.py -rd build=$(TOP_BUILD) -rd layout=eco -rd picture=$@

@@ -50,33 +50,164 @@ while {$reg_mean < $core_mean - 12 && $count < 40} {
 puts [format "reg_clk delay: %d buffers, mean arrival %.1f ps against core_clk %.1f ps (was %.1f)" $count $reg_mean \
   $core_mean $start_mean]
 
+# GATED PORT REGISTERS
+# The tree builder balances a gated subtree only to its gate, and the L2 write data registers behind their gate were
+# clocked 63 ps ahead of the core_clk mean, against the 50 ps that the port registers may differ (run T11). Each gate
+# whose port registers arrive more than 20 ps early gets buffers of the tree's cell at its output until they are
+# within 8 ps.
+# Clock gate or, for an ungated pin, clock port behind a clock pin.
+proc upstream_gate {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      return [get_full_name [get_ports -quiet -of_objects $net]]
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [get_full_name $cell]
+    }
+    set input [get_pins -quiet [get_full_name $cell]/A]
+    if {![llength $input]} {
+      return ""
+    }
+    set net [get_nets -of_objects $input]
+  }
+  return ""
+}
+# Midway between the latest arrival (slow corner) and the earliest (fast corner). Port registers are compared
+# with all registers of core_clk on this same measure.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set l2_inputs [get_ports {l2_rd_req_ready l2_rd_rsp_valid l2_rd_rsp_data* l2_rd_rsp_id* l2_rd_rsp_last l2_wr_ready}]
+set l2_outputs [get_ports {l2_rd_req_valid l2_rd_req_addr* l2_rd_req_len* l2_rd_req_id* l2_rd_rsp_ready l2_wr_valid
+  l2_wr_addr* l2_wr_data* l2_wr_strb* l2_wr_last}]
+set port_cells [concat [get_cells -quiet -of_objects [get_fanout -from $l2_inputs -endpoints_only -flat]] \
+  [get_cells -quiet -of_objects [get_fanin -to $l2_outputs -startpoints_only -flat]]]
+set gated [dict create]
+foreach cell [lsort -unique [lmap cell $port_cells {get_full_name $cell}]] {
+  set clock [get_pins -quiet $cell/CLK]
+  if {![llength $clock]} continue
+  set gate [upstream_gate $clock]
+  if {[llength [get_cells -quiet $gate]]} {
+    dict lappend gated $gate $clock
+  }
+}
+set core_clocks {}
+foreach pin [get_pins -hier */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match SDF* [get_property $cell ref_name]] && [upstream_gate $pin] ne "reg_clk"} {
+    lappend core_clocks $pin
+  }
+}
+set core_mean [mean_arrival $core_clocks]
+dict for {gate clocks} $gated {
+  set start [mean_arrival $clocks]
+  set count 0
+  while {[mean_arrival $clocks] < $core_mean - 20 && $count < 4} {
+    set output [get_nets -of_objects [get_pins $gate/GCLK]]
+    set loads [get_pins -of_objects $output -filter direction==input]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -buffer_name gatedelay_${count}_[regsub -all {\W} $gate _]
+    [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [lindex $loads 0]]]] setSigType CLOCK
+    incr count
+    if {[mean_arrival $clocks] >= $core_mean - 8} break
+  }
+  puts [format "gate %s: %d port registers, %d buffers, mean %.1f ps (was %.1f) against %.1f ps" $gate \
+    [llength $clocks] $count [mean_arrival $clocks] $start $core_mean]
+}
+
+# FAR CLOCK SINKS
+# A register that placement took far from its leaf buffer sees a slow clock edge: u_xlat.rsp_valid[1] stood 80 um
+# from its leaf and saw 79.6 ps at typical, against the 60 ps that a clock pin may see (run T11). Such a register
+# moves to the nearest leaf buffer of the same gating.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set blocks [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {[[$iterm getInst] getMaster] isBlock}]
+  if {1 in $blocks} continue
+  dict lappend leaves [upstream_gate [get_pins [$inst getName]/Y]] $inst
+}
+set moved 0
+foreach pin [get_pins -hier */CLK] {
+  if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < 45} continue
+  set cell [get_cells -of_objects $pin]
+  if {![string match SDF* [get_property $cell ref_name]]} continue
+  set gate [upstream_gate $pin]
+  if {![dict exists $leaves $gate]} continue
+  set inst [sta::sta_to_db_inst $cell]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf [dict get $leaves $gate] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  set leaf [lindex $best 1]
+  set iterm [$inst findITerm CLK]
+  set old [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect [[$leaf findITerm Y] getNet]
+  puts [format "clock sink %s: %s to %s, %.1f um" [get_full_name $cell] $old [$leaf getName] \
+    [microns [lindex $best 0]]]
+  incr moved
+}
+puts "far clock sinks: $moved moved"
+
 # DESIGN RULES
 repair_design -slew_margin 10 -cap_margin 10
 
 # HOLD
 # Flat timing of run M1 read hold from the slices' outputs into u_bounds up to 28 ps worse at FF than the top did
 # with the slices' views. The slices' early arcs are therefore taken 10 points faster here.
-set_timing_derate -early -cell_delay 0.85 [get_cells u_slice*]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 10
-set_case_analysis 0 [get_ports scan_en]
-set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
+proc repair_func_hold {} {
+  set_timing_derate -early -cell_delay 0.85 [get_cells u_slice*]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 10
+  set_case_analysis 0 [get_ports scan_en]
+  set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
+}
+repair_func_hold
 
 # SETUP
-# The whole top is routed again after the ECO, so setup repair may also buffer: the scan inputs, which enter east of
-# the register port, reach the west slices over about 250 um and missed by 61 ps at global routing in run T11.
+# The whole top is routed again after the ECO, so setup repair may also buffer.
 repair_timing -setup -setup_margin 15 -skip_gate_cloning -max_passes 50
 
 # LEGALIZATION
 # Only the new and resized cells move.
-set new_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend new_cells $name
+proc changed_cells {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name] || [dict get $::before $name] ne [[$inst getMaster] getName]} {
+      lappend names $name
+    }
   }
+  return $names
 }
+set new_cells [changed_cells]
 puts "top ECO: [llength $new_cells] new or resized cells"
+legalize_only $new_cells
+
+# SECOND SETUP PASS
+# The repairs above saw no wire on the nets that they made, and the legalizer may take a buffer far from its net, so
+# setup, hold and design rules are repaired once more on placement estimates, which the whole reroute replaces
+# anyway. In run T11 setup fell from +8 ps on the ECO's estimate to -108.5 ps after the reroute.
+estimate_parasitics -placement
+report_to $reports/eco_func_estimate.txt {
+  report_slacks
+}
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 15 -skip_gate_cloning -max_passes 50
+repair_func_hold
+set new_cells [changed_cells]
+puts "top ECO, second pass: [llength $new_cells] new or resized cells"
 legalize_only $new_cells
 
 report_to $reports/eco_func_summary.txt {

@@ -117,9 +117,26 @@ foreach inst [instances_of dtu_slice] {
       lappend strips $strip
     }
   }
-  foreach layer {M1 M2 M3 M4 M5} {
+  foreach layer {M1 M2 M3 M4} {
     foreach strip $strips {
       odb::dbObstruction_create $block [$tech findLayer $layer] {*}[turned $inst $strip]
+    }
+  }
+  # On M5, the layer of the slice pins, the strips stop 0.3 um short of the pin edge. The first pin of the edge lies
+  # 0.048 um from the strip, and the router's access to frag_valid left a spacing violation there on every copy
+  # (run T11).
+  set trim [expr {round(0.3 * $dbu)}]
+  foreach strip $strips {
+    lassign $strip left bottom right top
+    if {$y2 == $height} {
+      set top [expr {min($top, $height - $trim)}]
+    } elseif {$y1 == 0} {
+      set bottom [expr {max($bottom, $trim)}]
+    } else {
+      error "slice pins are not on the north or south edge of the slice master"
+    }
+    if {$top > $bottom} {
+      odb::dbObstruction_create $block [$tech findLayer M5] {*}[turned $inst [list $left $bottom $right $top]]
     }
   }
   odb::dbObstruction_create $block [$tech findLayer M6] {*}[turned $inst [list 0 0 $width $height]]

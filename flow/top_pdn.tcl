@@ -11,7 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M8 and M9 carry supply only, so they are filled with straps at the widest that needs no double cut. The bumps
 # feed M9 and sit 40 um apart on each rail, so the current spreads over those two layers, and the M7 straps carry it
-# no more than 4 um to the nearest M8 strap of their rail.
+# no more than 4 um to the nearest M8 strap of their rail. M7 straps every 5.4 um (run T12) left too few M7 tracks
+# for the fragment buses at the east end of u_slice3, and global routing failed there.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -39,5 +40,131 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 check_supply
+
+# L2 PORT REGISTERS
+# Global placement put port registers of the L2 channels next to the logic that feeds them, up to 200 um from their
+# pins, and the output path of l2_wr_addr[37] then took 555 ps of its 420 ps budget (run T11). Every register within
+# two gates of an L2 pin is therefore placed in the rows nearest its pin and fixed before global placement. A register
+# that several pins reach belongs to the pin that reaches the fewest.
+set block [ord::get_db_block]
+proc is_register {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+set reached [dict create]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match l2_* $port]} continue
+  dict set reached $port {}
+  if {[$bterm getIoType] eq "INPUT"} {
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+          if {[is_register $inst]} {
+            dict lappend reached $port $inst
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  } else {
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      if {[is_register $driver]} {
+        dict lappend reached $port $driver
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+set owner [dict create]
+foreach port [lsort -command {apply {{a b} {
+    expr {[llength [dict get $::reached $a]] - [llength [dict get $::reached $b]]}}}} [dict keys $reached]] {
+  foreach inst [dict get $reached $port] {
+    if {![dict exists $owner $inst]} {
+      set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      dict set owner $inst [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+
+# Rows are filled from the south edge up, each register going to the row and free site nearest its pin, past the
+# tap cells already placed.
+set core [$block getCoreArea]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [$core yMin] + 20000 && [$box xMax] > [lindex [lsort -integer [dict values $owner]] 0]} {
+    lappend rows $row
+  }
+}
+set cursor [dict create]
+set taps [dict create]
+foreach row $rows {
+  dict set cursor $row [[$row getBBox] xMin]
+  dict set taps $row {}
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach row $rows {
+    if {[[$row getBBox] yMin] == [$box yMin]} {
+      dict lappend taps $row [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set site [[[lindex $rows 0] getSite] getWidth]
+set worst 0
+foreach inst [lsort -command {apply {{a b} {expr {[dict get $::owner $a] - [dict get $::owner $b]}}}}     [dict keys $owner]] {
+  set target [dict get $owner $inst]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row $rows {
+    set box [$row getBBox]
+    # Pins at the ends of the row leave room for the end caps.
+    set x [expr {max([dict get $cursor $row], min($target - $width / 2, [$box xMax] - 2 * $width))}]
+    set x [expr {[$box xMin] + $site * int(ceil(double($x - [$box xMin]) / $site))}]
+    foreach tap [lsort -integer -index 0 [dict get $taps $row]] {
+      lassign $tap left right
+      if {$x < $right && $x + $width > $left} {
+        set x [expr {[$box xMin] + $site * int(ceil(double($right - [$box xMin]) / $site))}]
+      }
+    }
+    if {$x + $width > [$box xMax]} continue
+    set cost [expr {abs($x + $width / 2 - $target) + ([$box yMin] - [$core yMin])}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $row $x]
+    }
+  }
+  if {$best eq ""} {
+    error "no row left for port register [$inst getName]"
+  }
+  lassign $best cost row x
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  dict set cursor $row [expr {$x + $width}]
+  set worst [expr {max($worst, $cost)}]
+}
+puts [format "L2 port registers: %d fixed next to their pins, at most %.1f um away" [dict size $owner] \
+  [microns $worst]]
 
 save_stage pdn

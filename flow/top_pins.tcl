@@ -40,14 +40,29 @@ place_pin_row $l2 {M7} $east_left [expr {[microns [$die xMax]] - $margin}] 0
 
 # NORTH EDGE
 # core_clk enters above the channel between the slice columns and the register port over the western bounds
-# channel, where the register logic sits. Scan and the core reset follow it to the east, over rows: above the slices
-# a repair buffer on a scan input found no row within reach (run T10).
+# channel, where the register logic sits. The scan pins of the slices' chains 0 to 15 flank core_clk over the
+# channel, whose rows take their repair buffers, those of the west slices to the west. East of the register port,
+# the slice scan inputs missed by up to 74 ps across 300 um (run T12), and above the slices a repair buffer on a scan
+# input found no row within reach (run T10). The core reset and the top's own chains 16 to 18 follow the register
+# port to the east.
 set channel_left [microns [[[slice u_slice1] getBBox] xMax]]
 set channel_right [microns [[[slice u_slice2] getBBox] xMin]]
-place_pin_row {core_clk} {M7} $channel_left $channel_right $top
+set channel_middle [expr {($channel_left + $channel_right) / 2}]
+proc scan_bits {first last} {
+  set names {}
+  foreach port {scan_in scan_out} {
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      lappend names "$port\[$bit\]"
+    }
+  }
+  return $names
+}
+place_pin_row [scan_bits 0 7] {M7} [expr {$channel_left + 0.3}] [expr {$channel_middle - 0.5}] $top
+place_pin_row {core_clk} {M7} [expr {$channel_middle - 0.3}] [expr {$channel_middle + 0.3}] $top
+place_pin_row [scan_bits 8 15] {M7} [expr {$channel_middle + 0.5}] [expr {$channel_right - 0.3}] $top
 set register [ports_in_order {reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr reg_wdata reg_rdata}]
 place_pin_row $register {M7} $east_left [expr {$east_left + 60}] $top
-place_pin_row [ports_in_order {core_rst_n scan_en scan_in scan_out}] {M7} [expr {$east_left + 62}] \
+place_pin_row [concat core_rst_n scan_en [scan_bits 16 18]] {M7} [expr {$east_left + 62}] \
   [expr {[microns [$die xMax]] - $margin}] $top
 
 foreach bterm [$block getBTerms] {
