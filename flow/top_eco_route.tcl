@@ -38,24 +38,6 @@ foreach inst [$block getInsts] {
 puts "shift hold and design rules: [llength $new_cells] new cells"
 legalize_only $new_cells
 
-# SLICE EDGES ON M7
-# Vertical routes on the last M7 tracks inside a slice's east or west edge stepped down to M6 and back out of the
-# slice, and their M6 reached up to 0.18 um into the slice's M6 obstruction: 5 shorts in run T11, 7 in the route
-# stage of run T13, at the east edges of u_slice2 and u_slice3. An M7 obstruction over the outer 0.3 um of those
-# edges keeps the routes off them. The nearest fragment pin lies 0.91 um inside the edge.
-set dbu [$block getDbUnitsPerMicron]
-set inside [expr {round(0.3 * $dbu)}]
-set outside [expr {round(0.04 * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "dtu_slice"} continue
-  set box [$inst getBBox]
-  set m7 [[ord::get_db_tech] findLayer M7]
-  odb::dbObstruction_create $block $m7 [expr {[$box xMin] - $outside}] [$box yMin] [expr {[$box xMin] + $inside}] \
-    [$box yMax]
-  odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $inside}] [$box yMin] [expr {[$box xMax] + $outside}] \
-    [$box yMax]
-}
-
 # ROUTE
 # Every signal wire is removed and the whole top is routed again, as in the slice's ECO.
 foreach net [$block getNets] {
@@ -84,6 +66,7 @@ if {![regexp {\n  OBS\n(?:.*\n)*?    LAYER M6 ;\n((?:     RECT [^\n]*\n)+)} $tex
 }
 set master [[ord::get_db] findMaster dtu_slice]
 set m6 [[ord::get_db_tech] findLayer M6]
+set dbu [$block getDbUnitsPerMicron]
 foreach {- x1 y1 x2 y2} [string map {; ""} $rects] {
   odb::dbBox_create $master $m6 {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
 }
