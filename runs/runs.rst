@@ -454,6 +454,79 @@ counts the router's violations.
      - 5
      - --
      - `Top, second pass <top_second_pass.rst>`_
+   * - F1
+     - ``b3d1b32``, clean clone
+     - slice, top
+     - ``make signoff``: both levels to GDS, sign-off and own checks
+     - slice +10.48, top -72.6 (output -73.5), flat -139.6
+     - --
+     - slice +7.62, top -5.1 FF, flat -41.3 shift SS
+     - 0
+     - slice 0, top 12
+     - --
+     - `Full sign-off from a clean checkout <full_signoff.rst>`_
+   * - T12
+     - scratch, after ``b3d1b32``
+     - top
+     - global route, M7 straps every 5.4 um
+     - --
+     - --
+     - --
+     - 20,071 (failed)
+     - --
+     - --
+     - `Top, third pass <top_third_pass.rst>`_
+   * - T13
+     - ``a44a624``
+     - top
+     - global route
+     - -39.26
+     - -343.14
+     - -15.53
+     - 0
+     - --
+     - 47,750
+     - `Top, third pass <top_third_pass.rst>`_
+   * - T13
+     - ``a44a624``
+     - top
+     - final, extracted
+     - -101.51
+     - -4,616.58
+     - -32.87
+     - 0
+     - 6
+     - 47,750
+     - `Top, third pass <top_third_pass.rst>`_
+   * - T13
+     - ``a44a624``
+     - top
+     - ECO, full sign-off
+     - -115.1
+     - --
+     - -96.6 func FF
+     - 0
+     - 0
+     - --
+     - `Top, third pass <top_third_pass.rst>`_
+   * - T14
+     - ``eb77724``
+     - top
+     - ECO on T13's final database, full sign-off
+     - -8.6
+     - --
+     - -70.9 func FF, -13.0 SS
+     - 0
+     - 6
+     - --
+     - `Top, third pass <top_third_pass.rst>`_
+
+Run C12 repeats the CI sequence in a clean clone at ``a44a624``, with the
+top's port registers and scan pins of T13: 9 steps passed, 0 failed, in
+12 min 17 s. The ECO runs of T13 that moved clock buffers out of the slices
+stopped in the ECO's first session (setup -135 ps on placement estimates,
+then the hold repair's buffer limit) and have no row; the record gives
+them.
 
 Run C10 repeats the CI sequence in a clean clone at ``76cfc92``, after the
 top's second pass and the slice's Vt swaps: 9 steps passed, 0 failed, in
