@@ -521,6 +521,9 @@ counts the router's violations.
      - --
      - `Top, third pass <top_third_pass.rst>`_
 
+Run C13 repeats it at ``17a90ed``, with the records of T14: 9 steps passed,
+0 failed, in 12 min 47 s.
+
 Run C12 repeats the CI sequence in a clean clone at ``a44a624``, with the
 top's port registers and scan pins of T13: 9 steps passed, 0 failed, in
 12 min 17 s. The ECO runs of T13 that moved clock buffers out of the slices

@@ -237,3 +237,11 @@ of the slices' branches in the band, so that no reroute has to take those
 nets along the slice edges, and the reroute after the ECO should keep the
 clock nets' wires. Denser M7 over the slices needs the fragment buses'
 tracks counted first.
+
+A probe on T14's routed database (a scratch session, not part of the flow)
+removed the wires of 20 signal nets and ran one iteration of the detailed
+router: it read the saved guides of every net, kept the other nets' wires,
+and ended the iteration with 92 violations in 7 min, where a full reroute
+starts from about 12,000. An ECO that removes only the wires of the nets it
+changed therefore looks possible; it was not tried beyond this one
+iteration.
