@@ -22,6 +22,11 @@ set scan_reg_out [get_ports {scan_out[18]}]
 set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
+# SLEW
+# The slice's views give its input pins no slew limit and take their setup and hold as fixed values, so a slow edge
+# at a slice pin goes unseen at the top. The cells' own limit is set on the whole design to hold the slice pins to it.
+set_max_transition 320 [current_design]
+
 # OCV
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -495,13 +495,43 @@ keeps the handshake data, which crosses without a synchroniser, well inside
 the two cycles that its synchronised control takes. Clock gates are used only
 through ``dtu_clock_gate``. At most 35% of the cells are SLVT.
 
+The top's constraints set the cells' own slew limit of 320 ps on the whole
+design. The slice's views give its input pins no limit and take their
+setup and hold as fixed values, so without it the top left edges of up to
+930 ps at the slice pins (the broadcast fill bus and ``cmd_hold``, run T14),
+which only flat timing saw: the core reset reached ``u_slice0``'s
+``frag_ready`` register 115 ps late.
+
 ``core_clk`` enters on the north edge above the channel between the slice
 columns, runs down that channel to the middle of the band and branches there
 to the four slice clock pins. With the clock pin at the middle of the slice's
 pin edge, all four orientations put the pins at the same distance from that
-point. The top's own tree is balanced to the slice's insertion delay, taken
-from the slice's timing views. ``reg_clk`` enters on the north edge near
-``top_regs``.
+point. ``reg_clk`` enters on the north edge near ``top_regs``.
+
+The tree builder clusters the slice clock pins with the top's own sinks,
+and balances the top's registers to the slice's insertion delay as the
+slice's timing views give it, which is the slice's latest register. In run
+T13 the top's registers were clocked about 100 ps after the slices'
+registers at SS and 60 ps after them at FF, which cost hold from the slices
+into the top and setup the other way, and in run T15 the four slices arrived
+up to 80 ps apart after routing. After the tree is built, the top's tree
+stage therefore does three things:
+
+* The four slice clock pins are taken off the built tree and fed from the
+  root net by a tree of their own: one buffer in the band midway between
+  the pins, and one for each slice column, which drives the two pins of
+  that column. The four branches have the same length.
+* The target for the top's registers is the arrival at the slice pins plus
+  the mean clock arrival at the slice's registers, measured on the routed
+  slice from its clock pin in one session a corner
+  (``dtu_slice_SS.latency`` and ``dtu_slice_FF.latency`` beside the views).
+  Chains of single-load buffers that feed no slice are shortened from the
+  root down while the registers behind them are late by more than half a
+  buffer at both corners.
+* Delay buffers go in ahead of the slices' buffer while the slices'
+  registers stay ahead of the mean of the top's registers.
+
+The ECO repeats the last two steps on the extracted layout.
 
 In ``shift`` one source drives both clock pins, so the two trees must reach
 their registers together, or the register handshake and the scan output of

@@ -73,6 +73,7 @@ ENV_dtu_top = LEVEL=dtu_top BUILD_DIR=$(TOP_BUILD) SDC_FILE=constraints/dtu_top.
 VIEW_CORNERS := SS TT FF
 SLICE_VIEWS := $(SLICE_BUILD)/dtu_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/dtu_slice_$(corner).lib)
 ROUTED_VIEWS := $(SLICE_BUILD)/routed/dtu_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/routed/dtu_slice_$(corner).lib)
+SLICE_LATENCY := $(foreach corner,SS FF,$(SLICE_BUILD)/routed/dtu_slice_$(corner).latency)
 TOP_SLICE ?= routed
 ifeq ($(TOP_SLICE),placed)
 VIEWS_dtu_top := $(SLICE_VIEWS)
@@ -122,9 +123,9 @@ $(eval $(call stage,dtu_slice,final,$(SLICE_BUILD)/fill.odb,final.tcl,$(BOTH_COR
 
 # The top's tree is balanced to the insertion delay in the routed slice's views, which it reads from here on.
 TOP_CLOCKED := $(BOTH_CORNERS) SLICE_DIR=$(SLICE_BUILD)/routed
-$(eval $(call stage,dtu_top,cts,$(TOP_BUILD)/placed.odb,cts.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
+$(eval $(call stage,dtu_top,cts,$(TOP_BUILD)/placed.odb,top_cts.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS) $(SLICE_LATENCY) flow/cts.tcl flow/top_clock.tcl))
 $(eval $(call stage,dtu_top,cts_repair,$(TOP_BUILD)/cts.odb,cts_repair.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
-$(eval $(call stage,dtu_top,global_route,$(TOP_BUILD)/cts_repair.odb,global_route.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
+$(eval $(call stage,dtu_top,global_route,$(TOP_BUILD)/cts_repair.odb,top_global_route.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
 $(eval $(call stage,dtu_top,route,$(TOP_BUILD)/global_route.odb,route.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
 $(eval $(call stage,dtu_top,fill,$(TOP_BUILD)/route.odb,fill.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
 $(eval $(call stage,dtu_top,final,$(TOP_BUILD)/fill.odb,final.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
@@ -150,6 +151,12 @@ $(SLICE_BUILD)/routed/dtu_slice.lef: $(SLICE_BUILD)/eco.odb FORCE
 $(SLICE_BUILD)/routed/dtu_slice_%.lib: $(SLICE_BUILD)/eco.odb FORCE
 	@$(STAGE) $@ $(SLICE_BUILD)/logs/routed_$*.log flow/abstract.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
 	  env $(ENV_dtu_slice) FLOW_CORNERS=$* VIEW=lib VIEW_STAGE=eco $(OPENROAD) flow/abstract.tcl
+
+# Mean clock arrival at the slice's registers from its clock pin, which the top's tree is balanced against. It reads
+# the parasitics that the view's session extracted.
+$(SLICE_BUILD)/routed/dtu_slice_%.latency: $(SLICE_BUILD)/routed/dtu_slice_%.lib FORCE
+	@$(STAGE) $@ $(SLICE_BUILD)/logs/latency_$*.log flow/slice_latency.tcl $(SLICE_BUILD)/eco.odb $< $(FLOW_TCL) \
+	  $(SDC_dtu_slice) -- env $(ENV_dtu_slice) FLOW_CORNERS=$* $(OPENROAD) flow/slice_latency.tcl
 
 abstract-slice: $(SLICE_VIEWS)
 
@@ -220,14 +227,16 @@ bump-sources: $(TOP_BUILD)/pdn.odb
 eco-slice: $(SLICE_BUILD)/eco.gds
 
 # The top's ECO has three sessions: the func constraints for the clock delays, hold, setup and design rules, then the
-# shift constraints for the hold paths between the two clock trees and the full reroute, then the slice's Vt swaps
-# with the func constraints.
+# shift constraints for the hold paths between the two clock trees and the reroute of the changed nets, then the
+# slice's Vt swaps with the func constraints.
+TOP_ECO_TCL := flow/eco_steps.tcl flow/top_eco_steps.tcl flow/spef_merge.py
 $(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/final.odb FORCE
-	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_func.log flow/top_eco.tcl flow/eco_steps.tcl $< $(TOP_BUILD)/final.spef $(ROUTED_VIEWS) \
-	  $(FLOW_TCL) $(SDC_dtu_top) -- env $(ENV_dtu_top) $(TOP_CLOCKED) $(OPENROAD) flow/top_eco.tcl
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_func.log flow/top_eco.tcl $(TOP_ECO_TCL) flow/top_clock.tcl $< \
+	  $(TOP_BUILD)/final.spef $(ROUTED_VIEWS) $(SLICE_LATENCY) $(FLOW_TCL) $(SDC_dtu_top) -- \
+	  env $(ENV_dtu_top) $(TOP_CLOCKED) $(OPENROAD) flow/top_eco.tcl
 $(TOP_BUILD)/eco_route.odb: $(TOP_BUILD)/eco_func.odb FORCE
-	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_route.log flow/top_eco_route.tcl flow/eco_steps.tcl $< $(ROUTED_VIEWS) \
-	  $(FLOW_TCL) constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_route.log flow/top_eco_route.tcl $(TOP_ECO_TCL) $< $(TOP_BUILD)/final.spef \
+	  $(ROUTED_VIEWS) $(FLOW_TCL) constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
 	  env $(ENV_dtu_top) $(TOP_CLOCKED) SDC_FILE=constraints/dtu_top.shift.sdc $(OPENROAD) flow/top_eco_route.tcl
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_route.odb FORCE
 	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_vt.log flow/eco_vt.tcl flow/eco_steps.tcl $< $(ROUTED_VIEWS) $(FLOW_TCL) \

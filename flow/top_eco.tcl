@@ -1,6 +1,8 @@
 source flow/load.tcl
 source flow/checks.tcl
 source flow/eco_steps.tcl
+source flow/top_eco_steps.tcl
+source flow/top_clock.tcl
 set ::clock_tree_built 1
 open_stage final
 
@@ -21,10 +23,20 @@ report_to $reports/eco_before.txt {
 
 remove_fillers
 
+# Changes are tracked from here, since only the changed nets are routed again.
+set nets_before [net_state]
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# TOP REGISTERS AGAINST THE SLICES
+# The tree stage balanced them on placement estimates. Routing moves both, so the balance is repeated on the
+# extracted layout.
+set ::clock_parasitics spef
+balance_top_registers
+delay_slices
 
 # REGISTER CLOCK DELAY
 # In shift the tester drives both clock pins from one source, so the reg_clk tree must reach its registers when the
@@ -197,9 +209,9 @@ legalize_only $new_cells
 
 # SECOND SETUP PASS
 # The repairs above saw no wire on the nets that they made, and the legalizer may take a buffer far from its net, so
-# setup, hold and design rules are repaired once more on placement estimates, which the whole reroute replaces
-# anyway. In run T11 setup fell from +8 ps on the ECO's estimate to -108.5 ps after the reroute.
-estimate_parasitics -placement
+# setup, hold and design rules are repaired once more. The nets that will be routed again are estimated from the
+# placement, and every other net keeps its extracted parasitics.
+mixed_parasitics $build/final.spef [changed_nets $nets_before]
 report_to $reports/eco_func_estimate.txt {
   report_slacks
 }
@@ -214,4 +226,7 @@ report_to $reports/eco_func_summary.txt {
   report_slacks
   report_design_area
 }
+
+set changed [changed_nets $nets_before]
+puts "top ECO: [llength $changed] changed nets, [destroy_wires $changed] wires removed"
 save_stage eco_func

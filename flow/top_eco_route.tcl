@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/checks.tcl
 source flow/eco_steps.tcl
+source flow/top_eco_steps.tcl
 set ::clock_tree_built 1
 # This session reads the shift constraints, in which one clock drives both clock pins.
 open_stage eco_func
@@ -12,10 +13,12 @@ set_propagated_clock [all_clocks]
 set reports $::build/reports
 set block [ord::get_db_block]
 
+set nets_before [net_state]
+
 # SHIFT HOLD
 # Paths between the two clock trees have hold checks in shift only: the register handshake and the reg_clk chain's
 # scan output. The ECO's first session balanced the trees, and what remains is repaired here.
-estimate_parasitics -placement
+mixed_parasitics $build/final.spef [unrouted_nets]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -39,14 +42,12 @@ puts "shift hold and design rules: [llength $new_cells] new cells"
 legalize_only $new_cells
 
 # ROUTE
-# Every signal wire is removed and the whole top is routed again, as in the slice's ECO.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# Only the nets that either session changed lose their wires. Global routing gives every net new guides, and the
+# detailed router keeps the wires that it finds and routes the rest. Incremental global routing of the changed nets
+# alone took over 25 minutes of maze routing without an end (run T15).
+set changed [changed_nets $nets_before]
+puts "shift ECO: [llength $changed] changed nets, [destroy_wires $changed] wires removed"
+puts "reroute: [llength [unrouted_nets]] nets without wires"
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
