@@ -235,9 +235,10 @@ $(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/final.odb FORCE
 	  $(TOP_BUILD)/final.spef $(ROUTED_VIEWS) $(SLICE_LATENCY) $(FLOW_TCL) $(SDC_dtu_top) -- \
 	  env $(ENV_dtu_top) $(TOP_CLOCKED) $(OPENROAD) flow/top_eco.tcl
 $(TOP_BUILD)/eco_route.odb: $(TOP_BUILD)/eco_func.odb FORCE
-	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_route.log flow/top_eco_route.tcl $(TOP_ECO_TCL) $< $(TOP_BUILD)/final.spef \
-	  $(ROUTED_VIEWS) $(FLOW_TCL) constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
-	  env $(ENV_dtu_top) $(TOP_CLOCKED) SDC_FILE=constraints/dtu_top.shift.sdc $(OPENROAD) flow/top_eco_route.tcl
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_route.log flow/top_eco_route.tcl flow/top_eco_route.sh $(TOP_ECO_TCL) $< \
+	  $(TOP_BUILD)/final.spef $(ROUTED_VIEWS) $(FLOW_TCL) constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
+	  env $(ENV_dtu_top) $(TOP_CLOCKED) SDC_FILE=constraints/dtu_top.shift.sdc \
+	  bash flow/top_eco_route.sh $(OPENROAD) flow/top_eco_route.tcl
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_route.odb FORCE
 	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_vt.log flow/eco_vt.tcl flow/eco_steps.tcl $< $(ROUTED_VIEWS) $(FLOW_TCL) \
 	  $(SDC_dtu_top) -- env $(ENV_dtu_top) $(TOP_CLOCKED) $(OPENROAD) flow/eco_vt.tcl

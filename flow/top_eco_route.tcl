@@ -50,7 +50,38 @@ puts "shift ECO: [llength $changed] changed nets, [destroy_wires $changed] wires
 puts "reroute: [llength [unrouted_nets]] nets without wires"
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A pin of a net that kept its wire can be left without an access point next to a new cell, and the router then
+# stops (DRT-1231, u_xlat.op_mask[2] SE in run T16). A second detailed_route in the same session then left 3,657
+# violations that no iteration cleared, so the pin's net is listed, and flow/top_eco_route.sh runs the session
+# again with that net's wire removed too. The handled stop is logged as a reroute line, not as an error.
+set retry_list $build/eco_route_nets.txt
+if {[file exists $retry_list]} {
+  set stream [open $retry_list]
+  set listed [split [string trim [read $stream]] \n]
+  close $stream
+  puts "reroute: [destroy_wires $listed] more wires removed for pins without access"
+}
+set failed [catch {tee -variable output -quiet \
+  [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]
+set found [regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output -> pin]
+if {$failed && $found} {
+  regsub -all {\[ERROR DRT-1231\]} $output {reroute: stopped with DRT-1231:} output
+}
+puts -nonewline $output
+if {$failed && $found} {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "reroute: no pin $pin in the database"
+  }
+  set stream [open $retry_list a]
+  puts $stream [[$iterm getNet] getName]
+  close $stream
+  puts "reroute: [[$iterm getNet] getName] is listed for the next session"
+  exit 3
+} elseif {$failed} {
+  error $message
+}
 
 # FILL
 fill_rows
