@@ -976,7 +976,7 @@ spreads over two nearly solid layers and an M7 strap is never more than 4 um
 from an M8 strap of its rail. Sign-off feeds each rail at its 45 bumps, each
 as 8 points on the M9 straps under the pad (``flow/bump_sources.tcl``). The
 slice reads 0.37% and 0.33% (run E9) and the top 2.61% and 2.98% (runs T11
-to T14), over their shares. What remains is in the M7 straps every 10.8 um
+to T16), over their shares. What remains is in the M7 straps every 10.8 um
 over the slices. At 5.4 um (run T12) they left the fragment bus of
 ``u_slice3`` too few M7 tracks, and global routing failed, so denser M7
 needs the buses' tracks counted first.

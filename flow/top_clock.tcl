@@ -118,8 +118,8 @@ proc insert_clock_buffer {pin name} {
 
 # SLICE CLOCK PINS
 # The tree builder clusters the slice clock pins with the top's sinks. In run T15 it fed u_slice3 from a leaf buffer
-# at the south-east, and after routing the four slices arrived 30 ps apart, which left the fragment inputs of
-# u_slice3 50 ps short of hold. The four pins are therefore taken off the built tree and fed by a tree of their own
+# at the south-east, and after routing the four slices arrived up to 80 ps apart, which left the fragment inputs of
+# u_slice3 83 ps short of hold. The four pins are therefore taken off the built tree and fed by a tree of their own
 # from the root net: one buffer midway between the pins in the band, one for each slice column, each driving the two
 # pins of its column.
 proc clock_root_net {} {

@@ -520,6 +520,56 @@ counts the router's violations.
      - 6
      - --
      - `Top, third pass <top_third_pass.rst>`_
+   * - T15
+     - ``73f0230``, first tree change
+     - top
+     - final, extracted; ECO stopped (RSZ-0060)
+     - -86.78
+     - -767.40
+     - -29.29
+     - 0
+     - 5
+     - 47,671
+     - `Top, fourth pass <top_fourth_pass.rst>`_
+   * - P3
+     - ``73f0230``
+     - top
+     - ECO that keeps wires, on T13's final database, through the reroute
+     - +300.3 shift
+     - --
+     - +3.4 shift
+     - 0
+     - 2
+     - 47,900
+     - `Top, fourth pass <top_fourth_pass.rst>`_
+   * - T16
+     - ``73f0230``
+     - top
+     - final, extracted
+     - -56.67
+     - -576.14
+     - -19.37
+     - 0
+     - 5
+     - 47,637
+     - `Top, fourth pass <top_fourth_pass.rst>`_
+   * - T16
+     - ``a0d6470``
+     - top
+     - ECO on T16's final database, full sign-off and flat timing
+     - +15.8
+     - 0
+     - +2.6 func FF, +1.0 shift TT
+     - 0
+     - 6
+     - 47,736
+     - `Top, fourth pass <top_fourth_pass.rst>`_
+
+Run C14 repeats the CI sequence in a clean clone at ``73f0230``, with the
+top's new tree stage and slew limit: 9 steps passed, 0 failed, in 18 min
+21 s, while T16's flow ran on the same machine. Run C15 repeats it at
+``a0d6470``, with the reroute's restart on DRT-1231: 9 passed, 0 failed, in
+16 min 46 s, again beside the top's ECO.
 
 Run C13 repeats it at ``17a90ed``, with the records of T14: 9 steps passed,
 0 failed, in 12 min 47 s.

@@ -198,3 +198,83 @@ describe, on a pin that the ECO had not touched::
 
 The ECO's route now catches that stop, removes the wire of that pin's net
 and starts the router again, up to ten times.
+
+The second reroute session started with that net's wire removed (listed in
+``eco_route_nets.txt``) and ran through: 11,360 violations after iteration
+0, 461 after iteration 1, 6 at the end, all M6 shorts at the east edge of
+``u_slice3`` as before, in 32 min on 8 threads. The Vt swaps took 57 cells
+(SLVT 4.7% of 25,083). This session, its Vt swaps, the GDS and the picture
+were run by hand with the committed scripts and the commands of
+``flow/flow.mk``, because the restart was written while the first session
+was stopping; their stage stamps were removed, so ``make`` runs them again.
+
+Sign-off of T16 (``signoff run signoff/dtu_top.toml -j 8 --out
+build/signoff/t16``)::
+
+    OPEN  electrical   slew/func/SS: 33 pins over; worst pass3_mask[0] 0.4532 ns (at most 0.32),
+                       place8615/A 0.4466 ns; port_buffers: 996 ports meet logic with no buffer or pad
+    FAIL  slack        pending/*: nothing fails under the pending row dtu_top:slack: remove the row
+    OPEN  ir           drop/VSS: 2.9761 % (at most 2.4), drop/VDD: 2.61 %
+    OPEN  routing      rules/Short/M6: 6 (frag3_cover and frag3_depth nets against the slice's obstruction)
+
+The other 26 checks pass, DRC with 0 judged markers on 152 of the 760
+windows (131,424 markers in 17 rules that stock blocks break too), LVS,
+gate-level simulation (24 of 24), equivalence, the bench, coverage and
+mutants among them. Every setup and hold check passes, so the
+``dtu_top:slack`` row is gone; with it removed, ``--only slack`` (``--out
+build/signoff/t16_slack``) passes 36 of 36 items.
+Flat timing (``FLAT_THREADS=4 bash scripts/flat_timing.sh``) passes in both
+modes at both corners, and its row is gone too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - WNS (ps)
+     - T14
+     - T16
+   * - sign-off, func setup SS
+     - -8.6
+     - +15.8
+   * - sign-off, func hold SS, FF
+     - -13.0, -70.9
+     - +19.0, +2.6
+   * - sign-off, shift hold SS, TT, FF
+     - -13.0, -52.6, -70.9
+     - +1.2, +1.0, +1.3
+   * - flat, func setup SS
+     - -115.0
+     - +7.7
+   * - flat, func hold SS, FF
+     - -41.5, -84.9
+     - +19.0, +2.6
+   * - flat, shift hold SS, FF
+     - -59.9, -85.0
+     - +1.2, +1.3
+   * - pins over the slew limit at SS
+     - 54 (660 slice pins not checked)
+     - 33
+   * - ports with no buffer
+     - 1,184
+     - 996
+   * - router violations
+     - 6
+     - 6
+   * - IR drop VDD, VSS (top; both levels)
+     - 2.61%, 2.98%; 2.98%, 3.31%
+     - 2.61%, 2.98%; 2.98%, 3.31%
+
+The worst flat paths across each slice boundary, func at SS::
+
+    u_slice0  setup +51.66 ps  scan_in[3] -> u_slice0/u_miss.store_wr_data[4]$_DFF_P_/SI
+    u_slice0  hold  +55.40 ps  frag0_depth[147] -> u_slice0/u_frag_in.port_packet[147]$_DFF_P_/D
+    u_slice2  setup +118.91 ps  frag2_valid -> u_slice2/u_frag_in.u_port_gate.u_icg/ENA
+    u_slice3  hold  +61.11 ps  frag3_depth[191] -> u_slice3/u_frag_in.port_packet[191]$_DFF_P_/D
+
+The scan shift (``bash scripts/scan_shift.sh dtu_top``) passes through all
+19 chains of the ECO netlist. The total IR drop
+(``scripts/total_ir.sh``) still reads 3.31% on VSS.
+
+What is still open, and not tried here: the slews at the pass ports and the
+port buffers, which need rows under the fragment buses or buffers in the
+band; the IR drop; and the 6 M6 shorts. The hold margins in shift (+1.0 ps
+at TT) are thin.
