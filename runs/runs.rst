@@ -565,6 +565,10 @@ counts the router's violations.
      - 47,736
      - `Top, fourth pass <top_fourth_pass.rst>`_
 
+Run C16 repeats the CI sequence in a clean clone at ``e81e857``, with the
+records of T16 and the pending rows without ``dtu_top:slack`` and
+``flat_timing``: 9 steps passed, 0 failed, in 14 min 52 s.
+
 Run C14 repeats the CI sequence in a clean clone at ``73f0230``, with the
 top's new tree stage and slew limit: 9 steps passed, 0 failed, in 18 min
 21 s, while T16's flow ran on the same machine. Run C15 repeats it at

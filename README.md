@@ -31,7 +31,7 @@ The picture is the routed `dtu_top` after its ECO (run T16): the four slices in 
 | scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | T16 |
 | flat timing across both levels | every target | passes in both modes at SS and FF | T16 |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C15 is the CI sequence run in a clean clone with an empty home folder at `a0d6470`: 9 of 9 steps passed in 16 min 46 s.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C16 is the CI sequence run in a clean clone with an empty home folder at `e81e857`: 9 of 9 steps passed in 14 min 52 s.
 
 ## What is open
 
