@@ -407,12 +407,14 @@ estimates.
    +=============+=+=============+---------------------------+
    |             |c|             | mapping x4, residency,    |
    | S0  R0      | | S3  MY      | xlat, walker; L2 logic    |
-   +-------------+-+-------------+---------------------------+
+   +-------------+-+-------------+                           |
+   |  port rows                  |                           |
+   +-----------------------------+---------------------------+
       S0    S1         S2    S3        L2 read      L2 write
                   south edge pins, west to east
 
    slice 103.25 x 72.36 um, channel c 12 um, band 45.09 um,
-   die about 381.5 x 193.81 um
+   port rows 2.43 um, die about 381.5 x 196.24 um
 
 Slices
 ~~~~~~
@@ -423,11 +425,11 @@ Slices
   the edge.
 * S0 and S3 take their fragment buses from the south edge straight up over
   themselves on M7. The buses of S1 and S2 also run up over S0 and S3 and
-  continue across the band. The fragment and pass ports have no buffer at
-  the top, since no row lies under the buses: each meets the slice's own port
-  buffer right behind the slice pin. Buffers in the band next to the slice
-  pins were tried (run T10) and cost 41 to 58 ps of setup at the slices'
-  fragment inputs.
+  continue across the band. Five rows under the slices, the port rows, hold
+  the buffers of the 1,212 fragment and pass ports, each placed below its own
+  pin before global placement, so every bus leaves its buffer straight up on
+  M7. Buffers in the band next to the slice pins were tried first (run T10)
+  and cost 41 to 58 ps of setup at the slices' fragment inputs.
 * R180 (S1) and MY (S3) reverse the bit order along the pin edge. Undoing it
   in wiring would need 303 horizontal tracks over the band, about 8 um more
   band height. Instead ``cfg_reverse`` is tied high on S1 and S3 and the
@@ -880,8 +882,10 @@ have cost.
 Die outline
 ~~~~~~~~~~~
 
-The die height is two slices, the band and a 2 um margin at the north and
-south edges: 2 + 72.36 + 45.09 + 72.36 + 2 = 193.81 um.
+The die height is two slices, the band, the port rows and a 2 um margin at
+the north and south edges. The port rows are five rows of 0.27 um and the
+slices' 1 um keep-out, 2.43 um on the row grid, so the height is
+2 + 2.43 + 72.36 + 45.09 + 72.36 + 2 = 196.24 um.
 
 The width of the east column is set by the row of bounds macros. Each
 channel between a facing pair holds the update logic of two macros (about
@@ -893,7 +897,7 @@ channel between a facing pair holds the update logic of two macros (about
 keep-outs between the two back-to-back middle macros.
 
 The die width is 2 + 103.25 + 12 + 103.25 + 159 + 2 = 381.5 um, and the
-outline is about 381.5 x 193.81 um, 1.97 times as wide as tall.
+outline is about 381.5 x 196.24 um, 1.94 times as wide as tall.
 
 The east column is 189.81 um tall inside the margins. The bounds row takes
 86 um at the top. The mapping row, 42 um tall, ends 1 um below the band

@@ -24,6 +24,9 @@ export TOP_CHANNEL := 11.8
 export TOP_TRACK_USE := 0.6
 export TOP_KEEPOUT := 1.0
 export TOP_MACRO_CHANNEL := 11.0
+# Rows under the slices for the 606 fragment and pass port buffers of each slice column. The top's floorplan stage
+# alone reads it, from its command line.
+TOP_PORT_ROWS := 5
 
 # PLACEMENT SETTINGS
 export PLACE_DENSITY := 0.65
@@ -103,7 +106,7 @@ $(eval $(call stage,dtu_slice,stitch,$(SLICE_BUILD)/global_place.odb,stitch.tcl)
 $(eval $(call stage,dtu_slice,repair,$(SLICE_BUILD)/stitch.odb,repair.tcl))
 $(eval $(call stage,dtu_slice,placed,$(SLICE_BUILD)/repair.odb,detail_place.tcl))
 
-$(eval $(call stage,dtu_top,floorplan,$(TOP_BUILD)/synth.v,top_floorplan.tcl))
+$(eval $(call stage,dtu_top,floorplan,$(TOP_BUILD)/synth.v,top_floorplan.tcl,TOP_PORT_ROWS=$(TOP_PORT_ROWS)))
 $(eval $(call stage,dtu_top,macros,$(TOP_BUILD)/floorplan.odb,top_macros.tcl))
 $(eval $(call stage,dtu_top,pins,$(TOP_BUILD)/macros.odb,top_pins.tcl))
 $(eval $(call stage,dtu_top,taps,$(TOP_BUILD)/pins.odb,taps.tcl))

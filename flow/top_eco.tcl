@@ -173,7 +173,9 @@ foreach pin [get_pins -hier */CLK] {
 puts "far clock sinks: $moved moved"
 
 # DESIGN RULES
-repair_design -slew_margin 10 -cap_margin 10
+with_long_wire_rc {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # HOLD
 # Flat timing of run M1 read hold from the slices' outputs into u_bounds up to 28 ps worse at FF than the top did
@@ -211,11 +213,14 @@ legalize_only $new_cells
 # The repairs above saw no wire on the nets that they made, and the legalizer may take a buffer far from its net, so
 # setup, hold and design rules are repaired once more. The nets that will be routed again are estimated from the
 # placement, and every other net keeps its extracted parasitics.
+with_long_wire_rc {
+  mixed_parasitics $build/final.spef [changed_nets $nets_before]
+  repair_design -slew_margin 20 -cap_margin 20
+}
 mixed_parasitics $build/final.spef [changed_nets $nets_before]
 report_to $reports/eco_func_estimate.txt {
   report_slacks
 }
-repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 15 -skip_gate_cloning -max_passes 50
 repair_func_hold
 set new_cells [changed_cells]

@@ -30,7 +30,10 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 # DESIGN RULES
 # Without this pass the hold buffers and the reroute left 111 pins over the slew limit, up to 864 ps (run T10).
-repair_design -slew_margin 20 -cap_margin 20
+with_long_wire_rc {
+  mixed_parasitics $build/final.spef [unrouted_nets]
+  repair_design -slew_margin 20 -cap_margin 20
+}
 set new_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

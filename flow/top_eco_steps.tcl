@@ -74,3 +74,13 @@ proc mixed_parasitics {spef names} {
     read_spef -corner $corner $mixed
   }
 }
+
+# Runs a script with the signal wires that design-rule repair should assume. Placement estimates of the top's long
+# nets read 0.75 of their extracted slew on the ECO database of run T16, and at a 20% margin none of its 33 slew misses
+# showed. With twice the wire resistance and 0.22 fF/um they read 1.08 of it, and 28 of the 33 show. Timing repair
+# keeps the kit's values.
+proc with_long_wire_rc {script} {
+  set_wire_rc -signal -resistance 0.0646 -capacitance 0.22
+  uplevel 1 $script
+  source $::platform/setRC.tcl
+}

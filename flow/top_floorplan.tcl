@@ -52,18 +52,24 @@ set play 0.5
 set core_left [expr {0.054 * ceil($margin / 0.054)}]
 set core_bottom [expr {0.27 * ceil($margin / 0.27)}]
 set core_width [expr {0.054 * ceil((2 * $slice_width + $::env(TOP_CHANNEL) + $east + 2 * $play) / 0.054)}]
-set core_height [expr {0.27 * ceil((2 * $slice_height + $band + 2 * $play) / 0.27)}]
+# PORT ROWS
+# The fragment and pass ports get their buffers in a strip of rows along the south edge, under the slices, which
+# keeps the slice's keep-out above them.
+set port_strip [expr {0.27 * ceil((0.27 * $::env(TOP_PORT_ROWS) + $::env(TOP_KEEPOUT)) / 0.27)}]
+
+set core_height [expr {0.27 * ceil((2 * $slice_height + $band + $port_strip + 2 * $play) / 0.27)}]
 set die_width [expr {0.054 * ceil(($core_left + $core_width + $margin) / 0.054)}]
 set die_height [expr {0.27 * ceil(($core_bottom + $core_height + $margin) / 0.27)}]
-puts [format "outline: %d band nets, band %.2f um, slice %.3f x %.3f um, east column %.2f um, die %.3f x %.3f um" \
-  [dict size $hub_nets] $band $slice_width $slice_height $east $die_width $die_height]
+puts [format "outline: %d band nets, band %.2f um, port strip %.2f um, slice %.3f x %.3f um, east column %.2f um, die %.3f x %.3f um" \
+  [dict size $hub_nets] $band $port_strip $slice_width $slice_height $east $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# The band height and the play are kept for the macro stage.
+# The band height, the port strip and the play are kept for the macro stage.
 odb::dbDoubleProperty_create $block band_height $band
+odb::dbDoubleProperty_create $block port_strip $port_strip
 odb::dbDoubleProperty_create $block play $play
 
 save_stage floorplan

@@ -8,6 +8,7 @@ set core [$block getCoreArea]
 set band [[odb::dbDoubleProperty_find $block band_height] getValue]
 set play [[odb::dbDoubleProperty_find $block play] getValue]
 set core_left [expr {[microns [$core xMin]] + $play}]
+set port_strip [[odb::dbDoubleProperty_find $block port_strip] getValue]
 set core_bottom [expr {[microns [$core yMin]] + $play}]
 set core_top [expr {[microns [$core yMax]] - $play}]
 set keepout $::env(TOP_KEEPOUT)
@@ -49,12 +50,13 @@ proc tied_value {inst pin} {
 set slice_width [microns [[[lindex [instances_of dtu_slice] 0] getMaster] getWidth]]
 set slice_height [microns [[[lindex [instances_of dtu_slice] 0] getMaster] getHeight]]
 set east_slices [expr {$core_left + $slice_width + $::env(TOP_CHANNEL)}]
-set north_slices [expr {$core_bottom + $slice_height + $band}]
+set south_slices [expr {$core_bottom + $port_strip}]
+set north_slices [expr {$south_slices + $slice_height + $band}]
 set slots [dict create \
-  u_slice0 [list $core_left $core_bottom R0 0] \
+  u_slice0 [list $core_left $south_slices R0 0] \
   u_slice1 [list $core_left $north_slices R180 1] \
   u_slice2 [list $east_slices $north_slices MX 0] \
-  u_slice3 [list $east_slices $core_bottom MY 1]]
+  u_slice3 [list $east_slices $south_slices MY 1]]
 foreach inst [instances_of dtu_slice] {
   set name [$inst getName]
   if {![dict exists $slots $name]} {
@@ -179,7 +181,7 @@ if {[llength $ways] != 4 || [llength $residency] != 1} {
 # enter the east column between the mapping and bounds rows and need not cross the macros on M6 alone.
 set map_width [microns [[[lindex $ways 0] getMaster] getWidth]]
 set map_height [microns [[[lindex $ways 0] getMaster] getHeight]]
-set y [expr {$core_bottom + $slice_height - $keepout - $map_height}]
+set y [expr {$south_slices + $slice_height - $keepout - $map_height}]
 set x [expr {$east_left + $keepout}]
 foreach inst $ways orientation {MY R0 MY R0} gap [list $channel [expr {2 * $keepout}] $channel [expr {2 * $keepout}]] {
   place $inst $x $y $orientation
@@ -201,9 +203,8 @@ foreach inst [instances_of fakeram7_256x256] orientation {MY R0 MY R0} \
 
 # CHANNEL
 # The channel between the slice columns stays plain. A soft blockage keeps the placer's cells out of it while
-# clock and repair buffers may still use it. The port buffers of the fragment buses, which global placement put there
-# (run T9), are placed in the band by the grid stage.
-foreach {bottom top} [list $core_bottom [expr {$core_bottom + $slice_height}] $north_slices $core_top] {
+# clock and repair buffers may still use it.
+foreach {bottom top} [list $south_slices [expr {$south_slices + $slice_height}] $north_slices $core_top] {
   set blockage [odb::dbBlockage_create $block [expr {round(($core_left + $slice_width) * $dbu)}] \
     [expr {round($bottom * $dbu)}] [expr {round($east_slices * $dbu)}] [expr {round($top * $dbu)}]]
   $blockage setSoft

@@ -14,11 +14,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # no more than 4 um to the nearest M8 strap of their rail. M7 straps every 5.4 um (run T12) left too few M7 tracks
 # for the fragment buses at the east end of u_slice3, and global routing failed there.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
+# The IR analysis feeds a slice's current into its M6 pins at the middle of the slice, so the drop there grows with
+# the distance to the nearest M7 strap of each rail: 20.8 mV at 4.5 um and 12.7 mV at 1.2 um (run T16). A VSS and
+# VDD pair therefore straddles the middle of each slice column, 0.592 um to either side, and the pitch is a tenth of
+# the distance between the two columns.
+set block [ord::get_db_block]
+set middles {}
+foreach name {u_slice0 u_slice3} {
+  set box [[$block findInst $name] getBBox]
+  lappend middles [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+lassign $middles west_middle east_middle
+set m7_pitch [expr {round(($east_middle - $west_middle) / 10.0) / 1000.0}]
+set m7_offset [expr {fmod([microns $west_middle] - 0.592 - [microns [[$block getCoreArea] xMin]], $m7_pitch)}]
+puts [format "M7 straps: pitch %.3f um, offset %.3f um" $m7_pitch $m7_offset]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.2 -pitch 8 -offset 1
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 2.2 -pitch 8 -offset 1
 add_pdn_connect -grid core -layers {M1 M2}
@@ -46,7 +60,6 @@ check_supply
 # pins, and the output path of l2_wr_addr[37] then took 555 ps of its 420 ps budget (run T11). Every register within
 # two gates of an L2 pin is therefore placed in the rows nearest its pin and fixed before global placement. A register
 # that several pins reach belongs to the pin that reaches the fewest.
-set block [ord::get_db_block]
 proc is_register {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
@@ -105,14 +118,34 @@ foreach port [lsort -command {apply {{a b} {
     }
   }
 }
+set registers [dict size $owner]
 
-# Rows are filled from the south edge up, each register going to the row and free site nearest its pin, past the
-# tap cells already placed.
+# FRAGMENT AND PASS PORT BUFFERS
+# They stand in the port rows under the slices, each below its own pin, so the bus runs straight up from the buffer
+# on M7.
+set buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(frag|pass)\d} [$bterm getName]]} continue
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "port [$bterm getName] has no buffer"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  dict set owner $driver [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr buffers
+}
+
+# Rows are filled from the south edge up, each cell going to the row and free site nearest its pin, past the tap
+# cells already placed. A free site is left between cells for pin access.
 set core [$block getCoreArea]
 set rows {}
 foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < [$core yMin] + 20000 && [$box xMax] > [lindex [lsort -integer [dict values $owner]] 0]} {
+  if {[[$row getBBox] yMin] < [$core yMin] + 20000} {
     lappend rows $row
   }
 }
@@ -155,16 +188,16 @@ foreach inst [lsort -command {apply {{a b} {expr {[dict get $::owner $a] - [dict
     }
   }
   if {$best eq ""} {
-    error "no row left for port register [$inst getName]"
+    error "no row left for port cell [$inst getName]"
   }
   lassign $best cost row x
   $inst setOrient [$row getOrient]
   $inst setLocation $x [[$row getBBox] yMin]
   $inst setPlacementStatus FIRM
-  dict set cursor $row [expr {$x + $width}]
+  dict set cursor $row [expr {$x + $width + $site}]
   set worst [expr {max($worst, $cost)}]
 }
-puts [format "L2 port registers: %d fixed next to their pins, at most %.1f um away" [dict size $owner] \
-  [microns $worst]]
+puts [format "port cells: %d L2 registers and %d fragment and pass buffers fixed next to their pins, at most %.1f um away" \
+  $registers $buffers [microns $worst]]
 
 save_stage pdn

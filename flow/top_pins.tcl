@@ -72,31 +72,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # PORT BUFFERS
-# Every port gets a buffer except the fragment and pass ports, which meet the slices' own port buffers right behind
-# the slice pins. No row lies under those buses, and buffers in the band next to the slice pins (run T10) took 41 to
-# 58 ps of setup at the slices' fragment inputs and crowded the band's first rows. The case on scan_en hides its port
-# from buffer_ports.
+# Every port gets a buffer. Those of the fragment and pass ports are placed in the port rows by the grid stage. The
+# case on scan_en hides its port from buffer_ports.
 set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_en]
-set slice_side {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach bterm [$net getBTerms] {
-      if {[regexp {^(frag|pass)\d} [$bterm getName]]} {
-        lappend slice_side [$inst getName]
-      }
-    }
-  }
-}
-if {![llength $slice_side]} {
-  error "buffer_ports gave the fragment and pass ports no buffer"
-}
-remove_buffers {*}$slice_side
-puts "port buffers: [llength $slice_side] taken off the fragment and pass ports"
 
 save_stage pins
