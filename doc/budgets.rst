@@ -17,11 +17,11 @@ The flow derives the sizes from the netlist, so they follow it:
   aspect of 1.42. The current netlist has 2,684 um2 of cells and 1,124 um2 of
   macros, so the core is 100.22 x 70.74 um and the outline 101.95 x 71.82 um.
 * The top places the slices in a 2 x 2 array with the band between the rows,
-  under a 2 um margin at the south edge. Every slice pin is on the edge that
+  above the port rows and a 2 um margin at the south edge. Every slice pin is on the edge that
   faces the band. The band height follows from the 1,633 nets on slice hub
   pins, a net common to the slices counted once, on 60% of the horizontal
-  tracks of M2, M4 and M6, which gives 43.74 um. The die is then
-  379.84 x 192.78 um.
+  tracks of M2, M4 and M6, which gives 43.74 um. The port rows take
+  2.43 um. The die is then 379.84 x 195.21 um.
 
 From these the longest runs outside a slice are:
 

@@ -1,8 +1,7 @@
 Integration notes
 =================
 
-``dtu_top`` is a hard block of about 381.5 x 193.81 um (estimate, from
-Plan, section Sizes and margins) on ASAP7. It contains four instances of the
+``dtu_top`` is a hard block of 379.836 x 195.210 um on ASAP7 (run T18). It contains four instances of the
 slice ``dtu_slice`` and 25 SRAM macros. The block uses every routing layer
 over its area, M1 to M7 for signals and M8 and M9 for its supply, so the
 chip routes nothing across it. It is placed with its south edge against the
@@ -194,8 +193,8 @@ grid and 0.6% in each slice), so any drop above the bumps is the chip's. For
 IR analysis the macros are taken at 3 mW per 128x64, 2 mW per 256x64 and
 5 mW per 256x256. The grid's feed points for the IR analysis are in
 ``signoff/dtu_top.toml``, 8 points under each bump, written by
-``flow/bump_sources.tcl``. The top's own drop is still over its share (see
-the README).
+``flow/bump_sources.tcl``. The top's own drop is 1.54% on VDD and 1.85% on
+VSS (run T18).
 
 Scan
 ----

@@ -978,12 +978,18 @@ M8 and M9 carry supply only and are filled with straps 1.8 um wide every
 8 um per rail, the widest that needs no double cut, so the bump current
 spreads over two nearly solid layers and an M7 strap is never more than 4 um
 from an M8 strap of its rail. Sign-off feeds each rail at its 45 bumps, each
-as 8 points on the M9 straps under the pad (``flow/bump_sources.tcl``). The
-slice reads 0.37% and 0.33% (run E9) and the top 2.61% and 2.98% (runs T11
-to T16), over their shares. What remains is in the M7 straps every 10.8 um
-over the slices. At 5.4 um (run T12) they left the fragment bus of
-``u_slice3`` too few M7 tracks, and global routing failed, so denser M7
-needs the buses' tracks counted first.
+as 8 points on the M9 straps under the pad (``flow/bump_sources.tcl``).
+
+Sign-off's IR analysis feeds a slice's current into its M6 supply pins at
+the middle of the slice, so the drop at a slice grows with the distance from
+that middle to the nearest M7 strap of each rail. With M7 straps every
+10.8 um the nearest VSS strap stood 4.5 um from the middle of the west
+column, and the top read 2.61% and 2.98% (runs T11 to T16). The M7 pitch is
+now a tenth of the 113.76 um between the two column middles, 11.378 um, with
+a VSS and VDD pair straddling each middle, and the top reads 1.54% and
+1.85% (run T18). Denser M7 straps, every 5.4 um (run T12), had left the
+fragment bus of ``u_slice3`` too few M7 tracks. The slice reads 0.37% and
+0.33% (run E9), so the two levels together read 1.91% and 2.18%.
 
 Verification
 ------------
@@ -1025,9 +1031,9 @@ taps and the four slices, on its core area, after placement.
      - 54% at the floorplan, 62% routed after the ECO
      - C2, E2
    * - ``dtu_top``
-     - 379.836 x 192.780
-     - 66.7% after placement
-     - G3
+     - 379.836 x 195.210
+     - 66.3% after placement
+     - T18
 
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~

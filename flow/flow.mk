@@ -239,7 +239,7 @@ $(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/final.odb FORCE
 	  env $(ENV_dtu_top) $(TOP_CLOCKED) $(OPENROAD) flow/top_eco.tcl
 $(TOP_BUILD)/eco_route.odb: $(TOP_BUILD)/eco_func.odb FORCE
 	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_route.log flow/top_eco_route.tcl flow/top_eco_route.sh $(TOP_ECO_TCL) $< \
-	  $(TOP_BUILD)/final.spef $(ROUTED_VIEWS) $(FLOW_TCL) constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
+	  $(TOP_BUILD)/final.spef $(TOP_BUILD)/reports/route_drc.rpt $(ROUTED_VIEWS) $(FLOW_TCL) constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
 	  env $(ENV_dtu_top) $(TOP_CLOCKED) SDC_FILE=constraints/dtu_top.shift.sdc \
 	  bash flow/top_eco_route.sh $(OPENROAD) flow/top_eco_route.tcl
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_route.odb FORCE

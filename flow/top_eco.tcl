@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $build/final.spef
 }
+read_port_budgets
 report_to $reports/eco_before.txt {
   report_slacks
 }
@@ -172,6 +173,34 @@ foreach pin [get_pins -hier */CLK] {
 }
 puts "far clock sinks: $moved moved"
 
+# PORT CELLS
+# The scan stitch leaves the cell at each scan_out next to its chain's last register, and scan_out[16] then drove
+# 286 um from the band to its pin, 365 ps at SS after the reroute (run T18), a net that repair_design left as it
+# was. A port's own buffer or inverter that stands more than 20 um from its pin moves to the pin, and the legalizer
+# takes it to the nearest free site. The long wire is then a net inside the top, which repair_design buffers.
+set core [$block getCoreArea]
+set moved_port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  # Clock ports keep their trees.
+  if {"CLOCK" in [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getSigType]}}]} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  lassign [$inst getLocation] cell_x cell_y
+  if {abs($cell_x - $x) + abs($cell_y - $y) < 20 * [$block getDbUnitsPerMicron]} continue
+  puts [format "port cell %s of %s: %.1f um from its pin" [$inst getName] [$bterm getName] \
+    [microns [expr {abs($cell_x - $x) + abs($cell_y - $y)}]]]
+  $inst setLocation $x $y
+  lappend moved_port_cells [$inst getName]
+}
+puts "port cells: [llength $moved_port_cells] moved to their pins"
+
 # DESIGN RULES
 with_long_wire_rc {
   repair_design -slew_margin 10 -cap_margin 10
@@ -207,7 +236,7 @@ proc changed_cells {} {
 }
 set new_cells [changed_cells]
 puts "top ECO: [llength $new_cells] new or resized cells"
-legalize_only $new_cells
+legalize_only [concat $new_cells $moved_port_cells]
 
 # SECOND SETUP PASS
 # The repairs above saw no wire on the nets that they made, and the legalizer may take a buffer far from its net, so
