@@ -206,13 +206,18 @@ with_long_wire_rc {
   repair_design -slew_margin 10 -cap_margin 10
 }
 
+# Flat timing counts the port budgets from the mean clock arrival over the slices' registers as well, and an L2
+# input path that the top's sign-off passed missed there by 2.1 ps (run T19), so setup keeps a margin of 30 ps
+# through the repairs.
+set setup_margin 30
+
 # HOLD
 # Flat timing of run M1 read hold from the slices' outputs into u_bounds up to 28 ps worse at FF than the top did
 # with the slices' views. The slices' early arcs are therefore taken 10 points faster here.
 proc repair_func_hold {} {
   set_timing_derate -early -cell_delay 0.85 [get_cells u_slice*]
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 10 -setup_margin $::setup_margin -max_buffer_percent 10
   set_case_analysis 0 [get_ports scan_en]
   set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
 }
@@ -220,7 +225,7 @@ repair_func_hold
 
 # SETUP
 # The whole top is routed again after the ECO, so setup repair may also buffer.
-repair_timing -setup -setup_margin 15 -skip_gate_cloning -max_passes 50
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -max_passes 50
 
 # LEGALIZATION
 # Only the new and resized cells move.
@@ -250,7 +255,7 @@ mixed_parasitics $build/final.spef [changed_nets $nets_before]
 report_to $reports/eco_func_estimate.txt {
   report_slacks
 }
-repair_timing -setup -setup_margin 15 -skip_gate_cloning -max_passes 50
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -max_passes 50
 repair_func_hold
 set new_cells [changed_cells]
 puts "top ECO, second pass: [llength $new_cells] new or resized cells"
