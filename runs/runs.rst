@@ -564,6 +564,61 @@ counts the router's violations.
      - 6
      - 47,736
      - `Top, fourth pass <top_fourth_pass.rst>`_
+   * - T17
+     - port rows of ``c1cdd99``, not its M7 straps
+     - top
+     - global route (stopped in detailed routing)
+     - -27.79
+     - -98.17
+     - -9.51
+     - 0
+     - --
+     - 47,836
+     - `Top, fifth pass <top_fifth_pass.rst>`_
+   * - T18
+     - ``c1cdd99``
+     - top
+     - final, extracted
+     - -72.22
+     - -1,373.55
+     - -17.21
+     - 0
+     - 4
+     - 47,836
+     - `Top, fifth pass <top_fifth_pass.rst>`_
+   * - T18
+     - ``c1cdd99`` and the slice-edge cut of ``3019393``
+     - top
+     - ECO on T18's final database, full sign-off and flat timing
+     - -7.7
+     - -7.7
+     - +0.2 shift FF
+     - 0
+     - 0
+     - 47,938
+     - `Top, fifth pass <top_fifth_pass.rst>`_
+   * - T19
+     - ``3019393``
+     - top
+     - ECO on T18's final database, full sign-off and flat timing
+     - +2.5 (flat -2.1)
+     - 0 (flat -2.1)
+     - +2.8 shift FF
+     - 0
+     - 0
+     - 47,929
+     - `Top, fifth pass <top_fifth_pass.rst>`_
+   * - T20
+     - ``da389bf``
+     - top
+     - ECO on T18's final database, full sign-off and flat timing
+     - +8.3
+     - 0
+     - +5.6 shift FF
+     - 0
+     - 0
+     - 47,929
+     - `Top, fifth pass <top_fifth_pass.rst>`_
 
 Run C16 repeats the CI sequence in a clean clone at ``e81e857``, with the
 records of T16 and the pending rows without ``dtu_top:slack`` and

@@ -4,42 +4,44 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 ![dtu_top after its ECO](runs/pictures/dtu_top_eco.png)
 
-The picture is the routed `dtu_top` after its ECO (run T16): the four slices in the west, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
+The picture is the routed `dtu_top` after its ECO (run T20): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**The design is not signed off.** The slice is signed off: `signoff` gives SIGNOFF PASS on `dtu_slice` (run E9, [runs/slice_ir.rst](runs/slice_ir.rst)), and again when `make signoff` rebuilt it from a clean checkout (run F1, [runs/full_signoff.rst](runs/full_signoff.rst)). The top is routed to GDS with its ECO (run T16, [runs/top_fourth_pass.rst](runs/top_fourth_pass.rst)) and now meets setup and hold in both modes at every corner, in its own sign-off and in flat timing across both levels. It still misses the IR drop, slews and port buffers on the slice buses, and has 6 router violations; the total IR drop misses too. Every miss stands in `signoff/pending` with its figure and cause. The top's figures below come from a full sign-off run of T16 (`--out build/signoff/t16`). `make signoff` ran once from end to end (F1, at `b3d1b32`, before T13's changes) and ended, as it must while the top is open, with the top, the total IR drop and flat timing failing. The RTL was frozen at `1bdf347`; the bounds merge changed after freeze, with the report that called for it (see the plan, RTL freeze).
+**The design is not yet signed off as a whole.** The slice is signed off: `signoff` gives SIGNOFF PASS on `dtu_slice` (run E9, [runs/slice_ir.rst](runs/slice_ir.rst)), and again when `make signoff` rebuilt it from a clean checkout (run F1, [runs/full_signoff.rst](runs/full_signoff.rst)). The top is routed to GDS with its ECO (run T20, [runs/top_fifth_pass.rst](runs/top_fifth_pass.rst)), and `signoff` gives SIGNOFF PASS on `dtu_top` for that build (`--out build/signoff/t20_final`); flat timing across both levels, the total IR drop and the scan shift pass on it too. `signoff/pending` is empty. What is missing is the one `make signoff` run from a clean checkout that the sign-off asks for: the last one (F1, at `b3d1b32`) predates the top's changes of runs T13 to T20, and the top has not been rebuilt that way since. The RTL was frozen at `1bdf347`; the bounds merge changed after freeze, with the report that called for it (see the plan, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | sign-off: slice +10.48 ps; top +15.8 ps; flat timing +7.68 ps | E9, T16 |
-| hold at FF | slack >= 0 with 8 ps uncertainty | sign-off: slice +7.62 ps; top +2.6 ps at FF, and +1.0 to +1.3 ps in shift; flat timing +2.58 ps func, +1.30 ps shift | E9, T16 |
-| samples per clock, hit workload | 32 | 32 | signoff bench, E9, F1 and T16 |
-| translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every RTL bench run | signoff bench, T16 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | sign-off: slice +10.48 ps; top +8.3 ps; flat timing +7.57 ps | E9, T20 |
+| hold at FF | slack >= 0 with 8 ps uncertainty | sign-off: slice +7.62 ps; top +7.8 ps at FF, and +5.6 to +11.0 ps in shift; flat timing +7.82 ps func, +5.58 ps shift | E9, T20 |
+| samples per clock, hit workload | 32 | 32 | signoff bench, E9, F1 and T20 |
+| translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every RTL bench run | signoff bench, T20 |
 | slice utilization | 54% | floorplan sized at 54% of the synthesised area; 63% routed after the ECO | R12, E9 |
 | channel between slice columns | at most 12 um | 11.8 um | F1 (own check) |
-| SLVT share | at most 35% of cells | slice 8.8% after the Vt swaps; top 4.7% after its Vt swaps | E9, T16 |
-| cells | slice at most 44,000, top at most 28,000 | slice 17,093, top 19,596 (synthesis) | E9, T14 |
-| layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases | F1 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.37% VDD, 0.33% VSS; top 2.61% and 2.98% fed at the bumps; total 2.98% and 3.31% | E9, T16 |
-| port budgets | one set holds in all four placements | flat timing passes across every slice boundary in both modes at SS and FF | T16 (flat timing) |
-| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | top passes at every corner | T16 |
-| gate-level simulation | every test at every start state | slice 24 of 24; top 24 of 24 on the ECO netlist, and equivalence passes | E9, T16 |
+| SLVT share | at most 35% of cells | slice 8.8% after the Vt swaps; top 5.1% after its Vt swaps | E9, T20 |
+| cells | slice at most 44,000, top at most 28,000 | slice 17,093, top 19,596 (synthesis) | E9, T20 |
+| layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both placed databases, and by sign-off's routing check | T18, T20 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.37% VDD, 0.33% VSS; top 1.54% and 1.85% fed at the bumps; total 1.91% and 2.18% | E9, T20 |
+| port budgets | one set holds in all four placements | flat timing passes across every slice boundary in both modes at SS and FF | T20 (flat timing) |
+| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | top passes at every corner (skew 42.5 ps, clock slew 56.9 ps) | T20 |
+| slews and port buffers | 320 ps; a buffer at every port | top: 0 pins over (worst 291 ps at SS), every port buffered | T20 |
+| gate-level simulation | every test at every start state | slice 24 of 24; top 24 of 24 on the ECO netlist, and equivalence passes | E9, T20 |
 | bench coverage | 90% of lines and branches | top 99.4% lines, 99.0% branches; slice 100% and 100% | E9, M1 |
-| bench mutants | 26 of 30, 14 of 20 control | pass at both levels | E9, T16 |
-| DRC, LVS, routing | clean | slice: 0 router violations, DRC and LVS pass (ASAP7 has no antenna rules); top: DRC and LVS pass (the deck samples its windows), 6 router violations on M6 at the east edge of `u_slice3` | E9, T16 |
-| scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | T16 |
-| flat timing across both levels | every target | passes in both modes at SS and FF | T16 |
+| bench mutants | 26 of 30, 14 of 20 control | pass at both levels | E9, T20 |
+| DRC, LVS, routing | clean | slice: 0 router violations, DRC and LVS pass (ASAP7 has no antenna rules); top: 0 router violations, DRC with 0 judged markers on the 152 of 760 windows that the deck samples, LVS passes | E9, T20 |
+| scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | T20 |
+| flat timing across both levels | every target | passes in both modes at SS and FF | T20 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C16 is the CI sequence run in a clean clone with an empty home folder at `e81e857`: 9 of 9 steps passed in 14 min 52 s.
 
 ## What is open
 
-- Top IR drop 2.61% and 2.98% against its 2.4% share, and 2.98% and 3.31% for both levels together: the rest is in the M7 straps every 10.8 um over the slices, and straps every 5.4 um left the fragment bus of `u_slice3` too few tracks (run T12).
-- 33 pins over the 320 ps slew limit at SS (worst `pass3_mask[0]`, 453 ps); 996 fragment and pass ports have no buffer at the top, since no row lies under those buses over the slices.
-- 6 router violations on M6 at the east edge of `u_slice3`, where fragment routes on the last M7 tracks inside the slice step out of it on M6. An M7 obstruction there cleared them but detoured the clock (run T13).
-- Hold margins are thin: +2.6 ps at FF and +1.0 ps in shift in the top's sign-off, +1.2 ps in flat timing of shift at SS.
-- The T16 ECO's reroute and Vt swaps were run by hand with the committed scripts, since the first reroute session stopped on DRT-1231 before the restart was written; `make` will rerun them. `flow/top_global_route.tcl` repeats most of the slice's `flow/global_route.tcl`, without its hold repair.
+- `make signoff` has not run from a clean checkout since F1, so the whole design is not signed off in one run yet. The top's figures come from its sign-off runs on the build of T20 (`--out build/signoff/t20` and `t20_final`), and flat timing and the scan shift from the project's scripts on that build.
+- Setup and hold margins at the top are thin: +8.3 ps setup at SS in the flow's view before sign-off, and hold +5.6 ps in flat timing of shift at FF.
+- After each ECO reroute one path, the select of the 256 L2 write-data multiplexers into `u_l2_wr.l2_wr_data[199]`, fell by 100 to 170 ps, and the Vt swaps took it back. Its buffer tree is not reworked.
+- `flow/eco_vt.tcl`, which the slice shares, still reads the SDC before the parasitics, so its port budgets count from a reference register picked without wires. The top's two ECO sessions read the budgets again after the parasitics.
+- The macro stage obstructs M6 over the whole of each slice, and the route stage leaves M6 shorts at the slices' east edges (4 in T18); the ECO's reroute cuts the obstruction back and clears them. `flow/global_place.tcl` still says that no buffer can stand under the fragment pins, which the port rows have changed; the comment is left so that the slice's stages do not run again.
+- `flow/top_global_route.tcl` repeats most of the slice's `flow/global_route.tcl`, without its hold repair.
 - The slice's ECO still reroutes the whole slice. The top's ECO keeps the wires of the nets that it does not change.
 - Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
 - The slice's `mem_wr_ready` input reaches the tile-cache read address without a register inside the slice.
