@@ -620,6 +620,10 @@ counts the router's violations.
      - 47,929
      - `Top, fifth pass <top_fifth_pass.rst>`_
 
+Run C17 repeats the CI sequence in a clean clone at ``6314afc``, with the
+records of T17 to T20 and an empty ``signoff/pending``: 9 steps passed, 0
+failed, in 12 min 47 s.
+
 Run C16 repeats the CI sequence in a clean clone at ``e81e857``, with the
 records of T16 and the pending rows without ``dtu_top:slack`` and
 ``flat_timing``: 9 steps passed, 0 failed, in 14 min 52 s.

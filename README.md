@@ -32,7 +32,7 @@ The picture is the routed `dtu_top` after its ECO (run T20): the four slices in 
 | scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | T20 |
 | flat timing across both levels | every target | passes in both modes at SS and FF | T20 |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C16 is the CI sequence run in a clean clone with an empty home folder at `e81e857`: 9 of 9 steps passed in 14 min 52 s.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C17 is the CI sequence run in a clean clone with an empty home folder at `6314afc`: 9 of 9 steps passed in 12 min 47 s.
 
 ## What is open
 
