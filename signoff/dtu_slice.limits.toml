@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 101.952 x 71.820 um, sized at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7323.0

@@ -78,3 +78,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_clock"
 min = 32.0
+
+# Outline at RTL freeze: 379.836 x 195.210 um, from the slice outline, the 12 um channel, the hub band and the east column
+[[goal]]
+figure = "die_area_um2"
+max = 74148.0
