@@ -163,8 +163,9 @@ A slice has at most one translation request and one fill outstanding.
 Commands
 ~~~~~~~~
 
-The top orders a slice over ``cmd_*`` (Interface, section Commands). From the
-rise of ``cmd_valid`` no packet is accepted. The slice raises ``cmd_ready``
+The top orders a slice over ``cmd_*`` (Interface, section Commands). A packet
+taken on the edge where ``cmd_valid`` is first sampled high is processed, and
+from the next edge no packet is accepted. The slice raises ``cmd_ready``
 once every accepted packet has given its pass mask and no miss is in
 progress, so a fill under way completes before the command acts on its tile.
 FLUSH walks the 16 slots and writes back every valid, mapped and written tile
@@ -332,7 +333,10 @@ Registers
 The register map, access types and reset values are in Interface, section
 Registers. ``top_regs`` captures the port in ``reg_clk`` and passes each
 access to the ``core_clk`` domain over a four-phase level handshake, with a
-request level and an acknowledge level each synchronised by ``dtu_sync``.
+request level into ``core_clk`` and an acknowledge level and a busy level
+back into ``reg_clk``, each synchronised by ``dtu_sync``. The ``reg_clk``
+side's synchronisers of the acknowledge and busy levels have no reset, since
+those levels come from the ``core_clk`` side.
 Every register except ``ID`` lives in the ``core_clk`` domain. The data
 registers of the handshake have no reset. A core reset during a read
 therefore leaves the captured data stable, and the read either returns the
@@ -383,7 +387,7 @@ Our models give read data only on a read and hold it until the next read,
 and the design relies on that in two places. The slice sends a victim row as
 two write-back beats straight from the register file's output while the L2
 stalls, and the bounds update rebuilds the word that it writes from the
-output of the read two cycles before. The shipped views say nothing about
+output of its own read, issued three cycles before the write. The shipped views say nothing about
 the output between reads, so a macro that does not hold its output would
 need a 256-bit register in each of these places.
 
@@ -1035,6 +1039,10 @@ taps and the four slices, on its core area, after placement.
      - 66.3% after placement
      - T18
 
+These outlines are now the specification's outline limits. The sign-off
+limits hold them as goals on the die area: at most 7,323 um2 for
+``dtu_slice`` and at most 74,148 um2 for ``dtu_top``.
+
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1062,3 +1070,12 @@ Changes after freeze
      - The top's gate-level simulation from a random start state (sign-off
        run M1) stopped at 1 ns on the skid assertion, before the top's reset
        tree had reached the slice.
+   * - ``top_l2_wr``
+     - The slice select of the L2 write data is held in 16 equal registers,
+       each steering the multiplexers of 16 data bits, in place of one
+       register for all 256. The copies load with the burst's slice, and an
+       assertion in simulation holds them equal to it during a burst.
+     - In every reroute of the top's ECO (runs T18 to T20) setup missed by
+       100 to 170 ps at ``u_l2_wr.l2_wr_data[199]``, where the one select
+       register drove the 256 multiplexers through a buffer tree with a
+       192 ps edge, and only Vt swaps won it back.

@@ -52,6 +52,14 @@ module top_l2_wr
   logic        strobe_on;
   logic        data_clk;
 
+  // WRITE-DATA SELECT
+  localparam int DATA_GROUPS = 16;
+  localparam int GROUP_BITS = 256 / DATA_GROUPS;
+  // One copy of the burst's slice for each group of 16 data bits, so that each copy is placed with the
+  // multiplexers that it steers. A single select register drove all 256 of them across the channel's pins and
+  // missed setup after every reroute.
+  logic [DATA_GROUPS-1:0][1:0] data_select;
+
   for (genvar slice = 0; slice < 4; slice++) begin : g_join
     top_wb_join u_join (
       .clk(clk),
@@ -138,6 +146,14 @@ module top_l2_wr
     end
   end
 
+  // Keep on the block stops synthesis from merging the equal copies into one register.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (burst_start) begin
+      data_select <= {DATA_GROUPS{grant_index}};
+    end
+  end
+
   assign l2_wr_strb = {32{strobe_on}};
 
   dtu_clock_gate u_data_gate (
@@ -148,8 +164,32 @@ module top_l2_wr
   );
 
   always_ff @(posedge data_clk) begin
-    l2_wr_data <= row_data[source];
+    for (int group = 0; group < DATA_GROUPS; group++) begin
+      l2_wr_data[group*GROUP_BITS +: GROUP_BITS] <= row_data[data_select[group]][group*GROUP_BITS +: GROUP_BITS];
+    end
   end
+
+`ifndef SYNTHESIS
+  // SELECT COPIES
+  // Armed by the first reset, since the state before it is random.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && burst_open) begin
+      assert (data_select == {DATA_GROUPS{burst_slice}});
+    end
+  end
+`endif
 
   // HAZARD PROBE
   always_comb begin
