@@ -170,3 +170,109 @@ read, the fragment, pass and L2 port budgets with registered ports, the
 macro read paths with the 10% derate, the three-deep forwarding at full rate
 on hits, and the cell ceilings. These were checks on paper, and no run has
 confirmed them.
+
+Review of the changes after freeze
+----------------------------------
+
+The fixes R1 to R6 and the bounds merge changed the architecture after the
+first review, so they had a review of their own. A reviewer who had no part
+in the design was given the requirements, the plan and Interface only, and
+worked concrete cases through the changed mechanisms for about ten minutes:
+``FLUSH_INVAL`` under ``cmd_hold``, the reset drain timer, the core-side busy
+level, the invalidate order against a fill in progress, flush completion on
+the last accepted L2 beat, and the four-cycle bounds update against a flush
+or a residency clear. Each finding then got a directed case in the bench,
+written from the documents by an author other than the RTL's, and run on the
+RTL. The cases are sections of existing bench runs, named in the last
+column, since sign-off allows at most twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - A page invalidate reaches the core after a walk's answer for that
+       page has been taken but before the fill has written the mapping way.
+       If the walk were marked stale only while its L2 read is outstanding,
+       the old mapping would be written after the invalidate.
+     - high
+     - None needed. The walk stays stale-marked until its way is written,
+       and a fill operation in progress completes before the invalidate
+       removes the entry. The directed case passes, and it fails on a copy of
+       the RTL whose walker ignores the stale mark during its fill.
+     - xlat (walk answer against invalidate, answer released 0 to 23 cycles
+       around the command, ``INVAL_PAGE`` and ``INVAL_ALL``)
+   * - V2
+     - A bounds update is under way when ``CLEAR_BND`` starts, or a
+       ``BND_DATA`` read of another word of the same macro comes between the
+       update's read and its write. The update could write back a stale or
+       foreign word.
+     - high
+     - None needed. The directed case passes: at every timing each read
+       and every page's bounds afterwards match the reference model, and a
+       copy of the RTL that corrupts a neighbouring slot fails it. The
+       Memories section of the plan now matches the four-cycle update.
+     - commands (bounds update against ``CLEAR_BND`` at 19 timings, and
+       against a read of the same macro)
+   * - V3
+     - A read request or write beat is pending, not yet taken, when
+       ``core_rst_n`` falls, and the L2 holds ready low through the drain.
+       The documents did not say whether it is a new request, or what
+       happens to it at the cut.
+     - high
+     - Interface, Resets and Conventions, now state it. A pending request
+       stays valid until taken; the L2 must finish the drain within the 256
+       cycles; if it does not, the reset clears the valid without a transfer,
+       the one exception to the valid and ready rules, and the L2 must
+       discard the open burst and send no old response. The RTL already
+       behaved so, and the bench's L2 model was brought in line with the
+       text.
+     - core_reset (drain against a waiting L2 port)
+   * - V4
+     - A ``RES_DATA`` or ``BND_DATA`` read in the first cycles after a core
+       reset, before the sweep has cleared its word, would return the
+       macro's power-on contents.
+     - high
+     - None needed. The core side holds such a read until the sweep has
+       ended, which Interface allows. The directed case passes.
+     - core_reset (reads of the first and last words 8 and 88 cycles after
+       the rise, and reads in progress across the reset)
+   * - V5
+     - A dirty victim's last write-back beats are held at the L2 while the
+       miss's fill completes and the held packet reads the tile cache. If
+       the beats were sent from the macro's output, they would carry the new
+       tile's row.
+     - high
+     - None needed. The slice issues the fill only after all 16 half-row
+       beats have left it, and the top sends them from its own registers.
+       The directed case passes.
+     - miss (victim beats held for 200 cycles after the 3rd to 7th beat)
+   * - V6
+     - Whether a packet offered on the edge where ``cmd_valid`` is first
+       sampled high is accepted. The plan said "from the rise", Interface
+       "from the edge after".
+     - medium
+     - Both documents now say that a packet taken on that edge is processed
+       and none is accepted from the next edge.
+     - none added; the documents were aligned
+   * - V7
+     - How long ``frag_ready`` can stay high after ``core_rst_n`` falls, and
+       whether pass masks may appear during the drain.
+     - medium
+     - Interface now says that ``frag_ready`` can stay high for the few
+       cycles that the reset and ``cmd_hold`` take to reach a slice, that a
+       packet taken then is dropped, and that earlier packets can still give
+       their pass masks during the drain.
+     - none added
+   * - V8
+     - The busy level of the register handshake is a third crossing that the
+       plan did not list.
+     - low
+     - The plan's Registers section now lists it, with its unreset
+       synchroniser. Sign-off's crossings check already declares it.
+     - crossings check

@@ -13,6 +13,8 @@ Conventions
 * Every port is synchronous to one clock, named in the tables. A transfer on a
   valid/ready pair takes place on a rising edge where both are high. Once
   valid is high it stays high, with its payload unchanged, until the transfer.
+  The one exception is an L2 channel at a core reset that the L2 has not
+  drained in time (see Resets).
 * A "pulse" is high for exactly one cycle.
 * Depths are IEEE 754 binary32 values (D32). A row holds eight samples, sample
   ``i`` in bits ``[32*i+31:32*i]``.
@@ -287,7 +289,11 @@ runs. A packet taken on that edge is processed like the ones before it.
 ``frag_ready`` also falls on the edge where ``rst_n`` is first sampled low and
 stays low until after reset. The top holds every slice with ``cmd_hold``
 while its L2 logic drains, before it resets them, so that no packet is taken
-at the top's ports once a core reset has been seen. While a miss stalls the
+at the top's ports once a core reset has been seen. In the few cycles that
+the synchronised reset and ``cmd_hold`` take to reach a slice, its
+``frag_ready`` can still be high, and a packet taken then is dropped with the
+others at the reset. Packets accepted before the reset can still give their
+pass masks during the drain. While a miss stalls the
 pipeline, ``frag_ready`` stays high only as far as the input skid buffer has
 room.
 
@@ -322,7 +328,8 @@ Commands
 ~~~~~~~~
 
 A command is offered with ``cmd_valid`` and taken when ``cmd_ready`` is high.
-From the edge after ``cmd_valid`` rises, the slice accepts no new packet. It
+A packet taken on the edge where ``cmd_valid`` is first sampled high is still
+processed, and from the next edge the slice accepts no new packet. It
 raises ``cmd_ready`` only once every accepted packet has given its pass mask
 and no miss is in progress, so a fill that was under way completes before the
 command acts on its tile. After the command ``cmd_done`` pulses and packet
@@ -709,10 +716,20 @@ open write burst with beats of zero strobe, and accepts and discards read
 responses until none is outstanding. The core is then reset. The drain is cut
 short, and the reset applied, 256 cycles after the synchronised reset was
 first seen low, whatever the drain's state. This bounds the wait at power-on,
-when the drain's state is random. The L2 must answer every outstanding read
-within those 256 cycles, so no response of an old request arrives after the
-reset. Packets accepted before the reset are dropped, and dirty tiles are
-lost.
+when the drain's state is random. Packets accepted before the reset are
+dropped, and dirty tiles are lost.
+
+A read request or write beat that is valid when ``core_rst_n`` falls is not a
+new request. It stays valid and unchanged until the L2 takes it, and a read
+taken in the drain is outstanding like any other. The L2 must finish the
+drain within the 256 cycles: take the pending request and beats, take the
+zero-strobe beats that close an open burst (one every two cycles), and answer
+every outstanding read. No response of an old request then arrives after the
+reset. Where the L2 has not finished, the reset at the cut clears the valid
+without a transfer, leaves the burst unclosed and drops the outstanding
+reads. This is the one exception to the valid and ready rules of the L2
+channels, and the L2 must then discard the open burst and send no response
+of an old request.
 
 After ``core_rst_n`` rises, the top sweeps the 256 words of each single-port
 macro: mapping entries become invalid, residency bits clear and bounds empty.

@@ -36,6 +36,7 @@ module dtu_l2_model
   longint wr_hold_at = -1;                 // hold once this many beats have been taken
   bit walk_hold = 1'b0;
   bit fill_hold = 1'b0;
+  bit drain_late = 1'b0;                   // held too long to finish a core reset's drain
   bit power_on = 1'b1;
   logic [63:0] rng = 64'h5DEE_CE66_D1CE_F00D;
 
@@ -113,11 +114,24 @@ module dtu_l2_model
   longint      fall_cycle = 0;
   longint      high_cycles = 0;
 
+  // DRAIN
+  // The synchroniser and the drain's 256 cycles come before the cut, by which the L2 must have finished.
+  localparam int DRAIN_CUT = DRAIN_CYCLES + 2;
+  bit          drain_judged = 1'b1;
+  bit          drain_left = 1'b0;
+  string       drain_text = "";
+  logic [255:0] wb_undo [logic [34:0]];    // rows as they were before the open burst
+
   // HANDSHAKE STABILITY
   bit          rd_pending = 1'b0;
   logic [45:0] rd_pending_payload = 46'd0;
   bit          wr_pending = 1'b0;
   logic [328:0] wr_pending_payload = 329'd0;
+  bit          rd_valid_seen = 1'b0;
+  bit          rd_fire_seen = 1'b0;
+  bit          wr_valid_seen = 1'b0;
+  bit          wr_fire_seen = 1'b0;
+  bit          wr_burst_seen = 1'b0;       // a burst open on the port, kept or dropped
 
   initial begin
     store = new;
@@ -245,7 +259,6 @@ module dtu_l2_model
     last_beat_cycle = cycle;
     if (addr[4:0] != 5'd0) fail($sformatf("write address %h not 32-byte aligned", addr));
     if (!wb_open) begin
-      if (!rst_n && (longint'(cycle) - fall_cycle > 3)) fail($sformatf("write burst to %h started during core reset", addr));
       if (addr[7:0] != 8'd0) fail($sformatf("write burst starts at %h, not at row 0", addr));
       if (addr[39:16] <= 24'd1 || !known_ppn.exists(addr[39:16]))
         fail($sformatf("write-back to physical page %h that no mapping names", addr[39:16]));
@@ -258,6 +271,7 @@ module dtu_l2_model
       wb_first_cycle = cycle;
       wb_min = data[31:0];
       wb_max = data[31:0];
+      wb_undo.delete();
     end else if (addr[39:8] != wb_ptile || int'(addr[7:5]) != wb_beat) begin
       fail($sformatf("write beat %0d of tile %h has address %h", wb_beat, wb_ptile, addr));
     end
@@ -274,6 +288,7 @@ module dtu_l2_model
       fail($sformatf("full-strobe write beat at %h late in core reset", addr));
     end
     if (last != (wb_beat == 7)) fail($sformatf("write beat %0d of tile %h with last %0b", wb_beat, wb_ptile, last));
+    if (!wb_undo.exists(addr[39:5])) wb_undo[addr[39:5]] = store.read(addr[39:5]);
     store.write_bytes(addr[39:5], data, strb);
     for (int k = 0; k < 8; k++) begin
       if (order_less(data[32*k +: 32], wb_min)) wb_min = data[32*k +: 32];
@@ -295,7 +310,33 @@ module dtu_l2_model
         else wb_count[wb_ptile] = 1;
       end
       wb_open = 1'b0;
+      wb_undo.delete();
     end
+  endfunction
+
+  // DRAIN END
+  // At the cut the L2 must hold no read, no open burst and no request or beat that it has not taken. One that has
+  // not finished drops its reads and the open burst, as the core drops them at the cut.
+  function automatic void judge_drain();
+    string left;
+    left = "";
+    if (rd_req_valid) left = {left, $sformatf(", read request %h untaken", rd_req_addr)};
+    for (int i = 0; i < 5; i++)
+      if (rd_active[i]) left = {left, $sformatf(", read of id %0d at %h answered %0d of %0d beats", i, rd_addr[i],
+                                                rd_sent[i], rd_beats[i])};
+    if (wb_open) left = {left, $sformatf(", write burst of tile %h open after %0d beats", wb_ptile, wb_beat)};
+    else if (wr_valid) left = {left, $sformatf(", write beat at %h untaken", wr_addr)};
+    drain_left = (left != "");
+    drain_text = drain_left ? left.substr(2, left.len() - 1) : "";
+    if (drain_left && !drain_late) fail($sformatf("core reset drain not finished at its cut: %s", drain_text));
+    if (drain_left) begin
+      for (int i = 0; i < 5; i++) rd_active[i] = 1'b0;
+      rsp_busy = 1'b0;
+      foreach (wb_undo[row_addr]) store.write(row_addr, wb_undo[row_addr]);
+      wb_undo.delete();
+      wb_open = 1'b0;
+    end
+    drain_judged = 1'b1;
   endfunction
 
   // CHANNELS
@@ -303,27 +344,26 @@ module dtu_l2_model
     bit rd_fire;
     bit wr_fire;
     bit rsp_fire;
+    bit rd_new;
+    bit wr_new;
+    bit after_cut;
+    longint since;
     rd_fire = rd_req_valid && rd_req_ready;
     wr_fire = wr_valid && wr_ready;
     rsp_fire = rd_rsp_valid && rd_rsp_ready;
+    rd_new = rd_req_valid && (!rd_valid_seen || rd_fire_seen);
+    wr_new = wr_valid && (!wr_valid_seen || wr_fire_seen);
 
     // reset edges
     if (rst_n) high_cycles++;
     else high_cycles = 0;
     if (!rst_n && (rst_seen || cycle == 0)) begin
       fall_cycle = cycle;
+      drain_judged = power_on;
+      drain_left = 1'b0;
+      drain_text = "";
     end
-
-    // Reads left over a core reset mean that the drain did not take their responses.
-    if (rst_n && !rst_seen && !power_on) begin
-      for (int i = 0; i < 5; i++) begin
-        if (rd_active[i]) fail($sformatf("read of id %0d at %h still outstanding when core reset ended", i, rd_addr[i]));
-        rd_active[i] = 1'b0;
-      end
-      if (wb_open) fail($sformatf("write burst of tile %h still open when core reset ended", wb_ptile));
-      wb_open = 1'b0;
-      rsp_busy = 1'b0;
-    end
+    since = longint'(cycle) - fall_cycle;
     rst_seen = rst_n;
 
     if (power_on) begin
@@ -333,16 +373,18 @@ module dtu_l2_model
       rsp_busy = 1'b0;
       for (int i = 0; i < 5; i++) rd_active[i] = 1'b0;
       wb_open = 1'b0;
+      wb_undo.delete();
       offer_seen = 1'b0;
       rd_pending = 1'b0;
       wr_pending = 1'b0;
+      drain_judged = 1'b1;
     end else begin
-      // handshake stability
-      if (rd_pending && rst_n && high_cycles > 1) begin
+      // Requests and beats offered before the core saw its reset stay offered through the drain, up to the cut.
+      if (rd_pending && (rst_n ? high_cycles > 1 : since < DRAIN_CUT)) begin
         if (!rd_req_valid) fail("read request withdrawn before transfer");
         else if ({rd_req_addr, rd_req_len, rd_req_id} != rd_pending_payload) fail("read request changed before transfer");
       end
-      if (wr_pending && rst_n && high_cycles > 1) begin
+      if (wr_pending && (rst_n ? high_cycles > 1 : since < DRAIN_CUT)) begin
         if (!wr_valid) fail("write beat withdrawn before transfer");
         else if ({wr_addr, wr_data, wr_strb, wr_last} != wr_pending_payload) fail("write beat changed before transfer");
       end
@@ -353,22 +395,35 @@ module dtu_l2_model
       wr_pending = wr_valid && !wr_ready;
       wr_pending_payload = {wr_addr, wr_data, wr_strb, wr_last};
 
-      // read requests
-      if (rd_fire) begin
-        if (!rst_n && (longint'(cycle) - fall_cycle > 3)) fail($sformatf("read request %h accepted during core reset", rd_req_addr));
-        accept_read(rd_req_addr, rd_req_len, rd_req_id);
+      // no new request once the core has seen its reset
+      if (!rst_n && since > 3) begin
+        if (rd_new) fail($sformatf("read request %h raised during core reset", rd_req_addr));
+        if (wr_new && !wr_burst_seen) fail($sformatf("write burst to %h raised during core reset", wr_addr));
       end
+
+      // Whatever is taken from the cut on belongs to a drain that the core has dropped.
+      after_cut = !rst_n && drain_judged;
+
+      // read requests
+      if (rd_fire && !after_cut) accept_read(rd_req_addr, rd_req_len, rd_req_id);
 
       // read responses
       if (high_cycles >= 8 && !rd_rsp_ready) fail("l2_rd_rsp_ready low while the core is out of reset");
-      if (!rst_n && rd_rsp_valid && !rd_rsp_ready && (longint'(cycle) - fall_cycle > 3)
-          && (longint'(cycle) - fall_cycle < 250))
+      if (!rst_n && rd_rsp_valid && !rd_rsp_ready && since > 3 && since < DRAIN_CUT)
         fail("read response not accepted while draining");
       if (rsp_fire) begin
         rd_sent[rsp_current]++;
         if (rd_sent[rsp_current] == rd_beats[rsp_current]) rd_active[rsp_current] = 1'b0;
         rsp_busy = 1'b0;
       end
+
+      // write beats
+      if (wr_fire && !after_cut) accept_write(wr_addr, wr_data, wr_strb, wr_last, beat_offered);
+
+      // drain end, at the cut or at the end of a reset too short to reach it
+      if (!drain_judged && (rst_n || since >= DRAIN_CUT)) judge_drain();
+
+      // next response beat
       if (!rsp_busy && !chance(rsp_gap_pct)) begin
         int candidates [$];
         candidates.delete();
@@ -392,8 +447,7 @@ module dtu_l2_model
         rd_rsp_last <= 1'b0;
       end
 
-      // write beats
-      if (wr_fire) accept_write(wr_addr, wr_data, wr_strb, wr_last, beat_offered);
+      // write offers
       if (wr_valid && !wr_fire && !wb_open && !offer_seen) begin
         offer_seen = 1'b1;
         offer_age = 0;
@@ -409,6 +463,12 @@ module dtu_l2_model
         wr_ready <= offer_seen && offer_age >= wr_first_stall && chance(wr_ready_pct);
       else wr_ready <= chance(wr_ready_pct);
     end
+    rd_valid_seen = rd_req_valid;
+    rd_fire_seen = rd_fire;
+    wr_valid_seen = wr_valid;
+    wr_fire_seen = wr_fire;
+    if (wr_fire) wr_burst_seen = !wr_last;
+    if (rst_n && high_cycles == 1) wr_burst_seen = 1'b0;
   end
 
 endmodule

@@ -1370,6 +1370,9 @@ module dtu_tb;
     quiesce();
     flush_check();
     foreach (pages[p]) check_bounds(pages[p]);
+
+    // a written victim's beats held at the L2
+    section_victim_hold();
   endtask
 
   // TRANSLATION
@@ -1552,6 +1555,9 @@ module dtu_tb;
 
     foreach (touched[i]) check_residency(touched[i]);
     flush_check();
+
+    // an invalidate against a walk answer on its way into the mapping cache
+    section_walk_answer();
   endtask
 
   // UNMAPPED PAGES
@@ -1839,6 +1845,9 @@ module dtu_tb;
     check_bounds(mapped_page(24));
     check_bounds(mapped_page(25));
     check_bounds(mapped_page(26));
+
+    // bounds updates against CLEAR_BND and BND_DATA reads of the same macro
+    section_bounds_update();
   endtask
 
   // REGISTERS
@@ -2114,6 +2123,10 @@ module dtu_tb;
     random_traffic(20, pages, 8);
     quiesce();
     flush_check();
+
+    // the drain against an L2 port still waiting, then register reads right after the reset
+    section_drain_hold();
+    section_reset_reads();
   endtask
 
   // REGISTER RESET
@@ -2426,6 +2439,935 @@ module dtu_tb;
     flush_check(1'b1);
     foreach (pool[i]) check_bounds(pool[i]);
     foreach (pool[i]) check_residency(pool[i]);
+  endtask
+
+  // DIRECTED CASES AT MEETING POINTS
+  // Each case prints CASE <name>: PASS when no error was counted while it ran.
+  string section_name = "";
+  int section_failures = 0;
+  int section_mark = 0;
+
+  function automatic void section_fail(string text);
+    string line;
+    line = $sformatf("CASE %s: FAIL: %s", section_name, text);
+    fail(line);
+    // fail() stops printing after 40 errors, and a verdict line must always show.
+    if (errors > 40) $display("ERROR cycle %0d: %s", core_cycle, line);
+    section_failures++;
+  endfunction
+
+  function automatic void section_open(string name);
+    $display("bench: case %s, from cycle %0d", name, core_cycle);
+    section_name = name;
+    section_failures = 0;
+    section_mark = total_errors();
+  endfunction
+
+  function automatic void section_close();
+    if (total_errors() == section_mark) $display("CASE %s: PASS", section_name);
+    else if (section_failures == 0)
+      section_fail($sformatf("%0d bench errors while the case ran, see the ERROR lines above",
+                             total_errors() - section_mark));
+  endfunction
+
+  function automatic string cycle_list(int values [$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      if (i > 0) text = {text, " "};
+      text = {text, $sformatf("%0d", values[i])};
+    end
+    return text;
+  endfunction
+
+  // Packets can all have their masks while write-back beats still wait at the L2.
+  task automatic wait_writes_idle(input int limit = 5000);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 4) begin
+      @(posedge core_clk);
+      quiet = (l2_wr_valid || u_l2.wb_open) ? 0 : quiet + 1;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("write-back beats still offered to the L2 after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // write-back bursts as the L2 took them
+  logic [31:0] written_tiles [$];
+  bit written_open = 1'b0;
+  bit written_full = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (l2_wr_valid && l2_wr_ready) begin
+      if (!written_open) written_full = 1'b1;
+      if (l2_wr_strb != 32'hFFFF_FFFF) written_full = 1'b0;
+      written_open = !l2_wr_last;
+      if (l2_wr_last && written_full) written_tiles.push_back(l2_wr_addr[39:8]);
+    end
+  end
+
+  // walk answers as the unit took them
+  longint walk_answer_cycle = 0;
+
+  always @(posedge core_clk) begin
+    if (l2_rd_rsp_valid && l2_rd_rsp_ready && l2_rd_rsp_id == 3'd4) walk_answer_cycle = core_cycle;
+  end
+
+  // least and greatest depth of a tile as the L2 holds it, as bounds codes
+  function automatic logic [31:0] tile_codes(logic [31:0] ptile);
+    logic [31:0] least;
+    logic [31:0] greatest;
+    logic [255:0] row;
+    row = u_l2.read_row({ptile, 3'd0});
+    least = row[31:0];
+    greatest = row[31:0];
+    for (int r = 0; r < 8; r++) begin
+      row = u_l2.read_row({ptile, 3'(r)});
+      for (int k = 0; k < 8; k++) begin
+        if (order_less(row[32*k +: 32], least)) least = row[32*k +: 32];
+        if (order_less(greatest, row[32*k +: 32])) greatest = row[32*k +: 32];
+      end
+    end
+    return {16'd0, q_code(greatest), q_code(least)};
+  endfunction
+
+  function automatic logic [31:0] expected_codes(logic [13:0] vpage);
+    if (!bnd_req_lo.exists(vpage)) return BOUNDS_EMPTY;
+    return {16'd0, 8'(bnd_req_hi[vpage]), 8'(bnd_req_lo[vpage])};
+  endfunction
+
+  task automatic read_codes(input logic [13:0] vpage, output logic [31:0] data);
+    reg_write_word(ADDR_BND_INDEX, {18'd0, vpage});
+    reg_read_word(ADDR_BND_DATA, data);
+  endtask
+
+  // Starts a register access and sends one packet, the request rising `lead` cycles later against the packet than
+  // at a lead of 0. The request can only rise on a reg_clk edge, so the packet moves against a fixed edge.
+  task automatic register_race(input int lead, input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                               input int s, input packet_t packet, output logic [31:0] rdata, output bit done);
+    int ratio;
+    int register_wait;
+    int packet_wait;
+    ratio = int'(2.0 * reg_half / core_period);
+    register_wait = (lead > 0) ? ratio * ((lead + ratio - 1) / ratio) : 0;
+    packet_wait = register_wait - lead;
+    @(posedge reg_clk);
+    @(posedge core_clk);
+    fork
+      begin
+        wait_cycles(register_wait);
+        reg_access(write, addr, wdata, rdata, done);
+      end
+      begin
+        wait_cycles(packet_wait);
+        send(s, packet);
+      end
+    join
+  endtask
+
+  // INVALIDATE AGAINST A WALK ANSWER
+  // The walk's answer carries the entry as it was before the host's store. It is released in each cycle over a
+  // span around the command's arrival, so that some answers are taken just before the command reaches the core.
+  localparam int WALK_RELEASE_SPAN = 24;
+
+  task automatic section_walk_answer();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int cases;
+    int old_used [2][$];
+    int no_fill [2][$];
+    int no_walk [2][$];
+    string names [2];
+    names[0] = "INVAL_PAGE";
+    names[1] = "INVAL_ALL";
+
+    // every page walked afresh, nothing written in the slices
+    stop_background();
+    valid_pct = 100;
+    wait_sweep();
+    flush_check();
+    run_command(CMD_INVAL_ALL, 14'd0);
+    section_open("walk answer against invalidate");
+    l2_settings(100, 2, 4, 0, 100);
+    reg_read_word(ADDR_WALK_COUNT, count_before);
+    cases = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int delay = 0; delay < WALK_RELEASE_SPAN; delay++) begin
+        logic [2:0] op;
+        logic [13:0] vpage;
+        logic [7:0] tile;
+        logic [31:0] old_entry;
+        logic [31:0] new_entry;
+        int s;
+        int walk_mark;
+        int store_mark;
+        int after_mark;
+        int walks_after_store;
+        bit old_fill;
+        bit new_fill;
+        bit done;
+        bit finished;
+        longint request_cycle;
+        op = (variant == 0) ? CMD_INVAL_PAGE : CMD_INVAL_ALL;
+        vpage = mapped_page(120 + variant * WALK_RELEASE_SPAN + delay);
+        s = delay % slice_count;
+        tile = slice_tile(s, 5);
+
+        // walk held at the L2, for a packet whose mask does not depend on the mapping
+        walk_mark = u_l2.read_log.size();
+        u_l2.walk_hold = 1'b1;
+        send(s, make_packet(vpage, tile, 3'd0, REF_LESS, 8'h00, flat_row(F_HALF)));
+        wait_walk(vpage, walk_mark);
+        old_entry = xlat_entry[vpage];
+
+        // host's store behind the walk's read
+        new_entry = pte(1'b1, ppn_remap(vpage, 1));
+        u_l2.write_pte(pt_base_model, vpage, new_entry);
+        u_l2.live_ppn[pte_ppn(new_entry)] = 1'b1;
+        u_l2.known_ppn[pte_ppn(new_entry)] = 1'b1;
+        ppn_owner[pte_ppn(new_entry)] = vpage;
+        store_mark = u_l2.read_log.size();
+
+        // answer released a set number of cycles after the command's request rose
+        finished = 1'b0;
+        fork
+          begin
+            command(op, vpage, done);
+            finished = 1'b1;
+          end
+        join_none
+        while (!reg_req) @(posedge core_clk);
+        request_cycle = core_cycle;
+        wait_cycles(delay);
+        u_l2.walk_hold = 1'b0;
+        while (!finished) @(posedge core_clk);
+        quiesce();
+
+        // next access after the acknowledge
+        after_mark = u_l2.read_log.size();
+        send(s, make_packet(vpage, tile, 3'd1, REF_GEQUAL, 8'hFF, random_row()));
+        quiesce();
+        old_fill = 1'b0;
+        new_fill = 1'b0;
+        for (int i = after_mark; i < u_l2.read_log.size(); i++) begin
+          if (u_l2.read_log[i].id != 3'd4 && u_l2.read_log[i].addr[15:8] == tile) begin
+            if (u_l2.read_log[i].addr[39:16] == pte_ppn(old_entry)) old_fill = 1'b1;
+            if (u_l2.read_log[i].addr[39:16] == pte_ppn(new_entry)) new_fill = 1'b1;
+          end
+        end
+        walks_after_store = 0;
+        for (int i = store_mark; i < u_l2.read_log.size(); i++)
+          if (u_l2.read_log[i].id == 3'd4 && u_l2.read_log[i].addr[39:5] == pte_row(vpage)) walks_after_store++;
+        if (old_fill) begin
+          old_used[variant].push_back(delay);
+          $display("bench: %s of page %h, walk answer taken at cycle %0d (request %0d): later fill of %h via old ppn %h",
+                   names[variant], vpage, walk_answer_cycle, request_cycle, tile, pte_ppn(old_entry));
+        end
+        if (!new_fill) no_fill[variant].push_back(delay);
+        if (walks_after_store == 0) no_walk[variant].push_back(delay);
+        cases++;
+      end
+    end
+    for (int variant = 0; variant < 2; variant++) begin
+      if (old_used[variant].size() > 0)
+        section_fail($sformatf("%s: an access after the acknowledge used the old mapping, answer released at %s",
+                               names[variant], cycle_list(old_used[variant])));
+      if (no_fill[variant].size() > 0)
+        section_fail($sformatf("%s: no fill through the new mapping after the acknowledge, answer released at %s",
+                               names[variant], cycle_list(no_fill[variant])));
+      if (no_walk[variant].size() > 0)
+        section_fail($sformatf("%s: no walk read the page table after the store, answer released at %s",
+                               names[variant], cycle_list(no_walk[variant])));
+    end
+    reg_read_word(ADDR_WALK_COUNT, count_after);
+    if (longint'(count_after) != u_l2.walks_seen)
+      section_fail($sformatf("WALK_COUNT reads %0d, the L2 saw %0d walks", count_after, u_l2.walks_seen));
+    if (count_after - count_before < 32'(2 * cases))
+      section_fail($sformatf("WALK_COUNT rose by %0d over %0d cases, fewer than two walks a case",
+                             count_after - count_before, cases));
+    flush_check();
+    section_close();
+  endtask
+
+  // BOUNDS UPDATE AGAINST THE SAME MACRO
+  // Slice 0 holds sixteen written tiles of BOUNDS_PAGE, so that every miss there writes one back and reduces it
+  // into word 1 of macro 0. Pages 0x0100 to 0x010F share that macro in word 16.
+  localparam logic [13:0] BOUNDS_PAGE = 14'h0010;
+  localparam logic [13:0] OTHER_WORD_PAGE = 14'h0101;
+  localparam int CLEAR_LEAD_FIRST = -4;
+  localparam int CLEAR_LEAD_LAST = 14;
+  localparam int READ_LEAD_FIRST = -4;
+  localparam int READ_LEAD_LAST = 14;
+
+  function automatic bit page_mapped(logic [13:0] vpage);
+    return pte_mapped(u_l2.read_pte(pt_base_model, vpage));
+  endfunction
+
+  task automatic fill_bounds_slice();
+    for (int t = 0; t < 16; t++)
+      send(0, make_packet(BOUNDS_PAGE, slice_tile(0, t), 3'(t % 8), REF_ALWAYS, 8'hFF, flat_row(unit_depth(6200 + t))));
+    quiesce();
+  endtask
+
+  task automatic section_bounds_update();
+    logic [23:0] ppn;
+    logic [13:0] neighbours [$];
+    logic [31:0] data;
+    logic [31:0] expected;
+    int clear_misses;
+    int stale_pages [$];
+    int wrong_page [$];
+    int read_wrong [$];
+    int read_misses;
+    int next_tile;
+    // quiet start
+    stop_background();
+    valid_pct = 100;
+    wait_sweep();
+    flush_check();
+    section_open("bounds update against clear and read");
+    l2_settings(100, 2, 4, 0, 100);
+
+    // narrow depths in every slice 0 tile of the page, so its codes stay apart from the other pages
+    ppn = pte_ppn(u_l2.read_pte(pt_base_model, BOUNDS_PAGE));
+    for (int t = 0; t < 64; t++)
+      for (int r = 0; r < 8; r++)
+        u_l2.write_row({ppn, slice_tile(0, t), 3'(r)}, flat_row(unit_depth(6000 + t * 8 + r)));
+    neighbours.push_back(14'h0011);
+    neighbours.push_back(14'h0012);
+    neighbours.push_back(14'h001E);
+
+    // CLEAR_BND against a reduction of the same word
+    clear_misses = 0;
+    for (int lead = CLEAR_LEAD_FIRST; lead <= CLEAR_LEAD_LAST; lead++) begin
+      bit done;
+      int burst_mark;
+      logic [31:0] victim;
+      logic [31:0] victim_codes;
+      bit stale_seen;
+      flush_check();
+      run_command(CMD_INVAL_ALL, 14'd0);
+      foreach (neighbours[i])
+        send(1 + i, make_packet(neighbours[i], slice_tile(1 + i, 0), 3'd0, REF_ALWAYS, 8'hFF,
+                                flat_row(unit_depth(20000 + 256 * i))));
+      fill_bounds_slice();
+      flush_check();
+      fill_bounds_slice();
+      burst_mark = written_tiles.size();
+      register_race(lead, 1'b1, ADDR_COMMAND, {2'd0, 14'd0, 13'd0, CMD_CLEAR_BND}, 0,
+                    make_packet(BOUNDS_PAGE, slice_tile(0, 16), 3'd0, REF_ALWAYS, 8'hFF, flat_row(unit_depth(6100))),
+                    data, done);
+      quiesce();
+      wait_writes_idle();
+      victim = 32'd0;
+      for (int i = burst_mark; i < written_tiles.size(); i++) victim = written_tiles[i];
+      if (written_tiles.size() == burst_mark) begin
+        clear_misses++;
+        continue;
+      end
+      victim_codes = tile_codes(victim);
+      stale_seen = 1'b0;
+      for (int p = 0; p < 16; p++) begin
+        logic [13:0] vpage;
+        vpage = BOUNDS_PAGE + 14'(p);
+        read_codes(vpage, data);
+        if (vpage == BOUNDS_PAGE) begin
+          if (data != BOUNDS_EMPTY && data != victim_codes) begin
+            wrong_page.push_back(lead);
+            $display("bench: CLEAR_BND at lead %0d: page %h reads %h, expected %h or the victim's %h", lead, vpage,
+                     data, BOUNDS_EMPTY, victim_codes);
+          end
+        end else if (data != BOUNDS_EMPTY) begin
+          if (!stale_seen) stale_pages.push_back(lead);
+          stale_seen = 1'b1;
+          $display("bench: CLEAR_BND at lead %0d: page %h reads %h after the acknowledge, expected %h", lead, vpage,
+                   data, BOUNDS_EMPTY);
+        end
+      end
+    end
+    if (stale_pages.size() > 0)
+      section_fail($sformatf("pages of the reduced word kept bounds through CLEAR_BND at leads %s",
+                             cycle_list(stale_pages)));
+    if (wrong_page.size() > 0)
+      section_fail($sformatf("the reduced page read neither empty nor its reduction after CLEAR_BND at leads %s",
+                             cycle_list(wrong_page)));
+    if (clear_misses > 0) section_fail($sformatf("%0d misses on slice 0 wrote nothing back", clear_misses));
+
+    // back to a known state, every page empty
+    flush_check();
+    run_command(CMD_INVAL_ALL, 14'd0);
+    run_command(CMD_CLEAR_BND, 14'd0);
+
+    // BND_DATA read of another word against a reduction
+    for (int p = 0; p < 16; p++) begin
+      logic [13:0] vpage;
+      vpage = 14'h0100 + 14'(p);
+      if (page_mapped(vpage))
+        for (int r = 0; r < 8; r++)
+          send(1 + p % 3, make_packet(vpage, slice_tile(1 + p % 3, 2), 3'(r), REF_ALWAYS, 8'hFF,
+                                      flat_row(unit_depth(52000 + 512 * p + r))));
+      vpage = BOUNDS_PAGE + 14'(p);
+      if (p > 0 && page_mapped(vpage))
+        for (int r = 0; r < 8; r++)
+          send(1 + p % 3, make_packet(vpage, slice_tile(1 + p % 3, 3), 3'(r), REF_ALWAYS, 8'hFF,
+                                      flat_row(unit_depth(16000 + 512 * p + r))));
+    end
+    fill_bounds_slice();
+    flush_check();
+    fill_bounds_slice();
+    reg_write_word(ADDR_BND_INDEX, {18'd0, OTHER_WORD_PAGE});
+    expected = expected_codes(OTHER_WORD_PAGE);
+    if (expected == BOUNDS_EMPTY) section_fail($sformatf("page %h has no bounds to read", OTHER_WORD_PAGE));
+    read_misses = 0;
+    next_tile = 16;
+    for (int lead = READ_LEAD_FIRST; lead <= READ_LEAD_LAST; lead++) begin
+      bit done;
+      int burst_mark;
+      burst_mark = written_tiles.size();
+      register_race(lead, 1'b0, ADDR_BND_DATA, 32'd0, 0,
+                    make_packet(BOUNDS_PAGE, slice_tile(0, next_tile), 3'd0, REF_ALWAYS, 8'hFF,
+                                flat_row(unit_depth(6100 + next_tile))),
+                    data, done);
+      next_tile = (next_tile == 63) ? 0 : next_tile + 1;
+      quiesce();
+      wait_writes_idle();
+      if (written_tiles.size() == burst_mark) read_misses++;
+      if (data != expected) begin
+        read_wrong.push_back(lead);
+        $display("bench: BND_DATA of page %h at lead %0d: %h, expected %h", OTHER_WORD_PAGE, lead, data, expected);
+      end
+    end
+    if (read_wrong.size() > 0)
+      section_fail($sformatf("BND_DATA of page %h read wrong at leads %s", OTHER_WORD_PAGE, cycle_list(read_wrong)));
+    if (read_misses > 0) section_fail($sformatf("%0d misses on slice 0 wrote nothing back", read_misses));
+
+    // bounds of both words against the reference model
+    flush_check();
+    for (int p = 0; p < 32; p++) begin
+      logic [13:0] vpage;
+      vpage = (p < 16) ? BOUNDS_PAGE + 14'(p) : 14'h0100 + 14'(p - 16);
+      read_codes(vpage, data);
+      if (data != expected_codes(vpage))
+        section_fail($sformatf("page %h bounds read %h after the reads during updates, expected %h", vpage, data,
+                               expected_codes(vpage)));
+    end
+    section_close();
+  endtask
+
+  // L2 PORTS HELD THROUGH THE DRAIN
+  // Faults seen at the L2 ports between the fall of core_rst_n and the end of the reset.
+  bit drain_watch = 1'b0;
+  string drain_faults [$];
+  bit read_offer_open = 1'b0;
+  logic [45:0] read_offer = 46'd0;
+  bit read_valid_seen = 1'b0;
+  bit read_fire_seen = 1'b0;
+  bit write_offer_open = 1'b0;
+  logic [328:0] write_offer = 329'd0;
+  bit write_valid_seen = 1'b0;
+  bit write_fire_seen = 1'b0;
+  bit write_burst_open = 1'b0;
+  bit valid_after_cut = 1'b0;
+
+  // what was offered at the fall, and what the drain did with it
+  bit fall_read_open = 1'b0;
+  logic [45:0] fall_read = 46'd0;
+  longint fall_read_taken = -1;
+  bit fall_write_open = 1'b0;
+  logic [328:0] fall_write = 329'd0;
+  longint fall_write_taken = -1;
+  int drain_zero_beats = 0;
+  longint drain_last_beat = -1;
+
+  // The synchroniser and the drain's 256 cycles come before the cut, the earliest the unit may lower a valid
+  // that it owes a transfer.
+  localparam int DRAIN_CUT = DRAIN_CYCLES + 2;
+
+  always @(posedge core_clk) begin
+    longint since;
+    bit read_fire;
+    bit write_fire;
+    logic [45:0] read_now;
+    logic [328:0] write_now;
+    since = longint'(core_cycle) - core_fall_cycle;
+    read_fire = l2_rd_req_valid && l2_rd_req_ready;
+    write_fire = l2_wr_valid && l2_wr_ready;
+    read_now = {l2_rd_req_addr, l2_rd_req_len, l2_rd_req_id};
+    write_now = {l2_wr_addr, l2_wr_data, l2_wr_strb, l2_wr_last};
+    if (drain_watch && !core_rst_n) begin
+      if (since == 0) begin
+        fall_read_open = l2_rd_req_valid && !read_fire;
+        fall_read = read_now;
+        fall_read_taken = -1;
+        fall_write_open = l2_wr_valid && !write_fire;
+        fall_write = write_now;
+        fall_write_taken = -1;
+        drain_zero_beats = 0;
+        drain_last_beat = -1;
+        valid_after_cut = 1'b0;
+      end
+      if (fall_read_open && fall_read_taken < 0 && read_fire && read_now == fall_read) fall_read_taken = since;
+      if (fall_write_open && fall_write_taken < 0 && write_fire && write_now == fall_write) fall_write_taken = since;
+      if (write_fire && since > 0) begin
+        if (l2_wr_strb == 32'd0) drain_zero_beats++;
+        if (l2_wr_last && drain_last_beat < 0) drain_last_beat = since;
+      end
+
+      // offers keep their payload until the L2 takes them or the cut comes
+      if (read_offer_open && since < DRAIN_CUT) begin
+        if (!l2_rd_req_valid)
+          drain_faults.push_back($sformatf("read request %h withdrawn untaken at cycle %0d, %0d after the fall",
+                                           read_offer[45:6], core_cycle, since));
+        else if (read_now != read_offer)
+          drain_faults.push_back($sformatf("read request %h changed to %h untaken at cycle %0d, %0d after the fall",
+                                           read_offer, read_now, core_cycle, since));
+      end
+      if (write_offer_open && since < DRAIN_CUT) begin
+        if (!l2_wr_valid)
+          drain_faults.push_back($sformatf("write beat at %h withdrawn untaken at cycle %0d, %0d after the fall",
+                                           write_offer[328:289], core_cycle, since));
+        else if (write_now != write_offer)
+          drain_faults.push_back($sformatf("write beat at %h changed untaken at cycle %0d, %0d after the fall",
+                                           write_offer[328:289], core_cycle, since));
+      end
+
+      // nothing new once the reset has been seen
+      if (since > 3 && l2_rd_req_valid && (!read_valid_seen || read_fire_seen))
+        drain_faults.push_back($sformatf("read request id %0d at %h raised at cycle %0d, %0d after the fall",
+                                         l2_rd_req_id, l2_rd_req_addr, core_cycle, since));
+      if (since > 3 && l2_wr_valid && (!write_valid_seen || write_fire_seen) && !write_burst_open)
+        drain_faults.push_back($sformatf("write burst at %h raised at cycle %0d, %0d after the fall", l2_wr_addr,
+                                         core_cycle, since));
+
+      // valids down once the reset is applied
+      if (since > DRAIN_CYCLES + 6 && (l2_rd_req_valid || l2_wr_valid) && !valid_after_cut) begin
+        valid_after_cut = 1'b1;
+        drain_faults.push_back($sformatf("read valid %0b, write valid %0b still high %0d cycles after the fall",
+                                         l2_rd_req_valid, l2_wr_valid, since));
+      end
+    end
+    if (write_fire) write_burst_open = !l2_wr_last;
+    if (!core_rst_n && since > DRAIN_CUT + 8) write_burst_open = 1'b0;
+    read_offer_open = l2_rd_req_valid && !l2_rd_req_ready;
+    read_offer = read_now;
+    read_valid_seen = l2_rd_req_valid;
+    read_fire_seen = read_fire;
+    write_offer_open = l2_wr_valid && !l2_wr_ready;
+    write_offer = write_now;
+    write_valid_seen = l2_wr_valid;
+    write_fire_seen = write_fire;
+  end
+
+  localparam int DRAIN_FILL = 0;
+  localparam int DRAIN_WALK = 1;
+  localparam int DRAIN_BEAT = 2;
+  localparam int DRAIN_FIRST_BEAT = 3;
+
+  // One core reset with an L2 port held from before the fall until `release_after` cycles after it. For the reads,
+  // a fill of slice 1 is answered at the release, or late in the drain if the release comes later still. A release
+  // that leaves the L2 time to finish before the cut is in time; after a later one the L2 is outside the text, and
+  // only what the text still promises is checked.
+  localparam int LATE_ANSWER = 246;
+  localparam int DRAIN_LATENCY = 4;                 // longest answer latency
+  localparam int DRAIN_MARGIN = 4;                  // spare cycles before the cut
+
+  // Cycles from the release until the L2 has finished: one to raise ready and one to take the request or beat,
+  // then the answers, or the closing beats at one every two cycles.
+  function automatic int drain_need(int kind);
+    case (kind)
+      DRAIN_FILL: return 2 + DRAIN_LATENCY + 16;
+      DRAIN_WALK: return 2 + DRAIN_LATENCY + 9;
+      DRAIN_BEAT: return 2 + 2 * 4;
+      default: return 2 + 2 * 7;
+    endcase
+  endfunction
+
+  task automatic drain_case(input int kind, input int release_after, input int round, output bit offered,
+                            output bit in_time);
+    logic [13:0] vpage;
+    logic [13:0] fill_page;
+    logic [7:0] held_tile;
+    logic [7:0] waiting_tile;
+    logic [31:0] rewrite [$];
+    logic [13:0] rewrite_page [$];
+    int mark;
+    int waited;
+    int error_mark;
+    int answer_at;
+    bit read_kind;
+    offered = 1'b0;
+    read_kind = (kind == DRAIN_FILL || kind == DRAIN_WALK);
+    in_time = (release_after + drain_need(kind) <= DRAIN_CUT - DRAIN_MARGIN);
+    answer_at = (release_after < LATE_ANSWER) ? release_after : LATE_ANSWER;
+    wait_sweep();
+    l2_settings(100, 2, DRAIN_LATENCY, 0, 100);
+    error_mark = total_errors();
+    fill_page = mapped_page(9);
+    vpage = (kind == DRAIN_WALK) ? mapped_page(60 + round) : fill_page;
+    held_tile = slice_tile(1, 20 + round % 40);
+    waiting_tile = slice_tile(0, 20 + round % 40);
+    rewrite.delete();
+    rewrite_page.delete();
+
+    if (read_kind) begin
+      // a fill of slice 1 outstanding
+      send(1, make_packet(fill_page, slice_tile(1, 0), 3'd0, REF_LESS, 8'hFF, flat_row(F_HALF)));
+      send(0, make_packet(fill_page, slice_tile(0, 0), 3'd0, REF_LESS, 8'hFF, flat_row(F_HALF)));
+      quiesce();
+      mark = u_l2.read_log.size();
+      u_l2.fill_hold = 1'b1;
+      send(1, make_packet(fill_page, held_tile, 3'd0, REF_LESS, 8'hFF, flat_row(F_HALF)));
+      wait_fill({pte_ppn(xlat_entry[fill_page]), held_tile}, mark);
+      rewrite.push_back({pte_ppn(xlat_entry[fill_page]), held_tile});
+      rewrite_page.push_back(fill_page);
+
+      // a request of slice 0 waiting at the L2
+      u_l2.rd_req_ready_pct = 0;
+      wait_cycles(2);
+      send(0, make_packet(vpage, waiting_tile, 3'd0, REF_LESS, 8'hFF, flat_row(F_HALF)));
+      waited = 0;
+      while (!(l2_rd_req_valid && l2_rd_req_id == ((kind == DRAIN_WALK) ? 3'd4 : 3'd0)) && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      offered = waited < 200;
+    end else begin
+      // a written victim whose write-back waits at the L2
+      for (int t = 0; t < 16; t++)
+        send(0, make_packet(vpage, slice_tile(0, t), 3'(t % 8), REF_ALWAYS, 8'hFF, flat_row(unit_depth(30000 + t))));
+      quiesce();
+      u_l2.wr_hold_at = u_l2.beats_seen + ((kind == DRAIN_BEAT) ? 3 : 0);
+      send(0, make_packet(vpage, waiting_tile, 3'd0, REF_ALWAYS, 8'hFF, flat_row(F_HALF)));
+      waited = 0;
+      while (!(u_l2.beats_seen == u_l2.wr_hold_at && l2_wr_valid) && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      offered = waited < 200;
+    end
+    rewrite.push_back({pte_ppn(u_l2.read_pte(pt_base_model, vpage)), waiting_tile});
+    rewrite_page.push_back(vpage);
+    wait_cycles(5);
+
+    // packets for the first cycle after the reset, on the tiles whose reads were cut off
+    foreach (rewrite[i])
+      for (int r = 0; r < 8; r++)
+        armed_q[slice_of(rewrite[i][7:0])].push_back(make_packet(rewrite_page[i], rewrite[i][7:0], 3'(r), REF_LESS,
+                                                                 8'hFF, flat_row(F_HALF)));
+
+    u_l2.drain_late = !in_time;
+    drain_watch = 1'b1;
+    fork
+      core_reset(CORE_RESET_CYCLES, 0.3);
+      begin
+        while (core_rst_n) @(posedge core_clk);
+        while (!core_rst_n) begin
+          if (core_cycle >= core_fall_cycle + answer_at) u_l2.fill_hold = 1'b0;
+          if (core_cycle >= core_fall_cycle + release_after) begin
+            u_l2.rd_req_ready_pct = 100;
+            u_l2.wr_hold_at = -1;
+          end
+          @(posedge core_clk);
+        end
+        u_l2.fill_hold = 1'b0;
+        u_l2.rd_req_ready_pct = 100;
+        u_l2.wr_hold_at = -1;
+      end
+    join
+
+    // new contents for the cut-off tiles show any stale fill data
+    foreach (rewrite[i]) begin
+      for (int r = 0; r < 8; r++) begin
+        logic [255:0] row;
+        row = random_row();
+        u_l2.write_row({rewrite[i], 3'(r)}, row);
+        model_row[{rewrite[i], 3'(r)}] = row;
+      end
+    end
+    wait_cycles(2);
+    drain_watch = 1'b0;
+    u_l2.drain_late = 1'b0;
+    quiesce();
+    offered = offered && (read_kind ? fall_read_open : fall_write_open);
+
+    // An L2 that releases in time sees the drain through: the held request taken and answered, or the burst
+    // closed with beats of zero strobe.
+    if (offered && in_time) begin
+      if (read_kind && fall_read_taken < 0)
+        drain_faults.push_back($sformatf("read request %h held at the fall was never taken", fall_read[45:6]));
+      if (!read_kind && fall_write_taken < 0)
+        drain_faults.push_back($sformatf("write beat at %h held at the fall was never taken", fall_write[328:289]));
+      if (!read_kind && drain_last_beat < 0)
+        drain_faults.push_back("the burst open at the fall was never closed");
+      if (!read_kind && drain_zero_beats != ((kind == DRAIN_BEAT) ? 4 : 7))
+        drain_faults.push_back($sformatf("%0d beats of zero strobe closed the burst, expected %0d", drain_zero_beats,
+                                         (kind == DRAIN_BEAT) ? 4 : 7));
+      if (u_l2.drain_left) drain_faults.push_back($sformatf("drain not finished at the cut: %s", u_l2.drain_text));
+    end
+    if (total_errors() > error_mark)
+      drain_faults.push_back($sformatf("%0d bench errors, see the ERROR lines above", total_errors() - error_mark));
+  endtask
+
+  task automatic section_drain_hold();
+    int releases [$];
+    string names [4];
+    int unset;
+    names[DRAIN_FILL] = "fill request";
+    names[DRAIN_WALK] = "walk request";
+    names[DRAIN_BEAT] = "write beat of an open burst";
+    names[DRAIN_FIRST_BEAT] = "first write beat of a burst";
+    // quiet start
+    stop_background();
+    valid_pct = 100;
+    wait_sweep();
+    section_open("drain against a waiting L2");
+    releases = '{8, 150, 226, 232, 238, 241, 244, 247, 250, 253, 256, 259, 262, 265, 290};
+    unset = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      int early [$];
+      int late [$];
+      int early_faulty [$];
+      int late_faulty [$];
+      string early_first;
+      string late_first;
+      early_first = "";
+      late_first = "";
+      foreach (releases[i]) begin
+        bit offered;
+        bit in_time;
+        drain_faults.delete();
+        drain_case(kind, releases[i], kind * releases.size() + i, offered, in_time);
+        if (!offered) unset++;
+        if (in_time) early.push_back(releases[i]);
+        else late.push_back(releases[i]);
+        if (drain_faults.size() > 0) begin
+          if (in_time) begin
+            early_faulty.push_back(releases[i]);
+            if (early_first == "") early_first = drain_faults[0];
+          end else begin
+            late_faulty.push_back(releases[i]);
+            if (late_first == "") late_first = drain_faults[0];
+          end
+        end
+        foreach (drain_faults[j])
+          $display("bench: %s held at the L2 until %0d cycles after the fall: %s", names[kind], releases[i],
+                   drain_faults[j]);
+      end
+      $display("bench: %s held at the L2, released in time at %s, too late at %s cycles after the fall", names[kind],
+               cycle_list(early), cycle_list(late));
+      if (early_faulty.size() > 0)
+        section_fail($sformatf("%s released in time at %s cycles after the fall; first: %s", names[kind],
+                               cycle_list(early_faulty), early_first));
+      if (late_faulty.size() > 0)
+        section_fail($sformatf("%s released too late at %s cycles after the fall; first: %s", names[kind],
+                               cycle_list(late_faulty), late_first));
+    end
+    if (unset > 0) section_fail($sformatf("%0d cases found nothing waiting at the L2 when core_rst_n fell", unset));
+    wait_sweep();
+    flush_check();
+    section_close();
+  endtask
+
+  // RESIDENCY AND BOUNDS READ RIGHT AFTER A CORE RESET
+  localparam logic [13:0] LAST_PAGE = 14'h3FFF;
+  localparam int CROSSING_SPAN = 48;
+
+  // Bounds and residency for page 0 and the last page, in the first and the last word of their macros.
+  task automatic mark_edge_pages();
+    for (int r = 0; r < 8; r++) begin
+      send(0, make_packet(14'd0, slice_tile(0, 1), 3'(r), REF_ALWAYS, 8'hFF, flat_row(F_HALF)));
+      send(3, make_packet(LAST_PAGE, slice_tile(3, 1), 3'(r), REF_ALWAYS, 8'hFF, flat_row(32'h3F40_0000)));
+    end
+    flush_check();
+  endtask
+
+  task automatic expect_marked(input string what);
+    logic [31:0] data;
+    read_codes(14'd0, data);
+    if (data == BOUNDS_EMPTY) section_fail($sformatf("%s: page 0 has no bounds before the reset", what));
+    read_codes(LAST_PAGE, data);
+    if (data == BOUNDS_EMPTY) section_fail($sformatf("%s: page %h has no bounds before the reset", what, LAST_PAGE));
+    reg_write_word(ADDR_RES_INDEX, 32'h1FF);
+    reg_read_word(ADDR_RES_DATA, data);
+    if (!data[31]) section_fail($sformatf("%s: residency of page %h clear before the reset", what, LAST_PAGE));
+    reg_write_word(ADDR_RES_INDEX, 32'd0);
+    reg_read_word(ADDR_RES_DATA, data);
+    if (!data[0]) section_fail($sformatf("%s: residency of page 0 clear before the reset", what));
+  endtask
+
+  task automatic section_reset_reads();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    bit index_write [4];
+    logic [11:0] index_addr [4];
+    logic [31:0] index_value [4];
+    logic [11:0] data_addr [4];
+    logic [31:0] cleared [4];
+    string names [4];
+    int crossing_old;
+    int crossing_new;
+    // quiet start
+    stop_background();
+    valid_pct = 100;
+    section_open("register reads after core reset");
+
+    // map the last page, which table A leaves unmapped
+    u_l2.write_pte(pt_base_model, LAST_PAGE, pte(1'b1, ppn_remap(LAST_PAGE, 1)));
+    names[0] = "BND_DATA of the last page";
+    names[1] = "BND_DATA of page 0";
+    names[2] = "RES_DATA of the last group";
+    names[3] = "RES_DATA of group 0";
+    // The index registers read 0 after the reset, so the word-0 cases read at once.
+    index_write[0] = 1'b1;
+    index_addr[0] = ADDR_BND_INDEX;
+    index_value[0] = {18'd0, LAST_PAGE};
+    data_addr[0] = ADDR_BND_DATA;
+    cleared[0] = BOUNDS_EMPTY;
+    index_write[1] = 1'b0;
+    index_addr[1] = ADDR_BND_INDEX;
+    index_value[1] = 32'd0;
+    data_addr[1] = ADDR_BND_DATA;
+    cleared[1] = BOUNDS_EMPTY;
+    index_write[2] = 1'b1;
+    index_addr[2] = ADDR_RES_INDEX;
+    index_value[2] = 32'h1FF;
+    data_addr[2] = ADDR_RES_DATA;
+    cleared[2] = 32'd0;
+    index_write[3] = 1'b0;
+    index_addr[3] = ADDR_RES_INDEX;
+    index_value[3] = 32'd0;
+    data_addr[3] = ADDR_RES_DATA;
+    cleared[3] = 32'd0;
+
+    // first access right after the rise of core_rst_n at its minimum length
+    for (int variant = 0; variant < 4; variant++) begin
+      longint rise;
+      wait_sweep();
+      mark_edge_pages();
+      expect_marked(names[variant]);
+      core_reset(CORE_RESET_CYCLES, 0.3);
+      rise = core_rise_cycle;
+      if (index_write[variant]) reg_write_word(index_addr[variant], index_value[variant]);
+      reg_read_word(data_addr[variant], data);
+      $display("bench: %s requested %0d and acknowledged %0d cycles after core_rst_n rose: %h", names[variant],
+               host_req_cycle - rise, host_ack_cycle - rise, data);
+      if (data != cleared[variant])
+        section_fail($sformatf("%s acknowledged %0d cycles after core_rst_n rose reads %h, expected %h",
+                               names[variant], host_ack_cycle - rise, data, cleared[variant]));
+    end
+
+    // RES_DATA read in progress across a core reset
+    crossing_old = 0;
+    crossing_new = 0;
+    for (int offset = 0; offset < CROSSING_SPAN; offset += 3) begin
+      wait_sweep();
+      send(0, make_packet(14'd0, slice_tile(0, 1), 3'd0, REF_LESS, 8'hFF, flat_row(F_HALF)));
+      quiesce();
+      reg_write_word(ADDR_RES_INDEX, 32'd0);
+      reg_read_word(ADDR_RES_DATA, old_value);
+      if (!old_value[0]) section_fail("residency of page 0 clear before the crossing read");
+      fork
+        reg_read_word(ADDR_RES_DATA, data);
+        begin
+          while (!reg_req) @(posedge core_clk);
+          wait_cycles(offset);
+          core_reset(CORE_RESET_CYCLES, 0.41);
+        end
+      join
+      if (host_ack_cycle > core_rise_cycle) begin
+        crossing_new++;
+        if (data != 32'd0)
+          section_fail($sformatf("RES_DATA across a core reset at offset %0d, served again: reads %h, expected 0",
+                                 offset, data));
+      end else begin
+        crossing_old++;
+        // The host sees reg_ack one edge after it rises, so an acknowledge in the two reg_clk edges allowed after
+        // the fall is seen by the third.
+        if (host_ack_cycle > core_fall_cycle + 3 * int'(2.0 * reg_half / core_period) + 1)
+          section_fail($sformatf("RES_DATA across a core reset at offset %0d acknowledged %0d cycles into it", offset,
+                                 host_ack_cycle - core_fall_cycle));
+        else if (data != old_value)
+          section_fail($sformatf("RES_DATA across a core reset at offset %0d, ended before it: reads %h, expected %h",
+                                 offset, data, old_value));
+      end
+    end
+    $display("bench: RES_DATA across a core reset: %0d reads ended before it, %0d served again", crossing_old,
+             crossing_new);
+    wait_sweep();
+    section_close();
+  endtask
+
+  // VICTIM WRITE-BACK HELD AT THE L2
+  // Every row of every slot of slice 0 is written, so any victim is known row by row.
+  localparam int VICTIM_HOLD = 200;
+
+  task automatic section_victim_hold();
+    logic [13:0] vpage;
+    int next_tile;
+    int unheld;
+    // quiet start
+    stop_background();
+    valid_pct = 100;
+    wait_sweep();
+    flush_check();
+    run_command(CMD_INVAL_ALL, 14'd0);
+    section_open("victim write-back held at the L2");
+    l2_settings(100, 2, 3, 0, 100);
+    vpage = mapped_page(7);
+    dirty_tiles(0, vpage, 0, 16, unit_depth(1000), 1'b1);
+    quiesce();
+    next_tile = 16;
+    unheld = 0;
+    for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+      for (int held = 3; held <= 7; held++) begin
+        logic [31:0] victim;
+        int waited;
+        int wrong_rows [$];
+        wrong_rows.delete();
+        u_l2.wr_hold_at = u_l2.beats_seen + held;
+        for (int r = 0; r < 8; r++)
+          send(0, make_packet(vpage, slice_tile(0, next_tile), 3'(r), REF_ALWAYS, 8'hFF,
+                              flat_row(unit_depth(40000 + next_tile * 8 + r))));
+        next_tile++;
+        waited = 0;
+        while (u_l2.beats_seen != u_l2.wr_hold_at && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        victim = u_l2.wb_ptile;
+        if (waited >= 2000 || !u_l2.wb_open) begin
+          unheld++;
+          u_l2.wr_hold_at = -1;
+          quiesce();
+          wait_writes_idle();
+          continue;
+        end
+        wait_cycles(VICTIM_HOLD);
+        u_l2.wr_hold_at = -1;
+        quiesce();
+        wait_writes_idle();
+        for (int r = 0; r < 8; r++) begin
+          logic [34:0] row_addr;
+          row_addr = {victim, 3'(r)};
+          if (!model_row.exists(row_addr) || u_l2.read_row(row_addr) != model_row[row_addr]) begin
+            wrong_rows.push_back(r);
+            $display("bench: victim %h held after %0d beats: L2 row %0d is %h, expected %h", victim, held, r,
+                     u_l2.read_row(row_addr)[63:0], model_row.exists(row_addr) ? model_row[row_addr][63:0] : 64'd0);
+          end
+        end
+        if (wrong_rows.size() > 0)
+          section_fail($sformatf("victim %h, L2 held %0d cycles after %0d beats: rows %s written back wrong", victim,
+                                 VICTIM_HOLD, held, cycle_list(wrong_rows)));
+      end
+    end
+    if (unheld > 0) section_fail($sformatf("%0d misses wrote no victim back to hold", unheld));
+    flush_check();
+    section_close();
   endtask
 
   initial begin
