@@ -9,6 +9,7 @@ set reports $::build/reports
 foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $build/eco_route.spef
 }
+read_port_budgets
 report_to $reports/eco_vt_before.txt {
   report_slacks
 }
@@ -71,6 +72,7 @@ write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build/eco.v
 
 # EXTRACTED TIMING AFTER
 extract_to $build/eco.spef
+read_port_budgets
 report_to $reports/eco_summary.txt {
   report_checks -path_delay max -scenes SS -format end -group_path_count 5
   report_checks -path_delay min -scenes FF -format end -group_path_count 5

@@ -11,8 +11,8 @@ set_dont_use $::env(DONT_USE)
 
 # PORT BUFFERS
 # The slice buffers every port ahead of placement. Added after it, the buffers crowded the rows between the north
-# pins and the tile-cache macro in the north-east corner, and global routing overflowed there. The top's fragment
-# pins lie under the slices, where no buffer can stand. The case on scan_en hides its port from buffer_ports.
+# pins and the tile-cache macro in the north-east corner, and global routing overflowed there. The top buffers its
+# ports in its pin stage. The case on scan_en hides its port from buffer_ports.
 if {$level eq "dtu_slice"} {
   unset_case_analysis [get_ports scan_en]
   buffer_ports -inputs -outputs

@@ -19,9 +19,14 @@ report_slacks
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -max_passes 100 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 20
-set_case_analysis 0 [get_ports scan_en]
+
+# The top repairs no hold here. Global routing of the top needed 16 extra iterations to clear its overflow, and each
+# hold buffer then took a minute of incremental rerouting (run T15), so its ECO repairs hold on the extracted layout.
+if {$::env(LEVEL) eq "dtu_slice"} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 20
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 

@@ -146,6 +146,24 @@ proc place_clock_buffer {name feed x y} {
   return $output
 }
 
+# Buffers left driving nothing go, up the tree from each net that lost its load.
+proc remove_idle_buffers {nets root} {
+  set block [ord::get_db_block]
+  foreach name [lsort -unique [lmap net $nets {$net getName}]] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && $net ne $root && ![llength [loads_of $net]]} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set next [[[$driver getInst] findITerm A] getNet]
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      set net $next
+    }
+  }
+}
+
 proc hang_slices {} {
   set block [ord::get_db_block]
   set root [clock_root_net]
@@ -179,20 +197,85 @@ proc hang_slices {} {
     }
   }
 
-  # Buffers left driving nothing go.
-  foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
-    set net [$block findNet $name]
-    while {$net ne "NULL" && $net ne $root && ![llength [loads_of $net]]} {
+  remove_idle_buffers $old_nets $root
+}
+
+# TOP CLOCK GATES
+# The tree builder clusters the top's clock gates with one another by their insertion delay more than by their
+# place. In a scratch build one leaf buffer at the south edge fed gates 90 to 120 um apart, and the gate of
+# u_l2_wr.g_join[0] at the band was reached over 240 um of trunk. Global routing read that trunk 100 ps slower than
+# the placement estimate, and 420 registers behind two gates missed hold by up to 119 ps. A gate whose feed from the
+# root runs more than 40 um out of its way is taken off the tree and fed from the root net by repeaters every 60 um
+# and a chain of 16 delay buffers at the gate, which balance_top_registers then shortens to the slices' target.
+proc distance_between {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
+proc hang_gates {} {
+  set block [ord::get_db_block]
+  set root [clock_root_net]
+  set root_at [center_of [driver_of $root]]
+  set detour_limit [expr {40 * [$block getDbUnitsPerMicron]}]
+  set spacing [expr {60 * [$block getDbUnitsPerMicron]}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [clock_source $net 1] ne "core_clk"} {
+      continue
+    }
+    set here [center_of $clock_pin]
+    set length 0
+    while {$net ne $root} {
       set driver [driver_of $net]
       if {$driver eq "NULL"} {
         break
       }
-      set next [[[$driver getInst] findITerm A] getNet]
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $net
-      set net $next
+      set at [center_of $driver]
+      incr length [distance_between $here $at]
+      set here $at
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net ne $root} {
+      continue
+    }
+    incr length [distance_between $here $root_at]
+    set direct [distance_between [center_of $clock_pin] $root_at]
+    if {$length - $direct > $detour_limit} {
+      lappend gates [list $inst [expr {double($length) / [$block getDbUnitsPerMicron]}] [expr {double($direct) / [$block getDbUnitsPerMicron]}]]
     }
   }
+
+  set old_nets {}
+  set index 0
+  foreach entry $gates {
+    lassign $entry inst length direct
+    set clock_pin [$inst findITerm CLK]
+    lassign [center_of $clock_pin] x y
+    lappend old_nets [$clock_pin getNet]
+    $clock_pin disconnect
+    lassign $root_at root_x root_y
+    set segments [expr {max(1, int(ceil(double([distance_between [list $x $y] $root_at]) / $spacing)))}]
+    set feed $root
+    for {set step 1} {$step <= $segments} {incr step} {
+      set step_x [expr {$root_x + ($x - $root_x) * $step / $segments}]
+      set step_y [expr {$root_y + ($y - $root_y) * $step / $segments}]
+      set feed [place_clock_buffer clkbuf_gate_${index}_$step $feed $step_x $step_y]
+    }
+    for {set step 0} {$step < 16} {incr step} {
+      set feed [place_clock_buffer clkdelay_gate_${index}_$step $feed $x $y]
+    }
+    $clock_pin connect $feed
+    puts [format "clock gates: %s fed from the root, its feed ran %.1f um against %.1f um direct" [$inst getName] \
+      $length $direct]
+    incr index
+  }
+
+  remove_idle_buffers $old_nets $root
+  puts "clock gates: [llength $gates] gates hung on the root"
 }
 
 # Delay buffers ahead of the slices' trunk buffer, while the slices' registers stay ahead of the top's.

@@ -3,6 +3,7 @@ source flow/top_clock.tcl
 
 set ::clock_parasitics placement
 hang_slices
+hang_gates
 balance_top_registers
 delay_slices
 

@@ -45,47 +45,13 @@ foreach inst [$block getInsts] {
 puts "shift hold and design rules: [llength $new_cells] new cells"
 legalize_only $new_cells
 
-# SLICE EDGES
-# The macro stage obstructs M6 over the whole of each slice, and the route stage left shorts on M6 at the east edges
-# of u_slice2 and u_slice3 (4 in run T18, 6 in T16), each where a via from an M7 track over the slice lands on M6
-# 0.03 to 0.115 um inside the obstruction. The slice's own M6 shapes lie inside its M5 obstruction, from 0.864 to
-# 101.363 um across its 101.952 um (its routed DEF), so the M6 obstruction is cut back to that width, and the nets
-# with router violations lose their wires too.
-set tech [ord::get_db_tech]
-set trimmed 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "dtu_slice"} continue
-  set inner ""
-  foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getName] eq "M5"} {
-      set inner [list [$box xMin] [$box xMax]]
-    }
-  }
-  lassign $inner left right
-  if {[$inst getOrient] in {MY R180}} {
-    lassign [list [expr {[$master getWidth] - $right}] [expr {[$master getWidth] - $left}]] left right
-  }
-  set outline [$inst getBBox]
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "M6" || [$box xMin] != [$outline xMin] || [$box xMax] != [$outline xMax]
-        || [$box yMin] != [$outline yMin] || [$box yMax] != [$outline yMax]} continue
-    odb::dbObstruction_destroy $obstruction
-    odb::dbObstruction_create $block [$tech findLayer M6] [expr {[$outline xMin] + $left}] [$outline yMin] \
-      [expr {[$outline xMin] + $right}] [$outline yMax]
-    incr trimmed
-  }
-}
-if {$trimmed != 4} {
-  error "slice edges: $trimmed M6 obstructions cut back, not 4"
-}
+# ROUTER VIOLATIONS
+# Nets that the route stage left with violations lose their wires, so that the reroute starts them afresh.
 set stream [open $reports/route_drc.rpt]
 set violating [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
 close $stream
 set violating [lmap name $violating {string range $name 4 end}]
-puts "slice edges: 4 M6 obstructions cut back, [destroy_wires $violating] wires removed of [llength $violating] nets\
-  with router violations"
+puts "router violations: [destroy_wires $violating] wires removed of [llength $violating] nets"
 
 # ROUTE
 # Only the nets that either session changed lose their wires. Global routing gives every net new guides, and the

@@ -84,14 +84,3 @@ proc with_long_wire_rc {script} {
   uplevel 1 $script
   source $::platform/setRC.tcl
 }
-
-# The SDC counts the port budgets from the register clock pin nearest the mean clock arrival, and picks that pin
-# when it is read. Each stage reads it before any parasitics, and on T18's ECO database the pin that it picked
-# arrived 23 ps before the one that sign-off picked, so an input path that the flow read at +15.5 ps missed by
-# 7.7 ps in sign-off. The port delays are therefore set again once the parasitics are in.
-proc read_port_budgets {} {
-  unset_input_delay [all_inputs]
-  unset_output_delay [all_outputs]
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-}

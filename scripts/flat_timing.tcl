@@ -190,6 +190,57 @@ foreach block $blocks {
 sta::redirect_file_end
 lappend lines "  worst paths across each boundary:" {*}$crossings
 
+# PORT GROUPS PER PLACEMENT
+# The slice has one set of port budgets, so the worst slack through each group of its pins is read in every copy.
+# mem_wr_ready is read on its own as well, because it reaches the tile-cache read address without a register in
+# the slice.
+proc port_group {port direction} {
+  set base [regsub {\[.*} $port ""]
+  switch -glob -- $base {
+    core_clk { return "" }
+    mem_wr_ready { return [list hub_in mem_wr_ready] }
+    scan_* { return scan }
+    frag_ready { return frag_ready }
+    frag_* { return frag }
+    pass_* { return pass }
+  }
+  return [expr {$direction eq "input" ? "hub_in" : "hub_out"}]
+}
+
+if {$level eq "top"} {
+  set group_names {frag frag_ready pass hub_in hub_out scan mem_wr_ready}
+  set table [list [format "  %-9s %-5s%s" placement check [join [lmap group $group_names {format " %12s" $group}] ""]]]
+  foreach block $blocks {
+    set members [dict create]
+    foreach pin [get_pins $block/*] {
+      set port [string range [get_full_name $pin] [string length $block/] end]
+      foreach group [port_group $port [get_property $pin direction]] {
+        dict lappend members $group $pin
+      }
+    }
+    foreach side {max min} check {setup hold} {
+      set row [format "  %-9s %-5s" $block $check]
+      foreach group $group_names {
+        if {![dict exists $members $group]} {
+          error "no pins of group $group on $block"
+        }
+        set path [worst_path $side -through [dict get $members $group]]
+        if {$path eq ""} {
+          append row [format " %12s" none]
+        } else {
+          append row [format " %12.2f" [lindex $path 0]]
+        }
+      }
+      lappend table $row
+    }
+  }
+  set stream [open $reports/${name}_port_groups.txt w]
+  puts $stream "$level $mode $corner: worst slack (ps) through each group of slice pins"
+  puts $stream [join $table \n]
+  close $stream
+  lappend lines "  worst slack per slice pin group, ps:" {*}$table
+}
+
 # SUMMARY
 if {[llength $failures]} {
   lappend lines "  result: FAIL, [join $failures {, }]"
