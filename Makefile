@@ -7,7 +7,7 @@ JOBS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: help ci lock lint fourstate scan-shift model model-faults signoff signoff-slice
+.PHONY: help ci lock lint fourstate scan-shift model model-faults signoff signoff-slice handoff
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
@@ -17,6 +17,7 @@ help:
 	@echo "make model       Murphi protocol and pipeline models (outside CI)"
 	@echo "make place-slice, make place-top   flow through placement"
 	@echo "make signoff     every level to GDS and the full sign-off (hours)"
+	@echo "make handoff RUN_NAME=...   hand-off views of both levels from the signed-off build"
 
 # CHECKS ON EVERY LANDING
 ci:
@@ -58,5 +59,10 @@ signoff:
 
 signoff-slice:
 	bash scripts/signoff.sh slice
+
+# HAND-OFF
+# GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the pin order and flat timing, into build/handoff.
+handoff:
+	bash scripts/handoff.sh
 
 include flow/flow.mk

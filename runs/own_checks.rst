@@ -27,6 +27,18 @@ that has an SLVT twin swapped to it::
    place3942 sits in the keep-out of u_slice3
    channel between slice columns is 12.81 um
 
+The check also holds the hand-off's pin order (``handoff/dtu_top.pins``,
+written by ``handoff/pin_order.tcl``) to the layout and to the crossbar's
+order: every pin listed once, on its edge, layer and position, and the south
+edge in the crossbar's order. On T20's routed database it passed (141,417
+checks). With two pins of ``frag0_depth`` swapped in the file
+(``tests/faults/pin_order_swapped.patch``) it failed::
+
+   141417 checks, 3 faults
+   pin order file: frag0_depth[1] is not at 3.728 0.096
+   pin order file: frag0_depth[0] is not at 3.856 0.096
+   pin order file: the south edge is not in the crossbar's order
+
 Total static IR drop
 --------------------
 

@@ -177,6 +177,37 @@ if {$level eq "dtu_slice"} {
     }
   }
   expect {[llength $south] + 0 > 1800} "only [llength $south] pins in the crossbar order"
+
+  # PIN-ORDER FILE
+  # The hand-off's pin order must be the layout's own, with the south edge in the crossbar's order.
+  set stream [open handoff/dtu_top.pins]
+  set listed {}
+  set listed_south {}
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "pin order: unparsed line '$line'"
+    }
+    lassign $line index name edge layer x y
+    lappend listed $name
+    if {$edge eq "south"} {
+      lappend listed_south $name
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      lappend faults "pin order file: $name is not a pin of the layout"
+      continue
+    }
+    set box [pin_box $name]
+    set side [expr {[$box yMin] == [$die yMin] ? "south" : ([$box yMax] == [$die yMax] ? "north" : "other")}]
+    expect {$side eq $edge && [pin_layer $name] eq $layer} "pin order file: $name is on the $edge edge on $layer"
+    expect {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) < 0.001
+      && abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y) < 0.001} "pin order file: $name is not at $x $y"
+  }
+  close $stream
+  expect {$listed_south eq $south} "pin order file: the south edge is not in the crossbar's order"
+  expect {[lsort $listed] eq [lsort $signal_pins]} "pin order file: not every pin is listed once"
 }
 
 # MACRO ORIENTATION
