@@ -202,7 +202,7 @@ proc hang_slices {} {
 
 # TOP CLOCK GATES
 # The tree builder clusters the top's clock gates with one another by their insertion delay more than by their
-# place. In a scratch build one leaf buffer at the south edge fed gates 90 to 120 um apart, and the gate of
+# place. In a scratch build (run G4) one leaf buffer at the south edge fed gates up to 290 um apart, and the gate of
 # u_l2_wr.g_join[0] at the band was reached over 240 um of trunk. Global routing read that trunk 100 ps slower than
 # the placement estimate, and 420 registers behind two gates missed hold by up to 119 ps. A gate whose feed from the
 # root runs more than 40 um out of its way is taken off the tree and fed from the root net by repeaters every 60 um

@@ -619,6 +619,28 @@ counts the router's violations.
      - 0
      - 47,929
      - `Top, fifth pass <top_fifth_pass.rst>`_
+   * - G4
+     - ``1cb0f3b``, E9's slice views
+     - top
+     - global route, scratch build
+     - +8.27
+     - 0
+     - -118.96 FF
+     - 0
+     - --
+     - 47,792
+     - `Top clock gates <top_clock_gates.rst>`_
+   * - G5
+     - ``0d0bfd5``, E9's slice views
+     - top
+     - global route, scratch build
+     - -22.75
+     - -96.27
+     - -17.03 FF
+     - 0
+     - --
+     - 47,837
+     - `Top clock gates <top_clock_gates.rst>`_
 
 Run C17 repeats the CI sequence in a clean clone at ``6314afc``, with the
 records of T17 to T20 and an empty ``signoff/pending``: 9 steps passed, 0
