@@ -152,10 +152,14 @@ gives the full protocol.
 * A read is ordered after every write beat that the L2 has accepted before
   the read request. The block relies on this and issues a fill of a tile only
   after every beat of an earlier write-back of that tile was accepted.
-* Every read outstanding when ``core_rst_n`` falls is answered within 256
-  ``core_clk`` cycles of the fall. No response of an old request may arrive
+* The L2 finishes the block's drain within 256 ``core_clk`` cycles of the
+  fall of ``core_rst_n``: it takes the read request or write beat that was
+  pending at the fall, the zero-strobe beats that close an open burst, and
+  answers every outstanding read. No response of an old request may arrive
   after that, because the block reuses the same ids after the reset and
-  would take an old response for a new request.
+  would take an old response for a new request. If the L2 is late, the
+  block drops its valid at the cut without a transfer and leaves the burst
+  open; the L2 must then discard that burst (Interface, section Resets).
 * The L2 accepts write beats of zero strobe and writes nothing for them. The
   block uses them to end an open burst when the core is reset.
 * Write bursts have 8 beats with all strobes set and are never interleaved.

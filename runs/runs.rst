@@ -641,6 +641,46 @@ counts the router's violations.
      - --
      - 47,837
      - `Top clock gates <top_clock_gates.rst>`_
+   * - E10
+     - ``0d0bfd5``
+     - slice
+     - ECO (Vt swaps) on E9's routed slice
+     - +10.48
+     - 0
+     - +8.27 FF
+     - 0
+     - 0
+     - --
+     - `Top clock gates <top_clock_gates.rst>`_
+   * - F2
+     - ``0d0bfd5``
+     - slice
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +10.48
+     - 0
+     - +7.62 FF
+     - 0
+     - 0
+     - 4,439
+     - `Full sign-off F2 <full_signoff_f2.rst>`_
+   * - F2
+     - ``0d0bfd5``
+     - top
+     - ``make signoff`` from a clean checkout, SIGNOFF FAIL (routing, slack, electrical, record)
+     - +21.61
+     - 0
+     - -13.09 shift FF
+     - 0
+     - 3
+     - 48,058
+     - `Full sign-off F2 <full_signoff_f2.rst>`_
+
+Run C19 repeats it at ``4e639c9``, with the pin-order check and the
+hand-off scripts: 9 steps passed, 0 failed, in 12 min 43 s.
+
+Run C18 repeats the CI sequence in a clean clone at ``0d0bfd5``, with the
+closure changes of the flow, the select copies and the review's bench cases:
+9 steps passed, 0 failed, in 12 min 34 s.
 
 Run C17 repeats the CI sequence in a clean clone at ``6314afc``, with the
 records of T17 to T20 and an empty ``signoff/pending``: 9 steps passed, 0

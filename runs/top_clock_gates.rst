@@ -81,3 +81,17 @@ top's ECO has closed that path in every run since T16. The gates of
 ``u_l2_rd`` (fill) and ``u_l2_wr`` (output data) stayed on the built tree,
 since their feeds ran less than 40 um out of their way. Neither build was
 routed in detail; the full run F2 carries both changes.
+
+E10: the slice with the port budgets read after the parasitics
+--------------------------------------------------------------
+
+Run E10 is the slice rebuilt at ``0d0bfd5``'s flow in the working build,
+from E9's stages. The stage stamps follow content, so the changed scripts
+ran again (global placement and global routing, for a comment and the
+merged top script) and gave the same databases, and the following stages
+were left as they were. Only the Vt-swap stage changed, since it now reads
+the port budgets again after the parasitics: it swapped 15 cells where E9
+swapped 14, and ended at the same setup slack::
+
+   vt swap: 15 cells, super-low Vt 8.8% of 23897
+   worst slack max 10.48

@@ -25,16 +25,17 @@ verdict() {
 }
 
 # SIGN-OFF COMMAND
+# Both levels record their figures in runs/signoff.csv, which the record check compares with.
 # 'slice' runs the slice alone, with six jobs beside the top's flow, and leaves its verdict in its log, so that make
 # goes on to the top. 'top' runs the top, takes the slice's verdict from that log and goes on with the project's
 # own checks.
 part=${1:?usage: signoff.sh slice|top}
 if [[ $part == slice ]]; then
-  run slice verdict run signoff/dtu_slice.toml -j 6
+  run slice verdict run signoff/dtu_slice.toml -j 6 --record
   exit 0
 fi
 run slice-verdict grep -q "^SIGNOFF PASS" build/signoff_logs/slice.log
-run top verdict run signoff/dtu_top.toml -j 8
+run top verdict run signoff/dtu_top.toml -j 8 --record
 
 # OWN CHECKS
 # Utilization, channels, SLVT share, pin order and sides, macro orientation, chains and layers on the final
