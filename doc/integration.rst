@@ -1,16 +1,17 @@
 Integration notes
 =================
 
-``dtu_top`` is a hard block of 379.836 x 195.210 um on ASAP7 (run T18). It contains four instances of the
+``dtu_top`` is a hard block of 379.836 x 195.210 um on ASAP7 (runs T18 and F2). It contains four instances of the
 slice ``dtu_slice`` and 25 SRAM macros. The block uses every routing layer
 over its area, M1 to M7 for signals and M8 and M9 for its supply, so the
 chip routes nothing across it. It is placed with its south edge against the
 raster crossbar and its L2 channels.
 
-The design is not signed off. The slice is, and its GDS, LEF and Liberty
-views come from ``make eco-slice`` and ``make abstract-slice``. The top's GDS
-comes from ``make eco-top`` but misses its targets, so every view of the top
-listed at the end is preliminary.
+The design is not signed off. In the last full run from a clean checkout
+(F2) the slice signed off and the top missed on six M6 shorts, one hold path
+in shift, one slew and its recorded figures (see the README). Every view of
+the top listed at the end is therefore preliminary, and the figures below
+come from F2 unless they say otherwise.
 
 Pins and edges
 --------------
@@ -198,7 +199,8 @@ IR analysis the macros are taken at 3 mW per 128x64, 2 mW per 256x64 and
 5 mW per 256x256. The grid's feed points for the IR analysis are in
 ``signoff/dtu_top.toml``, 8 points under each bump, written by
 ``flow/bump_sources.tcl``. The top's own drop is 1.54% on VDD and 1.85% on
-VSS (run T18).
+VSS, and with the slice's 0.37% and 0.33% the total is 1.91% and 2.18%
+(run F2).
 
 Scan
 ----
@@ -212,23 +214,43 @@ outputs are tied low.
 Hand-off views
 --------------
 
+``make handoff RUN_NAME=<run>`` writes the views of both levels from the
+databases that sign-off judged into ``build/handoff``, with a manifest that
+names the run and the commit. Generated views are not committed.
+
 .. list-table::
    :header-rows: 1
 
    * - view
      - content
    * - GDS
-     - layout of the top with the four slices and the macros
+     - layout of the top with the four slices and the macros, and of the
+       slice
    * - LEF
-     - abstract of ``dtu_top`` with pins on M7 and obstructions on M1 to M9
+     - abstracts of ``dtu_top`` (pins on M7, obstructions on M1 to M9) and
+       of ``dtu_slice``
    * - Liberty
-     - timing model of ``dtu_top`` at the slow and fast corners
+     - timing models of both levels at SS and FF, one session a corner,
+       written without a driving cell
    * - netlist
-     - gate-level Verilog of the top and the slice
+     - gate-level Verilog of both levels after the ECO
    * - SPEF
-     - extracted parasitics of both levels
+     - sign-off's extraction of each level; the kit's extraction rules have
+       one corner, so the SS and FF files are the same
    * - SDC
-     - clocks, modes and the port budgets above
+     - clocks, modes and the port budgets above; each mode's file sources
+       the level's common file and the sign-off command's ``sdc.tcl``
+   * - pin order
+     - ``dtu_top.pins``, every pin's edge, layer and position in order
+       along each edge; the same file is committed as
+       ``handoff/dtu_top.pins``, and the floorplan check holds it to the
+       layout and to the crossbar's order
+   * - flat timing
+     - both levels with their extracted parasitics, ``func`` and ``shift``
+       at SS and FF, with the worst slack through each slice pin group in
+       each placement
+
+The SLVT share is 8.8% of the slice's cells and 2.7% of the top's.
 
 Every macro has only a typical timing view, used with a 10% derate. Every
 timing figure that depends on the macros, in the Liberty model too, is

@@ -2,12 +2,14 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/eco_steps.tcl
 set ::clock_tree_built 1
-open_stage eco_route
+# The top's last hold repair comes between its reroute and this stage.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "eco_route"}]
+open_stage $input
 
 set_propagated_clock [all_clocks]
 set reports $::build/reports
 foreach corner $::env(FLOW_CORNERS) {
-  read_spef -corner $corner $build/eco_route.spef
+  read_spef -corner $corner $build/$input.spef
 }
 read_port_budgets
 report_to $reports/eco_vt_before.txt {

@@ -45,75 +45,55 @@ foreach inst [$block getInsts] {
 puts "shift hold and design rules: [llength $new_cells] new cells"
 legalize_only $new_cells
 
-# ROUTER VIOLATIONS
-# Nets that the route stage left with violations lose their wires, so that the reroute starts them afresh.
+# SLICE EDGES
+# The macro stage obstructs M6 over the whole of each slice, and the route stage leaves shorts on M6 at the east
+# edges of u_slice2 and u_slice3 (4 in runs T18 and F2, 6 in T16), each where a via from an M7 track over the slice
+# lands on M6 inside the obstruction. The slice's own M6 shapes lie inside its M5 obstruction, from 0.864 to
+# 101.363 um across its 101.952 um (its routed DEF), so the M6 obstruction is cut back to that width here, and the
+# nets with router violations lose their wires too; the reroute then has the freed strip for them (0 violations in
+# T19 and T20). With the obstruction cut back from the macro stage on (run F2), the router filled that strip as
+# well, and the route stage and this reroute ended with 4 and 3 shorts at the new edge.
+set tech [ord::get_db_tech]
+set trimmed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "dtu_slice"} continue
+  set inner ""
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M5"} {
+      set inner [list [$box xMin] [$box xMax]]
+    }
+  }
+  lassign $inner left right
+  if {[$inst getOrient] in {MY R180}} {
+    lassign [list [expr {[$master getWidth] - $right}] [expr {[$master getWidth] - $left}]] left right
+  }
+  set outline [$inst getBBox]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6" || [$box xMin] != [$outline xMin] || [$box xMax] != [$outline xMax]
+        || [$box yMin] != [$outline yMin] || [$box yMax] != [$outline yMax]} continue
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block [$tech findLayer M6] [expr {[$outline xMin] + $left}] [$outline yMin] \
+      [expr {[$outline xMin] + $right}] [$outline yMax]
+    incr trimmed
+  }
+}
+if {$trimmed != 4} {
+  error "slice edges: $trimmed M6 obstructions cut back, not 4"
+}
 set stream [open $reports/route_drc.rpt]
 set violating [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
 close $stream
 set violating [lmap name $violating {string range $name 4 end}]
-puts "router violations: [destroy_wires $violating] wires removed of [llength $violating] nets"
+puts "slice edges: 4 M6 obstructions cut back, [destroy_wires $violating] wires removed of [llength $violating] nets\
+  with router violations"
 
 # ROUTE
-# Only the nets that either session changed lose their wires. Global routing gives every net new guides, and the
-# detailed router keeps the wires that it finds and routes the rest. Incremental global routing of the changed nets
-# alone took over 25 minutes of maze routing without an end (run T15).
-set changed [changed_nets $nets_before]
-puts "shift ECO: [llength $changed] changed nets, [destroy_wires $changed] wires removed"
-puts "reroute: [llength [unrouted_nets]] nets without wires"
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
-
-# A pin of a net that kept its wire can be left without an access point next to a new cell, and the router then
-# stops (DRT-1231, u_xlat.op_mask[2] SE in run T16). A second detailed_route in the same session then left 3,657
-# violations that no iteration cleared, so the pin's net is listed, and flow/top_eco_route.sh runs the session
-# again with that net's wire removed too. The handled stop is logged as a reroute line, not as an error.
-set retry_list $build/eco_route_nets.txt
-if {[file exists $retry_list]} {
-  set stream [open $retry_list]
-  set listed [split [string trim [read $stream]] \n]
-  close $stream
-  puts "reroute: [destroy_wires $listed] more wires removed for pins without access"
-}
-set failed [catch {tee -variable output -quiet \
-  [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]
-set found [regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output -> pin]
-if {$failed && $found} {
-  regsub -all {\[ERROR DRT-1231\]} $output {reroute: stopped with DRT-1231:} output
-}
-puts -nonewline $output
-if {$failed && $found} {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "reroute: no pin $pin in the database"
-  }
-  set stream [open $retry_list a]
-  puts $stream [[$iterm getNet] getName]
-  close $stream
-  puts "reroute: [[$iterm getNet] getName] is listed for the next session"
-  exit 3
-} elseif {$failed} {
-  error $message
-}
-
-# FILL
+route_changed_nets $nets_before "shift ECO"
 fill_rows
 check_supply
-
-# SLICE MASTER
-# The router read the slice without its M6 obstruction (see load.tcl). The master gets it back from the slice's LEF,
-# so that the database's slice is the slice's LEF.
-set stream [open $::env(SLICE_DIR)/dtu_slice.lef]
-set text [read $stream]
-close $stream
-if {![regexp {\n  OBS\n(?:.*\n)*?    LAYER M6 ;\n((?:     RECT [^\n]*\n)+)} $text -> rects]} {
-  error "no M6 obstruction in $::env(SLICE_DIR)/dtu_slice.lef"
-}
-set master [[ord::get_db] findMaster dtu_slice]
-set m6 [[ord::get_db_tech] findLayer M6]
-set dbu [$block getDbUnitsPerMicron]
-foreach {- x1 y1 x2 y2} [string map {; ""} $rects] {
-  odb::dbBox_create $master $m6 {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-}
+restore_slice_m6
 
 # DATABASE
 # Saved before extraction, which drops the router's patches. The Vt swaps of the next stage read it with the func

@@ -141,9 +141,7 @@ foreach inst [instances_of dtu_slice] {
       odb::dbObstruction_create $block [$tech findLayer M5] {*}[turned $inst [list $left $bottom $right $top]]
     }
   }
-  # M6 is obstructed only across the slice's own M6, which lies inside its M5 obstruction. Over the whole slice,
-  # vias from M7 tracks at the east edge landed inside the obstruction and left M6 shorts (runs T16, T18).
-  odb::dbObstruction_create $block [$tech findLayer M6] {*}[turned $inst [list $x1 0 $x2 $height]]
+  odb::dbObstruction_create $block [$tech findLayer M6] {*}[turned $inst [list 0 0 $width $height]]
 }
 
 # MAPPING AND RESIDENCY

@@ -189,9 +189,38 @@ Flat timing picks the port budget's reference register from the mean clock
 arrival over every register, the slices' included, where the top's sign-off
 reads the slices through their views; the difference was not traced.
 
+T21: hold and slew after the reroute, on F2's database
+-------------------------------------------------------
+
+Run T21 adds a stage between the ECO's reroute and its Vt swaps
+(``flow/top_eco_hold.tcl``, stage ``eco_hold``), and ran it and the Vt-swap
+stage on a copy of F2's top at ``8cfc060`` plus the new scripts, 8 threads.
+It reads the reroute's extraction with the shift constraints, which gave
+sign-off's figures exactly (hold -13.09 ps at FF, ``place8141/A`` at
+321.45 ps), repairs design rules and then hold with a setup margin of 30 ps,
+legalizes the 6 new cells and routes the 12 changed nets again::
+
+    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    last hold and slew: 12 changed nets, 6 wires removed
+    worst slack min 5.41
+
+The Vt swaps then took the same 27 cells (setup +22.42 ps). Sign-off on it
+(``--only slack,electrical,routing --out build/signoff/t21``)::
+
+    FAIL  electrical   fail pending/*: nothing fails under the pending row dtu_top:electrical: remove the row
+    FAIL  slack        fail pending/*: nothing fails under the pending row dtu_top:slack: remove the row
+    ...   routing      rules/Short/M6: 2, inst:u_slice3 and net16302 at 217.406 68.240 um
+
+So the stage clears the hold and slew misses, and the M6 shorts stay, since
+it routes only the nets that it changes. With that, the top's ECO returns to
+the T20 sequence for M6: the macro stage obstructs the whole slice again, and
+the ECO cuts the obstruction back before its reroute. A clean run of the flow
+at that commit has not been made.
+
 What was not done
 -----------------
 
 No second signing run: a rebuild from a clean checkout takes about 2.5
-hours, and the fix of the M6 shorts is not found yet. The closure items'
+hours, which did not fit after F2 in this session. The closure items'
 status is in the README.

@@ -674,6 +674,17 @@ counts the router's violations.
      - 3
      - 48,058
      - `Full sign-off F2 <full_signoff_f2.rst>`_
+   * - T21
+     - ``8cfc060`` and the ``eco_hold`` stage
+     - top
+     - last hold and slew repair and Vt swaps on F2's rerouted database; sign-off slack, electrical, routing
+     - +22.42
+     - 0
+     - +5.41 shift
+     - 0
+     - 2
+     - 48,058
+     - `Full sign-off F2 <full_signoff_f2.rst>`_
 
 Run C19 repeats it at ``4e639c9``, with the pin-order check and the
 hand-off scripts: 9 steps passed, 0 failed, in 12 min 43 s.

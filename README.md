@@ -6,47 +6,52 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` after its ECO (run T20): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**The design is not yet signed off as a whole.** The slice is signed off: `signoff` gives SIGNOFF PASS on `dtu_slice` (run E9, [runs/slice_ir.rst](runs/slice_ir.rst)), and again when `make signoff` rebuilt it from a clean checkout (run F1, [runs/full_signoff.rst](runs/full_signoff.rst)). The top is routed to GDS with its ECO (run T20, [runs/top_fifth_pass.rst](runs/top_fifth_pass.rst)), and `signoff` gives SIGNOFF PASS on `dtu_top` for that build (`--out build/signoff/t20_final`); flat timing across both levels, the total IR drop and the scan shift pass on it too. `signoff/pending` is empty. What is missing is the one `make signoff` run from a clean checkout that the sign-off asks for: the last one (F1, at `b3d1b32`) predates the top's changes of runs T13 to T20, and the top has not been rebuilt that way since. The RTL was frozen at `1bdf347`; the bounds merge changed after freeze, with the report that called for it (see the plan, RTL freeze).
+**The design is not signed off.** Run F2 is `make signoff` from a clean checkout at `0d0bfd5` ([runs/full_signoff_f2.rst](runs/full_signoff_f2.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 29 passed`, and not the top, `SIGNOFF FAIL dtu_top (not signed off): 27 passed; failed: routing, slack, electrical, record`. The top misses on six M6 shorts at the east edges of two slices, one hold path in shift (-13.09 ps), one pin 1.4 ps over the slew limit, and a cell area 3.4% over its recorded row; flat timing fails on the same hold path and on one input path at FF (-0.75 ps). Each miss stands in `signoff/pending` with its figure. The top passed its sign-off once before, on the build of run T20 (`--out build/signoff/t20_final`), which no clean run has reproduced. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
 
 ## Targets and results
 
+Figures are from run F2 at `0d0bfd5` unless the last column says otherwise. WNS in ps.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | sign-off: slice +10.48 ps; top +8.3 ps; flat timing +7.57 ps | E9, T20 |
-| hold at FF | slack >= 0 with 8 ps uncertainty | sign-off: slice +7.62 ps; top +7.8 ps at FF, and +5.6 to +11.0 ps in shift; flat timing +7.82 ps func, +5.58 ps shift | E9, T20 |
-| samples per clock, hit workload | 32 | 32 | signoff bench, E9, F1 and T20 |
-| translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every RTL bench run | signoff bench, T20 |
-| slice utilization | 54% | floorplan sized at 54% of the synthesised area; 63% routed after the ECO | R12, E9 |
-| channel between slice columns | at most 12 um | 11.8 um | F1 (own check) |
-| SLVT share | at most 35% of cells | slice 8.8% after the Vt swaps; top 5.1% after its Vt swaps | E9, T20 |
-| cells | slice at most 44,000, top at most 28,000 | slice 17,093, top 19,596 (synthesis) | E9, T20 |
-| layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both placed databases, and by sign-off's routing check | T18, T20 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.37% VDD, 0.33% VSS; top 1.54% and 1.85% fed at the bumps; total 1.91% and 2.18% | E9, T20 |
-| port budgets | one set holds in all four placements | flat timing passes across every slice boundary in both modes at SS and FF | T20 (flat timing) |
-| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | top passes at every corner (skew 42.5 ps, clock slew 56.9 ps) | T20 |
-| slews and port buffers | 320 ps; a buffer at every port | top: 0 pins over (worst 291 ps at SS), every port buffered | T20 |
-| gate-level simulation | every test at every start state | slice 24 of 24; top 24 of 24 on the ECO netlist, and equivalence passes | E9, T20 |
-| bench coverage | 90% of lines and branches | top 99.4% lines, 99.0% branches; slice 100% and 100% | E9, M1 |
-| bench mutants | 26 of 30, 14 of 20 control | pass at both levels | E9, T20 |
-| DRC, LVS, routing | clean | slice: 0 router violations, DRC and LVS pass (ASAP7 has no antenna rules); top: 0 router violations, DRC with 0 judged markers on the 152 of 760 windows that the deck samples, LVS passes | E9, T20 |
-| scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | T20 |
-| flat timing across both levels | every target | passes in both modes at SS and FF | T20 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | sign-off: slice +10.48, top +21.61; flat timing +14.16 | F2 |
+| hold at FF | slack >= 0 with 8 ps uncertainty | slice +7.62; top func +8.52, shift **-13.09** (one path, also -10.25 at SS); flat timing func **-0.75**, shift **-13.09** | F2 |
+| samples per clock, hit workload | 32 | 32 in the RTL bench and in sign-off's gate-level run of the final netlist with the slices | F2 |
+| translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every RTL bench run | F2 (bench) |
+| slice utilization | 54% | floorplan sized at 54% of the synthesised area; 63% routed after the ECO | F2 |
+| outline | slice at most 7,323 um2, top at most 74,148 um2 | 7,322.2 and 74,148 um2 | F2 |
+| channel between slice columns | at most 12 um | 11.8 um | F2 (own check) |
+| SLVT share | at most 35% of cells | slice 8.8%, top 2.7% after the Vt swaps | F2 |
+| cells | slice at most 44,000, top at most 28,000 | slice 17,093, top 19,962 (synthesis) | F2 |
+| layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases, and by sign-off's routing check | F2 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.37% VDD, 0.33% VSS; top 1.54% and 1.85% fed at the bumps; total 1.91% and 2.18% | F2 |
+| port budgets | one set holds in all four placements | every slice pin group positive in all four placements, both modes, SS and FF ([doc/budgets.rst](doc/budgets.rst)) | F2 (flat timing) |
+| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | both levels pass sign-off's clocks check | F2 |
+| slews and port buffers | 320 ps; a buffer at every port | slice 0 over; top **1 pin over** (321.4 ps), every port buffered | F2 |
+| gate-level simulation | every test at every start state | slice 24 of 24, top 24 of 24 on the ECO netlists; equivalence passes | F2 |
+| bench coverage | 90% of lines and branches | both levels pass sign-off's coverage check | F2 |
+| bench mutants | 26 of 30, 14 of 20 control | pass at both levels | F2 |
+| DRC, LVS, routing | clean | slice: 0 router violations, DRC and LVS pass; top: DRC 0 judged markers on 152 of 760 windows, LVS passes, **6 M6 shorts** in sign-off's routing check (ASAP7 has no antenna rules) | F2 |
+| scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | F2 |
+| flat timing across both levels | every target | func at SS passes; **fails** on hold in shift and at FF in func | F2 |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C17 is the CI sequence run in a clean clone with an empty home folder at `6314afc`: 9 of 9 steps passed in 12 min 47 s.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C19 is the CI sequence run in a clean clone with an empty home folder at `4e639c9`: 9 of 9 steps passed in 12 min 43 s.
 
 ## What is open
 
-- `make signoff` has not run from a clean checkout since F1, so the whole design is not signed off in one run yet. The top's figures come from its sign-off runs on the build of T20 (`--out build/signoff/t20` and `t20_final`), and flat timing and the scan shift from the project's scripts on that build.
-- Setup and hold margins at the top are thin: +8.3 ps setup at SS in the flow's view before sign-off, and hold +5.6 ps in flat timing of shift at FF.
-- After each ECO reroute one path, the select of the 256 L2 write-data multiplexers into `u_l2_wr.l2_wr_data[199]`, fell by 100 to 170 ps, and the Vt swaps took it back. Its buffer tree is not reworked.
-- `flow/eco_vt.tcl`, which the slice shares, still reads the SDC before the parasitics, so its port budgets count from a reference register picked without wires. The top's two ECO sessions read the budgets again after the parasitics.
-- The macro stage obstructs M6 over the whole of each slice, and the route stage leaves M6 shorts at the slices' east edges (4 in T18); the ECO's reroute cuts the obstruction back and clears them. `flow/global_place.tcl` still says that no buffer can stand under the fragment pins, which the port rows have changed; the comment is left so that the slice's stages do not run again.
-- `flow/top_global_route.tcl` repeats most of the slice's `flow/global_route.tcl`, without its hold repair.
+- The top is not signed off in a clean run (F2). The misses, their causes and what the flow does about them now:
+  - M6 shorts at the east edges of `u_slice2` and `u_slice3`, where routes on the last M7 tracks east of the slice's M6 jog down to M6 and the via's enclosure reaches the slice's M6. F2 obstructed only the slice's own M6 from the macro stage on, and the route stage (4) and the ECO's reroute (3) both ended with shorts at the new edge; moving that edge between tracks and guarding V6 along it did not clear them on F2's database. The flow is back to T20's sequence, a whole-slice obstruction for routing that the ECO cuts back before its reroute, which ended with 0 in T19 and T20, so the route stage alone still ends with these shorts. The cause is the demand on the M7 corridor east of the slice column, which no pass has lowered.
+  - One hold path in shift, `u_regs.core_rdata[0]` to `u_regs.reg_rdata[0]`, -13.09 ps at FF, and `place8141/A` 1.4 ps over the slew limit, both left by the ECO's reroute. A new stage after the reroute (`flow/top_eco_hold.tcl`) repairs hold and design rules on the extracted layout and routes only the changed nets; on F2's database (run T21) sign-off's slack and electrical checks then pass, with hold +5.41 ps in shift.
+  - The top's recorded figures (`runs/signoff.csv`) are T20's; `make signoff` now records both levels.
+  - Flat timing at FF in func: `u_l2_rd.fill_valid[0]` from `l2_rd_rsp_id[2]`, -0.75 ps, which the top's sign-off passes; the difference in the port budget's reference register between flat and the top's own timing was not traced.
+  - These changes have not had a clean `make signoff` yet; that run is the next step.
+- Setup at the top gained 13 ps over T20 (+21.61 ps). The L2 write-data select, now 16 registers, no longer reaches the worst paths. The top's clock gates are hung on the root where the tree builder had reached them over a detour (runs G4 and G5).
+- Hold in the slices' hub outputs at FF is thin in flat timing: +3.22 ps (`u_slice0`) and +3.84 ps (`u_slice1`), the reduction into the bounds registers.
 - The slice's ECO still reroutes the whole slice. The top's ECO keeps the wires of the nets that it does not change.
 - Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
-- The slice's `mem_wr_ready` input reaches the tile-cache read address without a register inside the slice.
 - Both levels rely on the macros holding their read data between reads, as our models do (see the plan, Memories). Every figure that depends on the macros rests on their typical-only timing views and is an estimate.
 - The protocol model checks data across two slices only with one depth value, because the full model did not finish in five minutes (see the document "Protocol models").
+- `make handoff` writes the views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, the pin order and flat timing) into `build/handoff`. On F2's build it wrote every view, found the committed pin order equal to the layout's, and stopped at flat timing, which fails there.
 
 ## Tools
 
@@ -77,6 +82,7 @@ This is what `.ci/run` calls. It runs, in order: `signoff lock`; `signoff run` w
 | `make bump-sources` | the top's supply feed points under the bumps, into `signoff/dtu_top.toml` |
 | `make global-route-top`, `make final-top` | the top through global routing, or to GDS |
 | `make signoff` | every level to GDS, the `signoff` command on both levels, and the project's own checks (`scripts/signoff.sh`) |
+| `make handoff RUN_NAME=...` | the hand-off views of both levels, the pin order and flat timing into `build/handoff` (`scripts/handoff.sh`) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files, and a stage reruns when the content of its inputs changes.
 
@@ -84,7 +90,7 @@ This is what `.ci/run` calls. It runs, in order: `signoff lock`; `signoff run` w
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking, resets and the derivation of the sizes.
 - `doc/interface.rst`: ports, registers and ordering rules, written to verify from.
-- `doc/budgets.rst`: the slice's port budgets.
+- `doc/budgets.rst`: the slice's port budgets, and their slack in each of the four placements.
 - `doc/models.rst`: the Murphi models.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `doc/integration.rst`: notes for chip integration.
