@@ -186,8 +186,12 @@ with ``--record``, so a signing run writes its own row.
 *Flat timing in func at FF.* ``u_l2_rd.fill_valid[0]`` from
 ``l2_rd_rsp_id[2]`` reads -0.75 ps flat and passes in the top's sign-off.
 Flat timing picks the port budget's reference register from the mean clock
-arrival over every register, the slices' included, where the top's sign-off
-reads the slices through their views; the difference was not traced.
+arrival over every register, the slices' included, and took
+``u_slice0/u_frag_in.port_packet[78]`` at 224.0 ps at FF. The capture
+register's leaf buffer (``clkbuf_leaf_157_core_clk_regs``) runs late, to
+298.4 ps, so with the minimum input delay of 0 the path is 0.75 ps short.
+The ECO's hold repair, which already put ``hold15703`` on it, reads the
+top's own reference, where the slices appear only through their views.
 
 T21: hold and slew after the reroute, on F2's database
 -------------------------------------------------------

@@ -61,3 +61,13 @@ Survivors that no port shows
   without the mutant, was 2 (measured on a copy of the RTL with a probe).
   The same check after this test (``--out build/signoff/bench3_top``) caught
   46 and left the same 4 survivors.
+
+This last survivor shows logic that the design never uses: two of the four
+entries of the residency queue are never filled. It stands as a finding; the
+queue keeps its depth, since the design is not changed to kill a mutant.
+
+In run F2 (``make signoff`` at ``0d0bfd5``, with the bench of the design
+review's cases) both levels passed the check, and every survivor was one of
+those above: the victim pointer bits (top draws 2 and 107), the residency
+queue's full condition (8), the translation-done flag (slice draw 27) and a
+bit of the reduction key (28).

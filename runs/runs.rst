@@ -686,6 +686,9 @@ counts the router's violations.
      - 48,058
      - `Full sign-off F2 <full_signoff_f2.rst>`_
 
+Run C20 repeats it at ``b223703``, with the ``eco_hold`` stage and the M6
+obstruction back to T20's sequence: 9 steps passed, 0 failed, in 12 min 35 s.
+
 Run C19 repeats it at ``4e639c9``, with the pin-order check and the
 hand-off scripts: 9 steps passed, 0 failed, in 12 min 43 s.
 

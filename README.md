@@ -35,7 +35,9 @@ Figures are from run F2 at `0d0bfd5` unless the last column says otherwise. WNS 
 | scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | F2 |
 | flat timing across both levels | every target | func at SS passes; **fails** on hold in shift and at FF in func | F2 |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C19 is the CI sequence run in a clean clone with an empty home folder at `4e639c9`: 9 of 9 steps passed in 12 min 43 s.
+Cells after the ECO (run F2), fill, decap and tap cells left out: 23,897 in the slice and 29,680 in the top besides the four slices, so 125,268 in the flat design of four slices and the top, against the 102,000 that the requirements estimate (22,000 a slice and 14,000 at the top). The first synthesis gave 17,160 a slice and 17,415 at the top ([runs/lanes.rst](runs/lanes.rst)); `LANES` stays at 8, the count nearest 22,000 and the one that gives 32 samples per clock. Placement, the clock tree, hold repair and the ECOs add about 40% to the slice and 70% to the top, mostly buffers from hold repair, design-rule repair and the ports.
+
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C20 is the CI sequence run in a clean clone with an empty home folder at `b223703`: 9 of 9 steps passed in 12 min 35 s.
 
 ## What is open
 
@@ -43,7 +45,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C19 is 
   - M6 shorts at the east edges of `u_slice2` and `u_slice3`, where routes on the last M7 tracks east of the slice's M6 jog down to M6 and the via's enclosure reaches the slice's M6. F2 obstructed only the slice's own M6 from the macro stage on, and the route stage (4) and the ECO's reroute (3) both ended with shorts at the new edge; moving that edge between tracks and guarding V6 along it did not clear them on F2's database. The flow is back to T20's sequence, a whole-slice obstruction for routing that the ECO cuts back before its reroute, which ended with 0 in T19 and T20, so the route stage alone still ends with these shorts. The cause is the demand on the M7 corridor east of the slice column, which no pass has lowered.
   - One hold path in shift, `u_regs.core_rdata[0]` to `u_regs.reg_rdata[0]`, -13.09 ps at FF, and `place8141/A` 1.4 ps over the slew limit, both left by the ECO's reroute. A new stage after the reroute (`flow/top_eco_hold.tcl`) repairs hold and design rules on the extracted layout and routes only the changed nets; on F2's database (run T21) sign-off's slack and electrical checks then pass, with hold +5.41 ps in shift.
   - The top's recorded figures (`runs/signoff.csv`) are T20's; `make signoff` now records both levels.
-  - Flat timing at FF in func: `u_l2_rd.fill_valid[0]` from `l2_rd_rsp_id[2]`, -0.75 ps, which the top's sign-off passes; the difference in the port budget's reference register between flat and the top's own timing was not traced.
+  - Flat timing at FF in func: `u_l2_rd.fill_valid[0]` from `l2_rd_rsp_id[2]`, -0.75 ps, which the top's sign-off passes. Flat timing takes the port budgets' reference register from the mean clock arrival over every register, and picks one in `u_slice0` at 224.0 ps at FF, while the capture register's leaf buffer runs late (298.4 ps); the ECO's hold repair reads the top's own reference.
   - These changes have not had a clean `make signoff` yet; that run is the next step.
 - Setup at the top gained 13 ps over T20 (+21.61 ps). The L2 write-data select, now 16 registers, no longer reaches the worst paths. The top's clock gates are hung on the root where the tree builder had reached them over a detour (runs G4 and G5).
 - Hold in the slices' hub outputs at FF is thin in flat timing: +3.22 ps (`u_slice0`) and +3.84 ps (`u_slice1`), the reduction into the bounds registers.
