@@ -2,9 +2,9 @@
 
 Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 at 1.0 GHz. Four copies of one hardened depth slice (`dtu_slice`) each test and update eight D32 depth samples per clock against a 16-tile cache held in four register-file macros. The top (`dtu_top`) translates each tile's 64 KB virtual page through a 4-way mapping cache, walks the page table in L2 on a miss, keeps a residency bit and a conservative 8-bit depth range for every page, and joins the slices to the L2 read and write channels and to a register port on its own clock. The unit has 25 SRAM macros and about 35,000 cells of its own logic at the first synthesis.
 
-![dtu_top after its ECO](runs/pictures/dtu_top_eco.png)
+![dtu_top after its ECO, run F2](runs/pictures/dtu_top_eco.png)
 
-The picture is the routed `dtu_top` after its ECO (run T20): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
+The picture is the routed `dtu_top` after its ECO (run F2, not signed off): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
 **The design is not signed off.** Run F2 is `make signoff` from a clean checkout at `0d0bfd5` ([runs/full_signoff_f2.rst](runs/full_signoff_f2.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 29 passed`, and not the top, `SIGNOFF FAIL dtu_top (not signed off): 27 passed; failed: routing, slack, electrical, record`. The top misses on six M6 shorts at the east edges of two slices, one hold path in shift (-13.09 ps), one pin 1.4 ps over the slew limit, and a cell area 3.4% over its recorded row; flat timing fails on the same hold path and on one input path at FF (-0.75 ps). Each miss stands in `signoff/pending` with its figure. The top passed its sign-off once before, on the build of run T20 (`--out build/signoff/t20_final`), which no clean run has reproduced. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
 
