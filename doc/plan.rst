@@ -521,12 +521,18 @@ T13 the top's registers were clocked about 100 ps after the slices'
 registers at SS and 60 ps after them at FF, which cost hold from the slices
 into the top and setup the other way, and in run T15 the four slices arrived
 up to 80 ps apart after routing. After the tree is built, the top's tree
-stage therefore does three things:
+stage therefore does four things:
 
 * The four slice clock pins are taken off the built tree and fed from the
   root net by a tree of their own: one buffer in the band midway between
   the pins, and one for each slice column, which drives the two pins of
   that column. The four branches have the same length.
+* A top clock gate whose feed from the root runs more than 40 um out of its
+  way is taken off the tree and fed from the root net by repeaters every
+  60 um and a chain of delay buffers at the gate. The tree builder had
+  clustered the gates by their insertion delay, and fed the gates of the
+  write-back join buffers over up to 240 um of trunk, which global routing
+  read 100 ps slower than the placement estimate (run G4).
 * The target for the top's registers is the arrival at the slice pins plus
   the mean clock arrival at the slice's registers, measured on the routed
   slice from its clock pin in one session a corner
@@ -544,7 +550,10 @@ their registers together, or the register handshake and the scan output of
 the ``reg_clk`` chain miss hold. The ECO of the top therefore puts delay
 buffers of the tree's own cell at the ``reg_clk`` port until the mean arrival
 at the ``reg_clk`` registers is within 12 ps of the ``core_clk`` mean at the
-top's registers, and repairs what hold remains in ``shift``.
+top's registers, and repairs what hold remains in ``shift``. Its reroute
+moves some paths again, so a last session repairs hold in ``shift`` and the
+slew limit on the extracted layout and routes only the nets that it changes
+(run T21).
 
 The tree builder balances a gated subtree only as far as its gate. The port
 registers of the L2 write data, all behind one gate, were clocked 63 ps
