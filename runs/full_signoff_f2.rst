@@ -222,6 +222,31 @@ the T20 sequence for M6: the macro stage obstructs the whole slice again, and
 the ECO cuts the obstruction back before its reroute. A clean run of the flow
 at that commit has not been made.
 
+T22: the ECO at ``b223703`` on T18's final database
+---------------------------------------------------
+
+Run T22 ran the top's four ECO sessions of ``b223703`` (the T20 sequence for
+M6, the shared reroute procs and the new ``eco_hold`` stage) on a copy of
+T18's final database, the one that T19 and T20 started from, with the
+slice's views of E9, 8 threads:
+
+* The reroute cut the four M6 obstructions back, removed the wires of the 4
+  nets with router violations, and ended with 0 violations, with no restart
+  on a pin without access (1,384 nets rerouted).
+* ``eco_hold`` found no hold or slew miss and changed nothing.
+* The Vt swaps took 419 cells (super-low Vt 5.1% of 27,323) and ended at
+  setup +8.30 ps and hold +7.82 ps, T20's figures.
+
+Sign-off on it (``--only slack,electrical,routing --out build/signoff/t22``)
+found nothing under the rows of routing, slack and electrical::
+
+    FAIL  electrical   fail pending/*: nothing fails under the pending row dtu_top:electrical: remove the row
+    FAIL  slack        fail pending/*: nothing fails under the pending row dtu_top:slack: remove the row
+    FAIL  routing      fail pending/*: nothing fails under the pending row dtu_top:routing: remove the row
+
+T22 checks the ECO scripts, not the design of F2: T18's database has the
+single L2 write-data select and the tree without the rehung gates.
+
 What was not done
 -----------------
 

@@ -685,6 +685,17 @@ counts the router's violations.
      - 2
      - 48,058
      - `Full sign-off F2 <full_signoff_f2.rst>`_
+   * - T22
+     - ``b223703`` on T18's final database
+     - top
+     - the four ECO sessions; sign-off slack, electrical and routing pass
+     - +8.30
+     - 0
+     - +7.82 FF
+     - 0
+     - 0
+     - --
+     - `Full sign-off F2 <full_signoff_f2.rst>`_
 
 Run C20 repeats it at ``b223703``, with the ``eco_hold`` stage and the M6
 obstruction back to T20's sequence: 9 steps passed, 0 failed, in 12 min 35 s.

@@ -42,7 +42,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C20 is 
 ## What is open
 
 - The top is not signed off in a clean run (F2). The misses, their causes and what the flow does about them now:
-  - M6 shorts at the east edges of `u_slice2` and `u_slice3`, where routes on the last M7 tracks east of the slice's M6 jog down to M6 and the via's enclosure reaches the slice's M6. F2 obstructed only the slice's own M6 from the macro stage on, and the route stage (4) and the ECO's reroute (3) both ended with shorts at the new edge; moving that edge between tracks and guarding V6 along it did not clear them on F2's database. The flow is back to T20's sequence, a whole-slice obstruction for routing that the ECO cuts back before its reroute, which ended with 0 in T19 and T20, so the route stage alone still ends with these shorts. The cause is the demand on the M7 corridor east of the slice column, which no pass has lowered.
+  - M6 shorts at the east edges of `u_slice2` and `u_slice3`, where routes on the last M7 tracks east of the slice's M6 jog down to M6 and the via's enclosure reaches the slice's M6. F2 obstructed only the slice's own M6 from the macro stage on, and the route stage (4) and the ECO's reroute (3) both ended with shorts at the new edge; moving that edge between tracks and guarding V6 along it did not clear them on F2's database. The flow is back to T20's sequence, a whole-slice obstruction for routing that the ECO cuts back before its reroute, which ended with 0 in T19, T20 and T22 (the ECO at `b223703` on T18's database, where sign-off's routing, slack and electrical checks pass), so the route stage alone still ends with these shorts. The cause is the demand on the M7 corridor east of the slice column, which no pass has lowered.
   - One hold path in shift, `u_regs.core_rdata[0]` to `u_regs.reg_rdata[0]`, -13.09 ps at FF, and `place8141/A` 1.4 ps over the slew limit, both left by the ECO's reroute. A new stage after the reroute (`flow/top_eco_hold.tcl`) repairs hold and design rules on the extracted layout and routes only the changed nets; on F2's database (run T21) sign-off's slack and electrical checks then pass, with hold +5.41 ps in shift.
   - The top's recorded figures (`runs/signoff.csv`) are T20's; `make signoff` now records both levels.
   - Flat timing at FF in func: `u_l2_rd.fill_valid[0]` from `l2_rd_rsp_id[2]`, -0.75 ps, which the top's sign-off passes. Flat timing takes the port budgets' reference register from the mean clock arrival over every register, and picks one in `u_slice0` at 224.0 ps at FF, while the capture register's leaf buffer runs late (298.4 ps); the ECO's hold repair reads the top's own reference.
