@@ -551,9 +551,21 @@ the ``reg_clk`` chain miss hold. The ECO of the top therefore puts delay
 buffers of the tree's own cell at the ``reg_clk`` port until the mean arrival
 at the ``reg_clk`` registers is within 12 ps of the ``core_clk`` mean at the
 top's registers, and repairs what hold remains in ``shift``. Its reroute
-moves some paths again, so a last session repairs hold in ``shift`` and the
-slew limit on the extracted layout and routes only the nets that it changes
-(run T21).
+moves some paths again, so two last sessions repair hold and the slew limit
+on the extracted layout, first in ``func`` and then in ``shift``, and route
+only the nets that they change (runs T21 and P4).
+
+The top's sign-off counts the port budgets from the mean clock arrival at
+the top's own registers, since it sees the slices only through their views.
+Flat timing counts them from the mean over the slices' registers as well,
+which came 9.3 ps earlier at FF in run F2, so an L2 input that met hold at
+the top by 8.5 ps missed flat by 0.75 ps. Every hold repair of the top's ECO
+therefore weighs the top's mean and the slices' mean (arrival at the slice
+pins plus the latency file, which also gives the slice's register count) into
+the flat mean, and moves the minimum port delays by the worst difference
+over the corners while it runs, so that inputs count from the earlier
+reference and outputs from the later one. The setup margin of 30 ps that the
+ECO keeps covers the other side.
 
 The tree builder balances a gated subtree only as far as its gate. The port
 registers of the L2 write data, all behind one gate, were clocked 63 ps

@@ -229,9 +229,9 @@ bump-sources: $(TOP_BUILD)/pdn.odb
 .PHONY: eco-slice eco-top
 eco-slice: $(SLICE_BUILD)/eco.gds
 
-# The top's ECO has four sessions: the func constraints for the clock delays, hold, setup and design rules, then the
+# The top's ECO has five sessions: the func constraints for the clock delays, hold, setup and design rules, then the
 # shift constraints for the hold paths between the two clock trees and the reroute of the changed nets, then hold and
-# slew again on the rerouted layout, then the slice's Vt swaps with the func constraints.
+# slew again on the rerouted layout in each mode, then the slice's Vt swaps with the func constraints.
 TOP_ECO_TCL := flow/eco_steps.tcl flow/top_eco_steps.tcl flow/spef_merge.py
 $(TOP_BUILD)/eco_func.odb: $(TOP_BUILD)/final.odb FORCE
 	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_func.log flow/top_eco.tcl $(TOP_ECO_TCL) flow/top_clock.tcl $< \
@@ -242,10 +242,16 @@ $(TOP_BUILD)/eco_route.odb: $(TOP_BUILD)/eco_func.odb FORCE
 	  $(TOP_BUILD)/final.spef $(TOP_BUILD)/reports/route_drc.rpt $(ROUTED_VIEWS) $(FLOW_TCL) constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
 	  env $(ENV_dtu_top) $(TOP_CLOCKED) SDC_FILE=constraints/dtu_top.shift.sdc \
 	  bash flow/top_eco_route.sh $(OPENROAD) flow/top_eco_route.tcl
-$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_route.odb FORCE
-	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_hold.log flow/top_eco_hold.tcl flow/top_eco_route.sh $(TOP_ECO_TCL) $< \
-	  $(TOP_BUILD)/eco_route.spef $(ROUTED_VIEWS) $(FLOW_TCL) constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
-	  env $(ENV_dtu_top) $(TOP_CLOCKED) SDC_FILE=constraints/dtu_top.shift.sdc \
+$(TOP_BUILD)/eco_hold_func.odb: $(TOP_BUILD)/eco_route.odb FORCE
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_hold_func.log flow/top_eco_hold.tcl flow/top_eco_route.sh $(TOP_ECO_TCL) \
+	  flow/top_clock.tcl $< $(TOP_BUILD)/eco_route.spef $(ROUTED_VIEWS) $(SLICE_LATENCY) $(FLOW_TCL) $(SDC_dtu_top) -- \
+	  env $(ENV_dtu_top) $(TOP_CLOCKED) HOLD_MODE=func \
+	  bash flow/top_eco_route.sh $(OPENROAD) flow/top_eco_hold.tcl
+$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_hold_func.odb FORCE
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_hold.log flow/top_eco_hold.tcl flow/top_eco_route.sh $(TOP_ECO_TCL) \
+	  flow/top_clock.tcl $< $(TOP_BUILD)/eco_hold_func.spef $(ROUTED_VIEWS) $(SLICE_LATENCY) $(FLOW_TCL) \
+	  constraints/dtu_top.shift.sdc constraints/dtu_top.common.sdc -- \
+	  env $(ENV_dtu_top) $(TOP_CLOCKED) SDC_FILE=constraints/dtu_top.shift.sdc HOLD_MODE=shift \
 	  bash flow/top_eco_route.sh $(OPENROAD) flow/top_eco_hold.tcl
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_hold.odb FORCE
 	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_vt.log flow/eco_vt.tcl flow/eco_steps.tcl $< $(ROUTED_VIEWS) $(FLOW_TCL) \

@@ -1,16 +1,16 @@
 # Midway between the early and the late clock arrival at a pin, at one corner, in ps.
-proc clock_arrival_at {pin corner} {
+proc clock_arrival_at {pin corner {clock core_clk}} {
   set found [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  if {![dict exists $found core_clk $corner]} {
-    error "no core_clk arrival at $pin at $corner"
+  if {![dict exists $found $clock $corner]} {
+    error "no $clock arrival at $pin at $corner"
   }
-  return [sta::time_sta_ui [dict get $found core_clk $corner]]
+  return [sta::time_sta_ui [dict get $found $clock $corner]]
 }
 
-proc mean_arrival_at {pins corner} {
+proc mean_arrival_at {pins corner {clock core_clk}} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival_at $pin $corner]}]
+    set sum [expr {$sum + [clock_arrival_at $pin $corner $clock]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -307,18 +307,30 @@ proc delay_slices {} {
 # no slice are shortened, from the root down, while the registers behind them are late by more than half a buffer
 # at both corners.
 proc slice_latency {corner} {
+  return [lindex [slice_latency_file $corner] 0]
+}
+
+# Registers of one slice that the mean arrival counts.
+proc slice_registers {} {
+  return [lindex [slice_latency_file SS] 1]
+}
+
+proc slice_latency_file {corner} {
   set stream [open $::env(SLICE_DIR)/dtu_slice_$corner.latency]
-  set latency [string trim [read $stream]]
+  set fields [string trim [read $stream]]
   close $stream
-  return $latency
+  if {[llength $fields] != 2 || ![string is double [lindex $fields 0]] || ![string is integer [lindex $fields 1]]} {
+    error "unexpected contents of dtu_slice_$corner.latency: $fields"
+  }
+  return $fields
 }
 
 proc slice_clock_pins {} {
   return [lmap slice [slice_names] {string cat $slice/core_clk}]
 }
 
-proc slice_target {corner} {
-  return [expr {[mean_arrival_at [slice_clock_pins] $corner] + [slice_latency $corner]}]
+proc slice_target {corner {clock core_clk}} {
+  return [expr {[mean_arrival_at [slice_clock_pins] $corner $clock] + [slice_latency $corner]}]
 }
 
 # Chains of buffers, each the one load of the one before, that feed no slice, listed from the root down.

@@ -212,16 +212,7 @@ with_long_wire_rc {
 set setup_margin 30
 
 # HOLD
-# Flat timing of run M1 read hold from the slices' outputs into u_bounds up to 28 ps worse at FF than the top did
-# with the slices' views. The slices' early arcs are therefore taken 10 points faster here.
-proc repair_func_hold {} {
-  set_timing_derate -early -cell_delay 0.85 [get_cells u_slice*]
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -setup_margin $::setup_margin -max_buffer_percent 10
-  set_case_analysis 0 [get_ports scan_en]
-  set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
-}
-repair_func_hold
+repair_func_hold 10 $setup_margin 10
 
 # SETUP
 # The whole top is routed again after the ECO, so setup repair may also buffer.
@@ -256,7 +247,7 @@ report_to $reports/eco_func_estimate.txt {
   report_slacks
 }
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -max_passes 50
-repair_func_hold
+repair_func_hold 10 $setup_margin 10
 set new_cells [changed_cells]
 puts "top ECO, second pass: [llength $new_cells] new or resized cells"
 legalize_only $new_cells

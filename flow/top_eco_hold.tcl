@@ -2,9 +2,14 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/eco_steps.tcl
 source flow/top_eco_steps.tcl
+source flow/top_clock.tcl
 set ::clock_tree_built 1
-# This session reads the shift constraints, in which one clock drives both clock pins.
-open_stage eco_route
+# Two sessions: the func constraints on the reroute's database, then the shift constraints, in which one clock
+# drives both clock pins, on the first session's.
+set mode $::env(HOLD_MODE)
+set input [dict get {func eco_route shift eco_hold_func} $mode]
+set output [dict get {func eco_hold_func shift eco_hold} $mode]
+open_stage $input
 
 set signal_layers $::env(SIGNAL_LAYERS)
 set_routing_layers -signal $signal_layers -clock [regsub {^M\d} $signal_layers M4]
@@ -19,10 +24,10 @@ set block [ord::get_db_block]
 # place8141/A 1.4 ps over the slew limit. Both are repaired here on the extracted layout, and only the nets that
 # change are routed again.
 foreach corner $::env(FLOW_CORNERS) {
-  read_spef -corner $corner $build/eco_route.spef
+  read_spef -corner $corner $build/$input.spef
 }
 read_port_budgets
-report_to $reports/eco_hold_before.txt {
+report_to $reports/${output}_before.txt {
   report_slacks
   report_check_types -max_slew -violators
 }
@@ -35,7 +40,13 @@ remove_fillers
 with_long_wire_rc {
   repair_design -slew_margin 5 -cap_margin 5
 }
-repair_timing -hold -hold_margin 5 -setup_margin 30 -max_buffer_percent 1
+if {$mode eq "func"} {
+  repair_func_hold 5 30 1
+} else {
+  with_flat_port_reference shift_clk {
+    repair_timing -hold -hold_margin 5 -setup_margin 30 -max_buffer_percent 1
+  }
+}
 set new_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -43,21 +54,21 @@ foreach inst [$block getInsts] {
     lappend new_cells $name
   }
 }
-puts "last hold and slew: [llength $new_cells] new or resized cells"
+puts "last hold and slew, $mode: [llength $new_cells] new or resized cells"
 legalize_only $new_cells
 
 # ROUTE
-drop_slice_m6
-route_changed_nets $nets_before "last hold and slew"
+# The slice master keeps the M6 obstruction that the reroute gave back, since odb cannot take a box off a master. The
+# few nets routed here are kept off M6 and M7 over the slices.
+route_changed_nets $nets_before "last hold and slew, $mode"
 fill_rows
 check_supply
-restore_slice_m6
 
 # DATABASE
-save_stage eco_hold
-extract_to $build/eco_hold.spef
+save_stage $output
+extract_to $build/$output.spef
 read_port_budgets
-report_to $reports/eco_hold_summary.txt {
+report_to $reports/${output}_summary.txt {
   report_slacks
   report_check_types -max_slew -violators
   report_design_area

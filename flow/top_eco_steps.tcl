@@ -85,6 +85,81 @@ proc with_long_wire_rc {script} {
   source $::platform/setRC.tcl
 }
 
+# PORT BUDGETS IN THE FLAT DESIGN
+# The top's sign-off counts its port budgets from the mean clock arrival at the top's own registers, and flat timing
+# from the mean over the slices' registers as well. In run F2 the flat reference came 9.3 ps ahead of the top's at
+# FF, and an L2 input that met the top's hold by 8.5 ps missed flat by 0.75 ps. The flat mean is the top's and the
+# slices' means weighted by their register counts, and the offset of each corner is the top's reference against it.
+proc flat_reference_offsets {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set reference [lindex [at_mean_arrival $clock] 3]
+  set rising [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1]
+  set top_count [dict size $pins]
+  set slice_count [expr {[llength [slice_names]] * [slice_registers]}]
+  set offsets {}
+  dict for {corner mean} $means {
+    set top_mean [sta::time_sta_ui $mean]
+    set slice_mean [slice_target $corner $clock]
+    set flat_mean [expr {($top_count * $top_mean + $slice_count * $slice_mean) / ($top_count + $slice_count)}]
+    set top_reference [sta::time_sta_ui [dict get $rising $name $corner]]
+    puts [format "%s at %s: top reference %.1f ps, flat mean %.1f ps (top %.1f ps over %d registers, slices %.1f ps\
+      over %d)" $name $corner $top_reference $flat_mean $top_mean $top_count $slice_mean $slice_count]
+    dict set offsets $corner [expr {$top_reference - $flat_mean}]
+  }
+  return $offsets
+}
+
+# Runs a hold repair with the minimum port delays of the clock moved by the worst offset over the corners, so that
+# the repair meets both references. An input counts from the earlier one, an output from the later one. The delays
+# return to the constraints' values afterwards.
+proc with_flat_port_reference {clock script} {
+  set offsets [dict values [flat_reference_offsets $clock]]
+  set input_delay [expr {-max(0.0, [tcl::mathfunc::max {*}$offsets])}]
+  set output_delay [expr {min(0.0, [tcl::mathfunc::min {*}$offsets])}]
+  # The register port and its scan chain are clocked by reg_clk, which reaches no slice.
+  set skip {core_clk reg_clk core_rst_n reg_rst_n}
+  if {$clock eq "core_clk"} {
+    lappend skip reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* {scan_in\[18\]} {scan_out\[18\]}
+  }
+  foreach direction {inputs outputs} {
+    set ports {}
+    foreach port [all_$direction] {
+      set kept 1
+      foreach pattern $skip {
+        if {[string match $pattern [get_full_name $port]]} {
+          set kept 0
+        }
+      }
+      if {$kept} {
+        lappend ports $port
+      }
+    }
+    set $direction $ports
+  }
+  puts [format "%s: minimum input delay %.1f ps, output delay %.1f ps on %d inputs and %d outputs" $clock \
+    $input_delay $output_delay [llength $inputs] [llength $outputs]]
+  set reference [at_mean_arrival $clock]
+  set_input_delay {*}$reference -min -add_delay $input_delay $inputs
+  set_output_delay {*}$reference -min -add_delay $output_delay $outputs
+  uplevel 1 $script
+  set_input_delay {*}$reference -min -add_delay 0 $inputs
+  set_output_delay {*}$reference -min -add_delay 0 $outputs
+}
+
+# FUNC HOLD
+# Flat timing of run M1 read hold from the slices' outputs into u_bounds up to 28 ps worse at FF than the top did
+# with the slices' views. The slices' early arcs are therefore taken 10 points faster here. Shift paths (QN to SI)
+# are repaired with the func paths, so scan_en is free for hold.
+proc repair_func_hold {hold_margin setup_margin buffer_percent} {
+  set_timing_derate -early -cell_delay 0.85 [get_cells u_slice*]
+  unset_case_analysis [get_ports scan_en]
+  with_flat_port_reference core_clk {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
+}
+
 # Only the nets that changed since the state was taken lose their wires. Global routing gives every net new guides,
 # and the detailed router keeps the wires that it finds and routes the rest. Incremental global routing of the
 # changed nets alone took over 25 minutes of maze routing without an end (run T15).
@@ -131,7 +206,7 @@ proc route_changed_nets {nets_before label} {
 }
 
 # The router reads the slice without its M6 obstruction (see load.tcl). After routing, the master gets it back from
-# the slice's LEF, so that the database's slice is the slice's LEF; a later reroute takes it off again.
+# the slice's LEF, so that the database's slice is the slice's LEF.
 proc slice_m6_rects {} {
   set stream [open $::env(SLICE_DIR)/dtu_slice.lef]
   set text [read $stream]
@@ -151,16 +226,3 @@ proc restore_slice_m6 {} {
   }
 }
 
-proc drop_slice_m6 {} {
-  set master [[ord::get_db] findMaster dtu_slice]
-  set dropped 0
-  foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getName] eq "M6"} {
-      odb::dbBox_destroy $box
-      incr dropped
-    }
-  }
-  if {$dropped != [llength [slice_m6_rects]] / 5} {
-    error "slice master: $dropped M6 obstructions taken off, not [expr {[llength [slice_m6_rects]] / 5}]"
-  }
-}

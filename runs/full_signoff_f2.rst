@@ -247,6 +247,81 @@ found nothing under the rows of routing, slack and electrical::
 T22 checks the ECO scripts, not the design of F2: T18's database has the
 single L2 write-data select and the tree without the rehung gates.
 
+P4: port budgets against the flat reference
+-------------------------------------------
+
+F2's flat miss at ``u_l2_rd.fill_valid[0]`` comes from the reference that
+each timing run takes for the port budgets. The top's sign-off takes
+``u_walker.pending_vpage[15]``, whose early arrival is 233.3 ps at FF, and
+flat timing takes ``u_slice0/u_frag_in.port_packet[78]`` at 224.0 ps, since
+its mean counts the slices' 15,844 registers with the top's 4,177. An input
+path therefore has 9.3 ps less hold flat than at the top.
+
+The ECO's hold repairs now compute the flat mean in the top's session: the
+top's own mean, and the arrival at the four slice clock pins plus the
+slice's latency file, weighted by register count (the latency file now
+carries the slice's count). While each hold repair runs, the minimum input
+delays of the clock's ports are moved to the earlier of the two references
+and the minimum output delays to the later one, then set back. The last
+hold session after the reroute now runs twice, in ``func`` and then in
+``shift`` (stages ``eco_hold_func`` and ``eco_hold``).
+
+Run P4 ran the two new sessions, the Vt swaps and flat timing on a copy of
+F2's rerouted top at ``629144f`` plus these changes, with F2's slice, 8
+threads (flat timing 4)::
+
+    core_clk at SS: top reference 402.0 ps, flat mean 398.5 ps (top 402.6 ps over 4177 registers, slices 397.4 ps over 15844)
+    core_clk at FF: top reference 250.5 ps, flat mean 236.4 ps (top 249.5 ps over 4177 registers, slices 232.9 ps over 15844)
+    core_clk: minimum input delay -14.2 ps, output delay 0.0 ps on 1454 inputs and 436 outputs
+    [INFO RSZ-0046] Found 6 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+
+The session's offset (14.1 ps at FF, from midpoints of early and late
+arrival) is wider than the 9.3 ps that the two early arrivals differ by, so
+it errs on the safe side. ``fill_valid[0]`` was one of the six endpoints.
+The ``shift`` session then repaired ``u_regs.core_rdata[0]`` as T21 did.
+
+.. list-table:: Flat timing (ps) on F2's top and on P4's
+   :header-rows: 1
+
+   * - mode, corner
+     - F2 setup
+     - F2 hold
+     - P4 setup
+     - P4 hold
+   * - ``func`` SS
+     - +14.16
+     - +26.71
+     - +8.68
+     - +26.71
+   * - ``func`` FF
+     - +237.97
+     - -0.75
+     - +232.94
+     - +3.19
+   * - ``shift`` SS
+     - +448.5
+     - -10.25
+     - +441.67
+     - +5.95
+   * - ``shift`` FF
+     - +665.52
+     - -13.09
+     - +665.49
+     - +3.19
+
+All four pass in P4. The top after the Vt swaps reads setup +14.98 ps and
+hold +8.85 ps at its own reference (F2: +21.61 and +8.52), 48,059 um2 of
+design area. The reroute in P4 still ends with F2's 2 router violations,
+because F2's database carries F2's M6 sequence.
+
+P4 also showed that ``odb::dbBox_destroy`` leaves an obstruction of a
+master in place. The ``eco_hold`` stage of T21 meant to take the slices'
+M6 obstruction off for its reroute and put it back after. The removal did
+nothing, and a second session found the box twice. The stage now leaves the
+obstruction as the reroute restored it. T21's few rerouted nets were
+therefore routed with the obstruction in place too.
+
 What was not done
 -----------------
 

@@ -696,6 +696,17 @@ counts the router's violations.
      - 0
      - --
      - `Full sign-off F2 <full_signoff_f2.rst>`_
+   * - P4
+     - ``629144f`` and the flat port reference
+     - top
+     - last hold sessions in ``func`` and ``shift``, Vt swaps and flat timing on F2's rerouted database; flat timing passes
+     - +14.98
+     - 0
+     - +8.85 FF
+     - 0
+     - 2
+     - 48,059
+     - `Full sign-off F2 <full_signoff_f2.rst>`_
 
 Run C20 repeats it at ``b223703``, with the ``eco_hold`` stage and the M6
 obstruction back to T20's sequence: 9 steps passed, 0 failed, in 12 min 35 s.
