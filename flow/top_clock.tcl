@@ -278,6 +278,50 @@ proc hang_gates {} {
   puts "clock gates: [llength $gates] gates hung on the root"
 }
 
+# LEAF BUFFERS AT THEIR REGISTERS
+# The tree builder spreads the leaf buffers of the small reg_clk tree on the grid of its H-tree, not at their
+# registers, and left four of them 87 to 110 um from their farthest register. In run F3 the leaf of
+# u_regs.host_wdata[9] stood 93 um from it, and sign-off read 75.5 ps of clock slew at typical on 22 pins, against
+# 60 ps. A leaf buffer whose farthest register is more than 45 um away moves to the middle of its registers' span.
+proc place_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set limit [expr {45 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks [loads_of $output]
+    set registers 0
+    foreach sink $sinks {
+      if {[string match SDF* [[[$sink getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {!$registers || $registers != [llength $sinks]} {
+      continue
+    }
+    set here [center_of [$inst findITerm Y]]
+    set xs [lmap sink $sinks {lindex [center_of $sink] 0}]
+    set ys [lmap sink $sinks {lindex [center_of $sink] 1}]
+    set farthest [tcl::mathfunc::max {*}[lmap sink $sinks {distance_between $here [center_of $sink]}]]
+    if {$farthest <= $limit} {
+      continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $inst setLocation $x $y
+    puts [format "leaf buffers: %s moved to %.1f %.1f, its farthest register was %.1f um away" [$inst getName] \
+      [microns $x] [microns $y] [microns $farthest]]
+    incr moved
+  }
+  puts "leaf buffers: $moved moved"
+}
+
 # Delay buffers ahead of the slices' trunk buffer, while the slices' registers stay ahead of the top's.
 proc delay_slices {} {
   set latency [slice_latency SS]

@@ -4,6 +4,7 @@ source flow/top_clock.tcl
 set ::clock_parasitics placement
 hang_slices
 hang_gates
+place_leaf_buffers
 balance_top_registers
 delay_slices
 
