@@ -21,7 +21,10 @@ report_to $reports/eco_vt_before.txt {
 # which keep every cell's footprint and pins, and need no new placement or routing. A gate on a path under the margin
 # goes from the regular to the low Vt, or from the low to the super-low Vt while the super-low share stays under 33%,
 # against the 35% that the specification allows.
-set margin 5
+# At the top, flat timing counts the port budgets from a reference that can stand later than the top's own at SS
+# (see flow/top_eco_steps.tcl), and in run F3 an L2 input path read +9.30 ps in the top's sign-off and +0.85 ps flat.
+# The top's swaps therefore take every path under 20 ps.
+set margin [expr {$::level eq "dtu_top" ? 20 : 5}]
 set slvt_share 0.33
 set logic "ref_name !~ FILLER* && ref_name !~ DECAP* && ref_name !~ TAPCELL*"
 set total [llength [get_cells -hier -filter $logic]]
