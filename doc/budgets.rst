@@ -85,10 +85,10 @@ two levels. With 500 ps outside and the 30 ps of uncertainty the slice keeps
 One hub input is not registered in the slice. ``mem_wr_ready`` enables the
 load of the next write-back beat, so within the cycle it reaches the read
 address of the tile-cache macro. It has the same 500 ps budget, and the top
-drives it from a register of its write-back join. Flat timing of run F2
-reads its worst setup slack as +252.5 ps (``u_slice0``), +258.7 ps
-(``u_slice1``), +376.2 ps (``u_slice2``) and +297.3 ps (``u_slice3``) in
-``func`` at SS, and its worst hold slack as +77.2 ps (``u_slice2``) at FF, so
+drives it from a register of its write-back join. Flat timing of run F3
+reads its worst setup slack as +253.2 ps (``u_slice0``), +244.4 ps
+(``u_slice1``), +390.0 ps (``u_slice2``) and +314.1 ps (``u_slice3``) in
+``func`` at SS, and its worst hold slack as +67.3 ps (``u_slice2``) at FF, so
 no register is added.
 
 In ``shift`` every slice port has 4,500 ps outside, the top's 4,000 ps and
@@ -104,20 +104,17 @@ Slack in the four placements
 
 Flat timing reads both levels with their extracted parasitics, the slice's
 once for each copy, and gives the worst slack through each group of slice
-pins in each placement (``scripts/flat_timing.sh``, run F2, commit
-``0d0bfd5``). Every figure across the slice boundaries is positive, so the
-one set of budgets holds in all four placements. The thinnest are the hub
-inputs of ``u_slice0`` and ``u_slice1`` at SS (+42.1 and +36.5 ps), the two
-slices at the west end of the band, farthest from the mapping row, and the
-hub outputs of ``u_slice0`` and ``u_slice1`` at FF in hold (+3.2 and +3.8 ps),
-the reduction into the bounds registers. In ``shift`` every setup slack
-through the slice pins is at least +3,643 ps, so only hold is listed there.
-The flat design's own misses in F2 (hold in ``shift`` at
-``u_regs.core_rdata[0]``, -13.09 ps at FF, and in ``func`` at FF at
-``u_l2_rd.fill_valid[0]``, -0.75 ps) lie inside the top and cross no slice
-pin.
+pins in each placement (``scripts/flat_timing.sh``, run F3, commit
+``4d85c72``). Every figure across the slice boundaries is positive, so the
+one set of budgets holds in all four placements. The thinnest are the
+fragment inputs of ``u_slice1`` at SS (+65.4 ps) and the hub outputs of
+``u_slice0`` and ``u_slice1`` at FF in hold (+7.1 and +8.4 ps), the
+reduction into the bounds registers. In ``shift`` every setup slack through
+the slice pins is at least +3,631 ps, so only hold is listed there. The flat
+design's worst setup path in F3, +0.85 ps in ``func`` at SS, crosses no slice
+pin, since every path through one has at least +65.4 ps.
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at SS, run F2
+.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at SS, run F3
    :header-rows: 1
 
    * - placement, check
@@ -129,147 +126,71 @@ pin.
      - ``scan``
      - ``mem_wr_ready``
    * - ``u_slice0``, setup
-     - +113.6
-     - +195.7
-     - +238.9
-     - +42.1
-     - +161.8
-     - +89.5
-     - +252.5
-   * - ``u_slice0``, hold
-     - +65.6
-     - +304.2
-     - +193.1
-     - +164.5
-     - +94.2
-     - +173.9
-     - +269.6
-   * - ``u_slice1``, setup
-     - +72.0
-     - +148.5
-     - +137.9
-     - +36.5
-     - +144.1
-     - +120.4
-     - +258.7
-   * - ``u_slice1``, hold
-     - +103.0
-     - +354.9
-     - +265.8
-     - +166.1
-     - +99.0
-     - +135.0
-     - +268.8
-   * - ``u_slice2``, setup
-     - +115.3
-     - +218.2
-     - +170.6
-     - +227.9
-     - +333.9
-     - +117.7
-     - +376.2
-   * - ``u_slice2``, hold
-     - +83.2
-     - +291.1
-     - +236.6
-     - +147.8
-     - +97.2
-     - +133.9
-     - +160.6
-   * - ``u_slice3``, setup
-     - +88.4
-     - +150.2
-     - +131.9
-     - +161.9
-     - +236.3
-     - +81.8
-     - +297.3
-   * - ``u_slice3``, hold
-     - +75.2
-     - +354.1
-     - +223.8
-     - +132.5
-     - +89.5
-     - +174.3
-     - +230.6
-
-.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at FF, run F2
-   :header-rows: 1
-
-   * - placement, check
-     - ``frag``
-     - ``frag_ready``
-     - ``pass``
-     - ``hub_in``
-     - ``hub_out``
-     - ``scan``
-     - ``mem_wr_ready``
-   * - ``u_slice0``, setup
-     - +297.3
-     - +367.7
-     - +374.9
-     - +446.4
-     - +534.8
-     - +251.4
-     - +549.0
-   * - ``u_slice0``, hold
-     - +34.2
-     - +165.4
+     - +109.0
+     - +195.8
+     - +163.3
+     - +95.5
+     - +188.8
      - +96.1
-     - +99.1
-     - +3.2
-     - +100.4
-     - +143.3
-   * - ``u_slice1``, setup
-     - +277.7
-     - +320.7
-     - +286.2
-     - +441.1
-     - +513.4
-     - +266.6
-     - +547.5
-   * - ``u_slice1``, hold
-     - +53.2
-     - +202.1
-     - +143.7
-     - +94.8
-     - +3.8
-     - +79.7
-     - +145.4
-   * - ``u_slice2``, setup
-     - +293.5
-     - +377.1
-     - +327.4
-     - +497.9
-     - +640.9
-     - +264.6
-     - +621.6
-   * - ``u_slice2``, hold
-     - +43.7
-     - +158.0
-     - +121.7
-     - +73.4
-     - +30.8
-     - +70.0
-     - +77.2
-   * - ``u_slice3``, setup
-     - +278.2
+     - +253.2
+   * - ``u_slice0``, hold
+     - +71.0
      - +317.7
-     - +288.9
-     - +466.8
-     - +594.0
-     - +247.2
-     - +575.3
+     - +185.0
+     - +165.2
+     - +93.9
+     - +155.5
+     - +270.6
+   * - ``u_slice1``, setup
+     - +65.4
+     - +148.7
+     - +136.6
+     - +88.5
+     - +137.2
+     - +117.2
+     - +244.3
+   * - ``u_slice1``, hold
+     - +111.0
+     - +354.1
+     - +272.7
+     - +162.6
+     - +105.9
+     - +147.5
+     - +280.2
+   * - ``u_slice2``, setup
+     - +138.8
+     - +206.7
+     - +179.9
+     - +281.8
+     - +327.3
+     - +146.6
+     - +390.0
+   * - ``u_slice2``, hold
+     - +74.1
+     - +301.3
+     - +231.3
+     - +136.9
+     - +86.6
+     - +126.2
+     - +146.2
+   * - ``u_slice3``, setup
+     - +113.0
+     - +185.1
+     - +149.9
+     - +206.9
+     - +249.7
+     - +84.9
+     - +314.1
    * - ``u_slice3``, hold
-     - +35.4
-     - +204.1
-     - +115.3
-     - +66.3
-     - +14.1
-     - +100.3
-     - +120.0
+     - +65.8
+     - +320.3
+     - +231.6
+     - +113.5
+     - +91.5
+     - +163.8
+     - +212.4
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at SS, run F2
+.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at FF, run F3
    :header-rows: 1
 
    * - placement, check
@@ -280,79 +201,155 @@ pin.
      - ``hub_out``
      - ``scan``
      - ``mem_wr_ready``
+   * - ``u_slice0``, setup
+     - +293.6
+     - +350.9
+     - +311.6
+     - +481.6
+     - +543.4
+     - +251.5
+     - +538.8
    * - ``u_slice0``, hold
-     - +64.7
-     - +305.1
-     - +193.9
-     - +164.5
-     - +94.2
-     - +173.0
-     - +269.6
+     - +38.9
+     - +177.2
+     - +90.1
+     - +96.8
+     - +7.1
+     - +84.3
+     - +151.7
+   * - ``u_slice1``, setup
+     - +272.4
+     - +324.9
+     - +307.5
+     - +440.0
+     - +530.2
+     - +265.7
+     - +540.9
    * - ``u_slice1``, hold
-     - +102.2
-     - +355.8
-     - +266.7
-     - +166.1
-     - +99.0
-     - +134.1
-     - +268.8
+     - +61.1
+     - +199.3
+     - +145.3
+     - +92.6
+     - +8.4
+     - +89.1
+     - +152.0
+   * - ``u_slice2``, setup
+     - +316.2
+     - +369.3
+     - +335.8
+     - +545.5
+     - +640.5
+     - +287.1
+     - +630.9
    * - ``u_slice2``, hold
-     - +82.3
-     - +291.9
-     - +237.4
-     - +147.8
-     - +97.2
-     - +133.0
-     - +160.6
-   * - ``u_slice3``, hold
-     - +74.4
-     - +354.9
-     - +224.6
-     - +132.5
-     - +89.5
-     - +173.4
-     - +230.6
-
-.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at FF, run F2
-   :header-rows: 1
-
-   * - placement, check
-     - ``frag``
-     - ``frag_ready``
-     - ``pass``
-     - ``hub_in``
-     - ``hub_out``
-     - ``scan``
-     - ``mem_wr_ready``
-   * - ``u_slice0``, hold
-     - +33.9
-     - +165.6
-     - +96.4
-     - +99.1
-     - +3.2
-     - +100.1
-     - +143.3
-   * - ``u_slice1``, hold
-     - +53.0
-     - +202.3
-     - +144.0
-     - +94.8
-     - +3.8
-     - +79.4
-     - +145.4
-   * - ``u_slice2``, hold
-     - +43.5
-     - +158.2
+     - +36.9
+     - +165.8
      - +121.9
-     - +73.4
-     - +30.8
-     - +69.8
-     - +77.2
+     - +63.7
+     - +35.6
+     - +68.8
+     - +67.2
+   * - ``u_slice3``, setup
+     - +302.1
+     - +352.8
+     - +311.1
+     - +506.9
+     - +599.4
+     - +251.8
+     - +588.4
    * - ``u_slice3``, hold
-     - +35.2
-     - +204.3
-     - +115.6
-     - +66.3
-     - +14.1
-     - +100.1
-     - +120.0
+     - +26.8
+     - +178.7
+     - +122.5
+     - +51.6
+     - +32.0
+     - +90.9
+     - +106.1
+
+.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at SS, run F3
+   :header-rows: 1
+
+   * - placement, check
+     - ``frag``
+     - ``frag_ready``
+     - ``pass``
+     - ``hub_in``
+     - ``hub_out``
+     - ``scan``
+     - ``mem_wr_ready``
+   * - ``u_slice0``, hold
+     - +70.9
+     - +317.8
+     - +185.2
+     - +165.2
+     - +93.9
+     - +155.4
+     - +270.6
+   * - ``u_slice1``, hold
+     - +110.8
+     - +354.3
+     - +272.9
+     - +162.6
+     - +105.9
+     - +147.4
+     - +280.2
+   * - ``u_slice2``, hold
+     - +74.0
+     - +301.4
+     - +231.5
+     - +136.9
+     - +86.6
+     - +126.0
+     - +146.2
+   * - ``u_slice3``, hold
+     - +65.7
+     - +320.4
+     - +231.7
+     - +113.5
+     - +91.5
+     - +163.7
+     - +212.4
+
+.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at FF, run F3
+   :header-rows: 1
+
+   * - placement, check
+     - ``frag``
+     - ``frag_ready``
+     - ``pass``
+     - ``hub_in``
+     - ``hub_out``
+     - ``scan``
+     - ``mem_wr_ready``
+   * - ``u_slice0``, hold
+     - +39.6
+     - +176.5
+     - +89.4
+     - +96.8
+     - +7.1
+     - +85.0
+     - +151.7
+   * - ``u_slice1``, hold
+     - +61.8
+     - +198.6
+     - +144.6
+     - +92.6
+     - +8.4
+     - +89.8
+     - +152.0
+   * - ``u_slice2``, hold
+     - +37.6
+     - +165.1
+     - +121.2
+     - +63.7
+     - +35.6
+     - +69.5
+     - +67.2
+   * - ``u_slice3``, hold
+     - +27.5
+     - +178.0
+     - +121.8
+     - +51.6
+     - +32.0
+     - +91.6
+     - +106.1

@@ -71,3 +71,7 @@ review's cases) both levels passed the check, and every survivor was one of
 those above: the victim pointer bits (top draws 2 and 107), the residency
 queue's full condition (8), the translation-done flag (slice draw 27) and a
 bit of the reduction key (28).
+
+Run F3 (``make signoff`` at ``4d85c72``) left the same survivors at both
+levels: 28 of 30 caught and 19 of 20 in the control draw at the top, 28 of
+30 and 20 of 20 in the slice.

@@ -707,6 +707,42 @@ counts the router's violations.
      - 2
      - 48,059
      - `Full sign-off F2 <full_signoff_f2.rst>`_
+   * - F3
+     - ``4d85c72``
+     - slice
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +10.48
+     - 0
+     - +7.62 FF
+     - 0
+     - 0
+     - 4,439
+     - `Full sign-off F3 <full_signoff_f3.rst>`_
+   * - F3
+     - ``4d85c72``
+     - top
+     - ``make signoff`` from a clean checkout, SIGNOFF FAIL (clock-pin slew at TT on 22 pins; the other failed checks only asked for pending rows to go); every project check passes
+     - +9.30
+     - 0
+     - +7.99 shift FF
+     - 0
+     - 0
+     - 48,039
+     - `Full sign-off F3 <full_signoff_f3.rst>`_
+   * - F4
+     - ``4d85c72``
+     - slice, top
+     - the same as F3 in a second clone: the same verdicts and figures, the same top DEF
+     - +10.48, +9.30
+     - 0
+     - +7.62, +7.99
+     - 0
+     - 0
+     - --
+     - `Full sign-off F3 <full_signoff_f3.rst>`_
+
+Run C21 repeats it at ``4d85c72``, with the flat port reference in the
+top's ECO, beside F3 and F4: 9 steps passed, 0 failed, in 14 min 13 s.
 
 Run C20 repeats it at ``b223703``, with the ``eco_hold`` stage and the M6
 obstruction back to T20's sequence: 9 steps passed, 0 failed, in 12 min 35 s.

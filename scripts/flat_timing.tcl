@@ -138,6 +138,13 @@ foreach side {max min} check {setup hold} {
   }
 }
 
+# WORST PATHS
+sta::redirect_file_begin $reports/${name}_worst_paths.txt
+foreach side {max min} {
+  report_checks -path_delay $side -group_path_count 1 -format full_clock -fields {fanout cap slew} -digits 1
+}
+sta::redirect_file_end
+
 # PATHS ACROSS SLICE BOUNDARIES
 # A later search frees the paths of the one before, so each is read out before the next.
 proc worst_path {side args} {

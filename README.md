@@ -2,58 +2,54 @@
 
 Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 at 1.0 GHz. Four copies of one hardened depth slice (`dtu_slice`) each test and update eight D32 depth samples per clock against a 16-tile cache held in four register-file macros. The top (`dtu_top`) translates each tile's 64 KB virtual page through a 4-way mapping cache, walks the page table in L2 on a miss, keeps a residency bit and a conservative 8-bit depth range for every page, and joins the slices to the L2 read and write channels and to a register port on its own clock. The unit has 25 SRAM macros and about 35,000 cells of its own logic at the first synthesis.
 
-![dtu_top after its ECO, run F2](runs/pictures/dtu_top_eco.png)
+![dtu_top after its ECO, run F3](runs/pictures/dtu_top_eco.png)
 
-The picture is the routed `dtu_top` after its ECO (run F2, not signed off): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
+The picture is the routed `dtu_top` after its ECO (run F3, not signed off): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**The design is not signed off.** Run F2 is `make signoff` from a clean checkout at `0d0bfd5` ([runs/full_signoff_f2.rst](runs/full_signoff_f2.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 29 passed`, and not the top, `SIGNOFF FAIL dtu_top (not signed off): 27 passed; failed: routing, slack, electrical, record`. The top misses on six M6 shorts at the east edges of two slices, one hold path in shift (-13.09 ps), one pin 1.4 ps over the slew limit, and a cell area 3.4% over its recorded row; flat timing fails on the same hold path and on one input path at FF (-0.75 ps). Each miss stands in `signoff/pending` with its figure. The top passed its sign-off once before, on the build of run T20 (`--out build/signoff/t20_final`), which no clean run has reproduced. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
+**The design is not signed off.** Run F3 is `make signoff` from a clean checkout at `4d85c72` ([runs/full_signoff_f3.rst](runs/full_signoff_f3.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 28 passed`, and every project check passed, flat timing included. The top missed on one check: 22 of its 4,265 clock pins see more than the 60 ps of clock slew allowed at TT (75.5 ps at worst), all behind `reg_clk` leaf buffers that the tree builder left 87 to 110 um from their registers. Its other failed checks (`routing, slack, electrical, record`) only asked for pending rows that no longer fail to be removed. The tree stage now moves such leaf buffers to their registers; that change has not had a clean run yet, and the miss stands in `signoff/pending`. A repeat of F3 in a second clone (F4) gave the same figures and a byte-identical top DEF. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
 
 ## Targets and results
 
-Figures are from run F2 at `0d0bfd5` unless the last column says otherwise. WNS in ps.
+Figures are from run F3 at `4d85c72` unless the last column says otherwise. WNS in ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | sign-off: slice +10.48, top +21.61; flat timing +14.16 | F2 |
-| hold at FF | slack >= 0 with 8 ps uncertainty | slice +7.62; top func +8.52, shift **-13.09** (one path, also -10.25 at SS); flat timing func **-0.75**, shift **-13.09** | F2 |
-| samples per clock, hit workload | 32 | 32 in the RTL bench and in sign-off's gate-level run of the final netlist with the slices | F2 |
-| translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every RTL bench run | F2 (bench) |
-| slice utilization | 54% | floorplan sized at 54% of the synthesised area; 63% routed after the ECO | F2 |
-| outline | slice at most 7,323 um2, top at most 74,148 um2 | 7,322.2 and 74,148 um2 | F2 |
-| channel between slice columns | at most 12 um | 11.8 um | F2 (own check) |
-| SLVT share | at most 35% of cells | slice 8.8%, top 2.7% after the Vt swaps | F2 |
-| cells | slice at most 44,000, top at most 28,000 | slice 17,093, top 19,962 (synthesis) | F2 |
-| layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases, and by sign-off's routing check | F2 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.37% VDD, 0.33% VSS; top 1.54% and 1.85% fed at the bumps; total 1.91% and 2.18% | F2 |
-| port budgets | one set holds in all four placements | every slice pin group positive in all four placements, both modes, SS and FF ([doc/budgets.rst](doc/budgets.rst)) | F2 (flat timing) |
-| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | both levels pass sign-off's clocks check | F2 |
-| slews and port buffers | 320 ps; a buffer at every port | slice 0 over; top **1 pin over** (321.4 ps), every port buffered | F2 |
-| gate-level simulation | every test at every start state | slice 24 of 24, top 24 of 24 on the ECO netlists; equivalence passes | F2 |
-| bench coverage | 90% of lines and branches | both levels pass sign-off's coverage check | F2 |
-| bench mutants | 26 of 30, 14 of 20 control | pass at both levels | F2 |
-| DRC, LVS, routing | clean | slice: 0 router violations, DRC and LVS pass; top: DRC 0 judged markers on 152 of 760 windows, LVS passes, **6 M6 shorts** in sign-off's routing check (ASAP7 has no antenna rules) | F2 |
-| scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | F2 |
-| flat timing across both levels | every target | func at SS passes; **fails** on hold in shift and at FF in func | F2 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | sign-off: slice +10.48, top +9.30; flat timing +0.85 | F3 |
+| hold at FF | slack >= 0 with 8 ps uncertainty | slice +7.62; top func +8.62, shift +7.99; flat timing func +7.09, shift +7.09 | F3 |
+| samples per clock, hit workload | 32 | 32 in the RTL bench and in sign-off's gate-level run of the final netlist with the slices | F3 |
+| translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every RTL bench run | F3 (bench) |
+| slice utilization | 54% | floorplan sized at 54% of the synthesised area; 63% routed after the ECO | F3 |
+| outline | slice at most 7,323 um2, top at most 74,148 um2 | 7,322.2 and 74,148 um2 | F3 |
+| channel between slice columns | at most 12 um | 11.8 um | F3 (own check) |
+| SLVT share | at most 35% of cells | slice 8.8%, top 2.7% after the Vt swaps | F3 |
+| cells | slice at most 44,000, top at most 28,000 | slice 17,093, top 19,962 (synthesis) | F3 |
+| layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases, and by sign-off's routing check | F3 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.37% VDD, 0.33% VSS; top 1.54% and 1.85% fed at the bumps; total 1.91% and 2.18% | F3 |
+| port budgets | one set holds in all four placements | every slice pin group positive in all four placements, both modes, SS and FF ([doc/budgets.rst](doc/budgets.rst)) | F3 (flat timing) |
+| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | slice passes; top port skew passes, clock-pin slew **75.5 ps, 22 of 4,265 pins over** | F3 |
+| slews and port buffers | 320 ps; a buffer at every port | 0 pins over at both levels, every port buffered | F3 |
+| gate-level simulation | every test at every start state | slice 24 of 24, top 24 of 24 on the ECO netlists; equivalence passes | F3 |
+| bench coverage | 90% of lines and branches | top 99.6% of lines and 99.4% of branches, slice 100% and 100% | F3 |
+| bench mutants | 85% caught, 70% of control | top 28 of 30 and 19 of 20, slice 28 of 30 and 20 of 20 | F3 |
+| DRC, LVS, routing | clean | both levels: 0 router violations, 0 shorts, DRC and LVS pass (top: 0 judged markers on 152 of 760 windows; ASAP7 has no antenna rules) | F3 |
+| scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | F3 |
+| flat timing across both levels | every target | passes in both modes at SS and FF | F3 |
 
-Cells after the ECO (run F2), fill, decap and tap cells left out: 23,897 in the slice and 29,680 in the top besides the four slices, so 125,268 in the flat design of four slices and the top, against the 102,000 that the requirements estimate (22,000 a slice and 14,000 at the top). The first synthesis gave 17,160 a slice and 17,415 at the top ([runs/lanes.rst](runs/lanes.rst)); `LANES` stays at 8, the count nearest 22,000 and the one that gives 32 samples per clock. Placement, the clock tree, hold repair and the ECOs add about 40% to the slice and 70% to the top, mostly buffers from hold repair, design-rule repair and the ports.
+Cells after the ECO (run F3), fill, decap and tap cells left out: 23,897 in the slice and 29,381 in the top besides the four slices, so 124,969 in the flat design of four slices and the top, against the 102,000 that the requirements estimate (22,000 a slice and 14,000 at the top). The first synthesis gave 17,160 a slice and 17,415 at the top ([runs/lanes.rst](runs/lanes.rst)); `LANES` stays at 8, the count nearest 22,000 and the one that gives 32 samples per clock. Placement, the clock tree, hold repair and the ECOs add about 40% to the slice and 70% to the top, mostly buffers from hold repair, design-rule repair and the ports.
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C20 is the CI sequence run in a clean clone with an empty home folder at `b223703`: 9 of 9 steps passed in 12 min 35 s.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C21 is the CI sequence run in a clean clone with an empty home folder at `4d85c72`: 9 of 9 steps passed in 14 min 13 s, beside F3 and F4.
 
 ## What is open
 
-- The top is not signed off in a clean run (F2). The misses, their causes and what the flow does about them now:
-  - M6 shorts at the east edges of `u_slice2` and `u_slice3`, where routes on the last M7 tracks east of the slice's M6 jog down to M6 and the via's enclosure reaches the slice's M6. F2 obstructed only the slice's own M6 from the macro stage on, and the route stage (4) and the ECO's reroute (3) both ended with shorts at the new edge; moving that edge between tracks and guarding V6 along it did not clear them on F2's database. The flow is back to T20's sequence, a whole-slice obstruction for routing that the ECO cuts back before its reroute, which ended with 0 in T19, T20 and T22 (the ECO at `b223703` on T18's database, where sign-off's routing, slack and electrical checks pass), so the route stage alone still ends with these shorts. The cause is the demand on the M7 corridor east of the slice column, which no pass has lowered.
-  - One hold path in shift, `u_regs.core_rdata[0]` to `u_regs.reg_rdata[0]`, -13.09 ps at FF, and `place8141/A` 1.4 ps over the slew limit, both left by the ECO's reroute. A new stage after the reroute (`flow/top_eco_hold.tcl`) repairs hold and design rules on the extracted layout and routes only the changed nets; on F2's database (run T21) sign-off's slack and electrical checks then pass, with hold +5.41 ps in shift.
-  - The top's recorded figures (`runs/signoff.csv`) are T20's; `make signoff` now records both levels.
-  - Flat timing at FF in func: `u_l2_rd.fill_valid[0]` from `l2_rd_rsp_id[2]`, -0.75 ps, which the top's sign-off passes. Flat timing takes the port budgets' reference register from the mean clock arrival over every register, and picks one in `u_slice0` at 224.0 ps at FF, while the capture register's leaf buffer runs late (298.4 ps); the ECO's hold repair reads the top's own reference.
-  - These changes have not had a clean `make signoff` yet; that run is the next step.
-- Setup at the top gained 13 ps over T20 (+21.61 ps). The L2 write-data select, now 16 registers, no longer reaches the worst paths. The top's clock gates are hung on the root where the tree builder had reached them over a detour (runs G4 and G5).
-- Hold in the slices' hub outputs at FF is thin in flat timing: +3.22 ps (`u_slice0`) and +3.84 ps (`u_slice1`), the reduction into the bounds registers.
+- The top is not signed off in a clean run. In F3 it missed only on the clock slew at 22 `reg_clk` clock pins (75.5 ps at TT against 60). The tree builder spreads the few leaf buffers of that small tree on the grid of its H-tree, and four of them stood 87 to 110 um from their registers. The tree stage now moves a leaf buffer whose farthest register is more than 45 um away to the middle of its registers (`place_leaf_buffers` in `flow/top_clock.tcl`). A clean `make signoff` with the change is the next step.
+- The misses of F2 are closed in F3: the M6 shorts at the slices' east edges (0 in sign-off; the route stage alone still ends with 1 router violation there, which the ECO's reroute clears), the hold path in shift after the reroute (now repaired by the two last hold sessions), the slew pin, the recorded figures, and flat timing at FF in func, where the ECO's hold repairs now also meet the port reference of the flat design (run P4).
+- Setup at the top fell from +21.61 ps (F2) to +9.30 ps, on an L2 input path that flat timing reads at +0.85 ps, because the flat design's port reference stands later at SS. The top's Vt swaps now take every path under 20 ps (5 ps before).
+- Hold in the slices' hub outputs at FF is thin in flat timing: +7.09 ps (`u_slice0`) and +8.38 ps (`u_slice1`), the reduction into the bounds registers.
 - The slice's ECO still reroutes the whole slice. The top's ECO keeps the wires of the nets that it does not change.
 - Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
 - Both levels rely on the macros holding their read data between reads, as our models do (see the plan, Memories). Every figure that depends on the macros rests on their typical-only timing views and is an estimate.
 - The protocol model checks data across two slices only with one depth value, because the full model did not finish in five minutes (see the document "Protocol models").
-- `make handoff` writes the views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, the pin order and flat timing) into `build/handoff`. On F2's build it wrote every view, found the committed pin order equal to the layout's, and stopped at flat timing, which fails there.
+- `make handoff` writes the views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, the pin order and flat timing) into `build/handoff`. It has not been run on F3's build, whose top is not signed off, and release 1.0 waits for a signing run.
 
 ## Tools
 
