@@ -175,5 +175,14 @@ What was not done
 -----------------
 
 No signing run with the tree fix: a rebuild from a clean checkout takes
-about 2.5 hours, which did not fit after F3 in this session. The
-hand-off views were not written from F3, since its top is not signed off.
+about 2.5 hours, which did not fit after F3 in this session.
+
+Hand-off
+--------
+
+``make handoff RUN_NAME=F3`` ran on F3's build at ``d1a23a1`` (the hand-off
+scripts are those of ``4d85c72``, and flat timing also writes the worst
+path of each group) in 7 min 26 s. It wrote every view of both levels,
+found the committed pin order equal to the layout's, and flat timing passed
+(`Flat timing F3 <flat_timing_f3.rst>`_). These views are preliminary,
+since the top is not signed off.

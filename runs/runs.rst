@@ -740,6 +740,17 @@ counts the router's violations.
      - 0
      - --
      - `Full sign-off F3 <full_signoff_f3.rst>`_
+   * - H1
+     - ``d1a23a1`` on F3's build
+     - slice, top
+     - ``make handoff``: every view written, pin order equal, flat timing passes
+     - +0.85 flat
+     - 0
+     - +7.09 flat FF
+     - --
+     - --
+     - --
+     - `Flat timing F3 <flat_timing_f3.rst>`_
 
 Run C21 repeats it at ``4d85c72``, with the flat port reference in the
 top's ECO, beside F3 and F4: 9 steps passed, 0 failed, in 14 min 13 s.

@@ -49,7 +49,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C21 is 
 - Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
 - Both levels rely on the macros holding their read data between reads, as our models do (see the plan, Memories). Every figure that depends on the macros rests on their typical-only timing views and is an estimate.
 - The protocol model checks data across two slices only with one depth value, because the full model did not finish in five minutes (see the document "Protocol models").
-- `make handoff` writes the views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, the pin order and flat timing) into `build/handoff`. It has not been run on F3's build, whose top is not signed off, and release 1.0 waits for a signing run.
+- `make handoff` writes the views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, the pin order and flat timing) into `build/handoff`. On F3's build it wrote every view, found the committed pin order equal to the layout's, and flat timing passed ([runs/flat_timing_f3.rst](runs/flat_timing_f3.rst)); those views are preliminary, and release 1.0 waits for a signing run.
 
 ## Tools
 
