@@ -164,6 +164,41 @@ registers are balanced against the slices. On F3's placement it moved the
 five ``reg_clk`` leaves above 45 um and two ``core_clk`` leaves at 46.8 and
 48.6 um (run P5).
 
+P5: the tree stage with the leaf-buffer move
+--------------------------------------------
+
+Run P5 rebuilt the top from the tree stage on a copy of F3's build, with
+``place_leaf_buffers`` and the Vt-swap margin of 20 ps at the top, 8
+threads. The tree stage moved seven leaf buffers::
+
+    leaf buffers: clkbuf_3_3__f_reg_clk moved to 244.7 147.2, its farthest register was 109.2 um away
+    leaf buffers: clkbuf_3_6__f_reg_clk moved to 228.8 104.6, its farthest register was 93.8 um away
+    leaf buffers: 7 moved
+
+The tree stage's and its repair's reports read as F3's (setup +14.42 ps and
+hold +5.19 ps after the repair). At global routing the setup repair reached
++1.16 ps, and the legalization after it left ``u_xlat.rsp_ppn[79]`` at
+-51.07 ps (F3: +9.30 ps from -100.29 before the repair). The route stage
+then ended with 7 router violations (F3: 1), and the fill stage stopped::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     input587 (BUFx16f_ASAP7_75t_SL) overlaps input503 (BUFx2_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+``input587`` is a fragment input buffer that the floorplan fixes (FIRM) one
+site from its neighbour next to its pin. The repair at global routing sized
+it up from BUFx2, and the legalizer cannot move a FIRM cell. In F3 none of
+the 1,807 port cells changed size. Every stage now marks the port cells
+``dont_touch`` when it opens its database (``keep_port_cells`` in
+``flow/load.tcl``).
+
+Run P5b repeated P5's global routing with that change: no port cell changed
+size, the repair again reached +1.16 ps, and after legalization the worst
+path was ``u_xlat.rsp_ppn[92]`` at -15.81 ps. The legalization after the
+repair at global routing costs the translation response paths 17 to 52 ps
+in these runs, and F3 came through it by chance. The ECO's setup repair
+and Vt swaps have to win that back.
+
 Repeat
 ------
 

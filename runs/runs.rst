@@ -751,6 +751,32 @@ counts the router's violations.
      - --
      - --
      - `Flat timing F3 <flat_timing_f3.rst>`_
+   * - P5
+     - ``bd2a8f0`` on F3's placement
+     - top
+     - tree stage with the leaf-buffer move, to the fill stage, which stopped on a port buffer that repair sized up
+     - -51.07 GRT
+     - -303.8
+     - -23.73 GRT
+     - 0
+     - 7
+     - --
+     - `Full sign-off F3 <full_signoff_f3.rst>`_
+   * - P5b
+     - the port cells kept, on P5's tree
+     - top
+     - global routing again, then route, fill and final
+     - -15.81 GRT
+     - -95.0
+     - -24.54 GRT
+     - 0
+     - --
+     - --
+     - `Full sign-off F3 <full_signoff_f3.rst>`_
+
+Run C22 repeats it at ``fbbff01``, with the leaf-buffer move of the tree
+stage, the top's Vt-swap margin and F3's records: 9 steps passed, 0 failed,
+in 14 min 19 s.
 
 Run C21 repeats it at ``4d85c72``, with the flat port reference in the
 top's ECO, beside F3 and F4: 9 steps passed, 0 failed, in 14 min 13 s.
