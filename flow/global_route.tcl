@@ -27,7 +27,7 @@ if {$::env(LEVEL) eq "dtu_slice"} {
   repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 20
   set_case_analysis 0 [get_ports scan_en]
 }
-detailed_placement
+legalize_with_port_cells
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # ANTENNAS

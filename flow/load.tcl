@@ -70,18 +70,25 @@ proc open_stage {name} {
   read_liberties
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
-  keep_port_cells
 }
 
-# The top's port cells stand FIRM next to their pins, one site apart, where the legalizer cannot move them. The
-# repair at global routing of run P5 sized input587 up to BUFx16f, which then overlapped its neighbour, and the fill
-# stage stopped. Port cells therefore keep their size in every repair.
-proc keep_port_cells {} {
+# The top's port cells stand FIRM next to their pins, one site apart, where the legalizer cannot move them. The repair
+# at global routing of run P5 sized input587 up to BUFx16f over its neighbour, and the fill stage stopped. Marking
+# them dont_touch instead stops timing-driven placement, which buffers their pins (RSZ-3006, run C23). So the
+# legalizer takes them with the other cells, and they are fixed again after it.
+proc legalize_with_port_cells {} {
+  set port_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM"} {
-      set_dont_touch [sta::find_instance [$inst getName]]
+      $inst setPlacementStatus PLACED
+      lappend port_cells $inst
     }
   }
+  detailed_placement
+  foreach inst $port_cells {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement -verbose
 }
 
 proc save_stage {name} {

@@ -188,16 +188,44 @@ then ended with 7 router violations (F3: 1), and the fill stage stopped::
 ``input587`` is a fragment input buffer that the floorplan fixes (FIRM) one
 site from its neighbour next to its pin. The repair at global routing sized
 it up from BUFx2, and the legalizer cannot move a FIRM cell. In F3 none of
-the 1,807 port cells changed size. Every stage now marks the port cells
-``dont_touch`` when it opens its database (``keep_port_cells`` in
-``flow/load.tcl``).
+the 1,807 port cells changed size. For P5b every stage marked the port
+cells ``dont_touch`` when it opened its database.
 
 Run P5b repeated P5's global routing with that change: no port cell changed
 size, the repair again reached +1.16 ps, and after legalization the worst
 path was ``u_xlat.rsp_ppn[92]`` at -15.81 ps. The legalization after the
 repair at global routing costs the translation response paths 17 to 52 ps
 in these runs, and F3 came through it by chance. The ECO's setup repair
-and Vt swaps have to win that back.
+and Vt swaps have to win that back. P5b's route stage then ended with 0
+router violations, the first route stage of the top to do so, and its fill
+and final stages passed. Its ECO and sign-off were not run.
+
+On the final stage's database, with the flow's own extraction at TT, the
+clock slew at every register clock pin of the top reads (OpenSTA, a probe
+session that is not part of the project)::
+
+    F3:   clock pins: 4278, worst 75.6 ps at u_regs.host_wdata[9]$_DFFE_PP_/CLK, 11 over 60 ps
+    P5b:  clock pins: 4278, worst 44.3 ps at u_l2_wr.g_join[2].u_join.row_data[81]$_DFF_P_/CLK, 0 over 60 ps
+
+The same probe on F3's database after its ECO, with sign-off's extraction,
+gives sign-off's figure exactly (75.5 ps, 22 over), and the ECO does not
+move the ``reg_clk`` leaves, so the leaf-buffer move is expected to clear
+the miss. That stays to be shown by a signing run.
+
+Marking the port cells ``dont_touch`` then failed CI (run C23): the
+timing-driven global placement buffers the pins of port cells, and stops
+when it may not::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_l2_wr.l2_wr_data\[5\]$_DFF_P_/D' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _06436_
+
+The change went back out. The legalization after the repair at global
+routing now takes the port cells with the other cells and fixes them again
+after it (``legalize_with_port_cells`` in ``flow/load.tcl``), so a port cell
+that a repair sized up moves to a free place next to its pin. Run P5c
+repeated P5's global routing with it: the repair made the same choices as in
+P5 (-51.07 ps), ``input587`` kept its BUFx16f, ``input503`` moved one row up
+from (55.03, 2.16) to (54.92, 2.43) um, and the placement check passed.
 
 Repeat
 ------

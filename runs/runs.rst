@@ -773,6 +773,23 @@ counts the router's violations.
      - --
      - --
      - `Full sign-off F3 <full_signoff_f3.rst>`_
+   * - P5c
+     - the port cells legalized with the rest, on P5's tree
+     - top
+     - global routing again: ``input587`` keeps BUFx16f, ``input503`` moves one row up, the placement check passes
+     - -51.07 GRT
+     - -303.8
+     - -23.73 GRT
+     - 0
+     - --
+     - --
+     - `Full sign-off F3 <full_signoff_f3.rst>`_
+
+Run C23 at ``3302e60``, with the port cells marked ``dont_touch`` in every
+stage, failed 3 of 9 steps: the top's timing-driven global placement stopped
+with RSZ-3006, since it may not buffer the pins of a ``dont_touch`` port
+cell, and the floorplan check and the early sign-off of the top then had no
+placed database. The change went back out (see the F3 record).
 
 Run C22 repeats it at ``fbbff01``, with the leaf-buffer move of the tree
 stage, the top's Vt-swap margin and F3's records: 9 steps passed, 0 failed,

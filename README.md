@@ -41,7 +41,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C21 is 
 
 ## What is open
 
-- The top is not signed off in a clean run. In F3 it missed only on the clock slew at 22 `reg_clk` clock pins (75.5 ps at TT against 60). The tree builder spreads the few leaf buffers of that small tree on the grid of its H-tree, and four of them stood 87 to 110 um from their registers. The tree stage now moves a leaf buffer whose farthest register is more than 45 um away to the middle of its registers (`place_leaf_buffers` in `flow/top_clock.tcl`). Run P5 rebuilt the top from the tree stage with it on a copy of F3's build and found a second weakness: the repair at global routing sized up a port buffer that the floorplan fixes one site from its neighbour, and the fill stage stopped on the overlap. Port cells now keep their size in every repair (run P5b). A clean `make signoff` with both changes is the next step.
+- The top is not signed off in a clean run. In F3 it missed only on the clock slew at 22 `reg_clk` clock pins (75.5 ps at TT against 60). The tree builder spreads the few leaf buffers of that small tree on the grid of its H-tree, and four of them stood 87 to 110 um from their registers. The tree stage now moves a leaf buffer whose farthest register is more than 45 um away to the middle of its registers (`place_leaf_buffers` in `flow/top_clock.tcl`). Run P5 rebuilt the top from the tree stage with it on a copy of F3's build and found a second weakness: the repair at global routing sized up a port buffer that the floorplan fixes one site from its neighbour, and the fill stage stopped on the overlap. The legalization after that repair now takes the port cells along and fixes them again. With the port cells kept at their size instead (run P5b), the route stage ended with 0 router violations, and at the final stage no clock pin of the top is over 60 ps at TT (44.3 ps at worst, against F3's 75.6 ps there). A clean `make signoff` with both changes is the next step.
 - The misses of F2 are closed in F3: the M6 shorts at the slices' east edges (0 in sign-off; the route stage alone still ends with 1 router violation there, which the ECO's reroute clears), the hold path in shift after the reroute (now repaired by the two last hold sessions), the slew pin, the recorded figures, and flat timing at FF in func, where the ECO's hold repairs now also meet the port reference of the flat design (run P4).
 - Setup at the top fell from +21.61 ps (F2) to +9.30 ps, on an L2 input path that flat timing reads at +0.85 ps, because the flat design's port reference stands later at SS. The top's Vt swaps now take every path under 20 ps (5 ps before).
 - The legalization after the setup repair at global routing costs the top's translation response paths (`u_xlat.rsp_ppn`) 17 to 52 ps in P5 and P5b; F3 came through it at +9.30 ps. The ECO's setup repair and Vt swaps have to win it back.
