@@ -219,7 +219,9 @@ when it may not::
     [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_l2_wr.l2_wr_data\[5\]$_DFF_P_/D' is dont_touch. Cannot insert a buffer.
     [ERROR RSZ-3006] Failed to insert buffer before loads for net _06436_
 
-The change went back out. The legalization after the repair at global
+P5b's database keeps those marks, so an ECO started on it at
+``6c43890`` stopped in its first session with the same error, on the pin of
+``output1900``, and P5 has no ECO or sign-off. The change went back out. The legalization after the repair at global
 routing now takes the port cells with the other cells and fixes them again
 after it (``legalize_with_port_cells`` in ``flow/load.tcl``), so a port cell
 that a repair sized up moves to a free place next to its pin. Run P5c

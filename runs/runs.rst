@@ -785,6 +785,9 @@ counts the router's violations.
      - --
      - `Full sign-off F3 <full_signoff_f3.rst>`_
 
+Run C24 repeats it at ``6c43890``, with the port cells legalized with the
+other cells at global routing: 9 steps passed, 0 failed, in 13 min 11 s.
+
 Run C23 at ``3302e60``, with the port cells marked ``dont_touch`` in every
 stage, failed 3 of 9 steps: the top's timing-driven global placement stopped
 with RSZ-3006, since it may not buffer the pins of a ``dont_touch`` port
