@@ -6,7 +6,7 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` after its ECO (run F3, not signed off): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**The design is not signed off.** Run F3 is `make signoff` from a clean checkout at `4d85c72` ([runs/full_signoff_f3.rst](runs/full_signoff_f3.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 28 passed`, and every project check passed, flat timing included. The top missed on one check: 22 of its 4,265 clock pins see more than the 60 ps of clock slew allowed at TT (75.5 ps at worst), all behind `reg_clk` leaf buffers that the tree builder left 87 to 110 um from their registers. Its other failed checks (`routing, slack, electrical, record`) only asked for pending rows that no longer fail to be removed. The tree stage now moves such leaf buffers to their registers; that change has not had a clean run yet, and the miss stands in `signoff/pending`. A repeat of F3 in a second clone (F4) gave the same figures and a byte-identical top DEF. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
+**The design is not signed off.** Run F3 is `make signoff` from a clean checkout at `4d85c72` ([runs/full_signoff_f3.rst](runs/full_signoff_f3.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 28 passed`, and every project check passed, flat timing included. The top missed on one check: 22 of its 4,265 clock pins see more than the 60 ps of clock slew allowed at TT (75.5 ps at worst), all behind `reg_clk` leaf buffers that the tree builder left 87 to 110 um from their registers. Its other failed checks (`routing, slack, electrical, record`) only asked that pending rows which no longer fail be removed. The tree stage now moves such leaf buffers to their registers; that change has not had a clean run yet, and the miss stands in `signoff/pending`. A repeat of F3 in a second clone (F4) gave the same figures and a byte-identical top DEF. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ Figures are from run F3 at `4d85c72` unless the last column says otherwise. WNS 
 
 Cells after the ECO (run F3), fill, decap and tap cells left out: 23,897 in the slice and 29,381 in the top besides the four slices, so 124,969 in the flat design of four slices and the top, against the 102,000 that the requirements estimate (22,000 a slice and 14,000 at the top). The first synthesis gave 17,160 a slice and 17,415 at the top ([runs/lanes.rst](runs/lanes.rst)); `LANES` stays at 8, the count nearest 22,000 and the one that gives 32 samples per clock. Placement, the clock tree, hold repair and the ECOs add about 40% to the slice and 70% to the top, mostly buffers from hold repair, design-rule repair and the ports.
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C21 is the CI sequence run in a clean clone with an empty home folder at `4d85c72`: 9 of 9 steps passed in 14 min 13 s, beside F3 and F4.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C24 is the CI sequence run in a clean clone with an empty home folder at `6c43890`, the last change to the flow: 9 of 9 steps passed in 13 min 11 s.
 
 ## What is open
 
