@@ -173,8 +173,21 @@ proc route_changed_nets {nets_before label} {
   set changed [changed_nets $nets_before]
   puts "$label: [llength $changed] changed nets, [destroy_wires $changed] wires removed"
   puts "reroute: [llength [unrouted_nets]] nets without wires"
-  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
-  global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
+
+  # The kept wires already hold their tracks, so the 25% reserve of the flow counts them twice where the ECO's
+  # buffers crowd the port rows (GRT-0116 in run F5). The reserve is lowered only when the router cannot clear its
+  # overflow with it.
+  foreach adjustment {0.25 0.15 0.05} {
+    set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $adjustment
+    set failed [catch {global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt} message]
+    if {!$failed} {
+      break
+    }
+    if {![string match *GRT-0116* $message] || $adjustment == 0.05} {
+      error $message
+    }
+    puts "reroute: overflow left with a layer reserve of $adjustment, routed again with less"
+  }
 
   set retry_list $::build/eco_route_nets.txt
   if {[file exists $retry_list]} {
