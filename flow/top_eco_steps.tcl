@@ -175,16 +175,17 @@ proc route_changed_nets {nets_before label} {
   puts "reroute: [llength [unrouted_nets]] nets without wires"
 
   # The kept wires already hold their tracks, so the 25% reserve of the flow counts them twice where the ECO's
-  # buffers crowd the port rows (GRT-0116 in run F5). The reserve is lowered only when the router cannot clear its
-  # overflow with it.
+  # buffers crowd the port rows (GRT-0116 in run F5). The reserve is lowered only while overflow is left with it.
+  set congestion $reports/eco_congestion.rpt
   foreach adjustment {0.25 0.15 0.05} {
+    file delete $congestion
     set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $adjustment
-    set failed [catch {global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt} message]
-    if {!$failed} {
+    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion
+    if {![file exists $congestion] || [file size $congestion] == 0} {
       break
     }
-    if {![string match *GRT-0116* $message] || $adjustment == 0.05} {
-      error $message
+    if {$adjustment == 0.05} {
+      error "reroute: overflow left with a layer reserve of $adjustment, see $congestion"
     }
     puts "reroute: overflow left with a layer reserve of $adjustment, routed again with less"
   }
