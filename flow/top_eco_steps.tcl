@@ -175,17 +175,22 @@ proc route_changed_nets {nets_before label} {
   puts "reroute: [llength [unrouted_nets]] nets without wires"
 
   # The kept wires already hold their tracks, so the 25% reserve of the flow counts them twice where the ECO's
-  # buffers crowd the port rows (GRT-0116 in run F5). The reserve is lowered only while overflow is left with it.
-  set congestion $reports/eco_congestion.rpt
+  # buffers crowd the port rows (GRT-0116 in run F5). The reserve is lowered only while overflow is left with it,
+  # which the router reports as GRT-0115. Its congestion report is no guide: run P6b found one written where the
+  # router reported no overflow.
   foreach adjustment {0.25 0.15 0.05} {
-    file delete $congestion
     set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $adjustment
-    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion
-    if {![file exists $congestion] || [file size $congestion] == 0} {
+    tee -variable output -quiet [list global_route -allow_congestion -congestion_iterations 30 -verbose \
+      -congestion_report_file $reports/eco_congestion.rpt]
+    puts -nonewline $output
+    if {![string match *GRT-0018* $output]} {
+      error "reroute: no global routing result in the router's output"
+    }
+    if {![string match {*GRT-0115*} $output]} {
       break
     }
     if {$adjustment == 0.05} {
-      error "reroute: overflow left with a layer reserve of $adjustment, see $congestion"
+      error "reroute: overflow left with a layer reserve of $adjustment"
     }
     puts "reroute: overflow left with a layer reserve of $adjustment, routed again with less"
   }
