@@ -15,18 +15,11 @@ proc mean_arrival_at {pins corner {clock core_clk}} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Before routing the edited nets are estimated again. After it, the nets that the ECO changed are estimated and
-# every other net keeps its extracted parasitics. A changed net without parasitics reads as no wire: in run P6c a
-# buffer taken out of the chain to the L2 port registers' gates left its driver on the whole branch, the registers
-# read 111 ps early, their gates took buffers, and sign-off found them 62 ps late against the port skew limit.
+# Before routing the edited nets are estimated again. After it, a new net has no parasitics until the next
+# extraction, which takes a short net as no wire.
 proc update_arrivals {} {
-  switch $::clock_parasitics {
-    placement {
-      estimate_parasitics -placement
-    }
-    mixed {
-      mixed_parasitics $::build/final.spef [changed_nets $::nets_before]
-    }
+  if {$::clock_parasitics eq "placement"} {
+    estimate_parasitics -placement
   }
   worst_slack -max
 }

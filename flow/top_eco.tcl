@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # TOP REGISTERS AGAINST THE SLICES
 # The tree stage balanced them on placement estimates. Routing moves both, so the balance is repeated on the
 # extracted layout.
-set ::clock_parasitics mixed
+set ::clock_parasitics spef
 balance_top_registers
 delay_slices
 
@@ -57,7 +57,6 @@ set reg_mean $start_mean
 set count 0
 while {$reg_mean < $core_mean - 12 && $count < 40} {
   insert_clock_delay $count
-  update_arrivals
   set reg_mean [mean_clock_arrival reg_clk SS]
   incr count
 }
@@ -128,7 +127,6 @@ dict for {gate clocks} $gated {
     set loads [get_pins -of_objects $output -filter direction==input]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -buffer_name gatedelay_${count}_[regsub -all {\W} $gate _]
     [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [lindex $loads 0]]]] setSigType CLOCK
-    update_arrivals
     incr count
     if {[mean_arrival $clocks] >= $core_mean - 8} break
   }
