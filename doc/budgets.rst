@@ -112,7 +112,9 @@ fragment inputs of ``u_slice1`` at SS (+65.4 ps) and the hub outputs of
 reduction into the bounds registers. In ``shift`` every setup slack through
 the slice pins is at least +3,631 ps, so only hold is listed there. The flat
 design's worst setup path in F3, +0.85 ps in ``func`` at SS, crosses no slice
-pin, since every path through one has at least +65.4 ps.
+pin, since every path through one has at least +65.4 ps. The four tables
+below are generated from flat timing's port-group reports by
+``scripts/budget_tables.py``.
 
 .. list-table:: Worst slack (ps) through each slice pin group, ``func`` at SS, run F3
    :header-rows: 1

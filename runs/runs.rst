@@ -784,6 +784,76 @@ counts the router's violations.
      - --
      - --
      - `Full sign-off F3 <full_signoff_f3.rst>`_
+   * - F5
+     - ``0972882``
+     - slice, top
+     - ``make signoff`` from a clean checkout: the slice SIGNOFF PASS; the top stopped in the ECO's reroute with overflow in the port rows (GRT-0116)
+     - +10.48, -29.95 final
+     - 0, -97.2
+     - +7.62, --
+     - 145 gcells
+     - 0, 6 route
+     - 4,439, --
+     - `Sign-off attempt F5 <full_signoff_f5.rst>`_
+   * - P6
+     - the reroute's lowered layer reserve, on F5's build
+     - top
+     - ECO reroute: no overflow at 5%, 0 router violations after three sessions; the stage failed on the two logged GRT-0116 errors
+     - +13.58 ECO
+     - --
+     - -1.31 shift FF
+     - 0
+     - 0
+     - --
+     - `Sign-off attempt F5 <full_signoff_f5.rst>`_
+   * - P6b
+     - tries with ``-allow_congestion``, judged by the congestion report
+     - top
+     - ECO reroute stopped at 5%: a congestion report with 8 gcells, where the router reported no overflow
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Sign-off attempt F5 <full_signoff_f5.rst>`_
+   * - P6c
+     - ``b758de7``'s ECO on F5's build
+     - top
+     - ECO and sign-off: SIGNOFF FAIL, open only on the port skew of the L2 data port registers (62.0 ps at SS against 50, 512 of 604 over); clock-pin slew 42.3 ps; record failed on the cell area, since it did not record
+     - +22.27
+     - 0
+     - +7.24 shift FF
+     - 0
+     - 0
+     - 48,128
+     - `Sign-off attempt F5 <full_signoff_f5.rst>`_
+   * - P7
+     - ``0972882`` on F5's tree, 4 threads
+     - top
+     - global routing with the slack read after each step: +1.16 ps after the repair and after the legalization, -51.07 ps after the incremental reroute
+     - -51.07 GRT
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - `Sign-off attempt F5 <full_signoff_f5.rst>`_
+   * - P8
+     - ``ff1aa15``'s ECO on F5's build
+     - top
+     - ECO's first session: the clock steps on placement estimates took three buffers from the chain to the L2 gates (read +141 ps late) and none at the gates, then stopped with EST-0104 at design-rule repair; reverted
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Sign-off attempt F5 <full_signoff_f5.rst>`_
+
+Run C25 repeats it at ``ff1aa15``, with the ECO reroute's lowered layer
+reserve and F5's records; its flow through placement is that of the head:
+9 steps passed, 0 failed, in 12 min 54 s.
 
 Run C24 repeats it at ``6c43890``, with the port cells legalized with the
 other cells at global routing: 9 steps passed, 0 failed, in 13 min 11 s.

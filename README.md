@@ -6,7 +6,7 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` after its ECO (run F3, not signed off): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**The design is not signed off.** Run F3 is `make signoff` from a clean checkout at `4d85c72` ([runs/full_signoff_f3.rst](runs/full_signoff_f3.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 28 passed`, and every project check passed, flat timing included. The top missed on one check: 22 of its 4,265 clock pins see more than the 60 ps of clock slew allowed at TT (75.5 ps at worst), all behind `reg_clk` leaf buffers that the tree builder left 87 to 110 um from their registers. Its other failed checks (`routing, slack, electrical, record`) only asked that pending rows which no longer fail be removed. The tree stage now moves such leaf buffers to their registers; that change has not had a clean run yet, and the miss stands in `signoff/pending`. A repeat of F3 in a second clone (F4) gave the same figures and a byte-identical top DEF. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
+**The design is not signed off.** The last complete run from a clean checkout is F3 (`make signoff` at `4d85c72`, [runs/full_signoff_f3.rst](runs/full_signoff_f3.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 28 passed`, and every project check passed, flat timing included. The top missed on one check, the clock slew at 22 of its 4,265 clock pins (75.5 ps at TT against 60 ps), behind `reg_clk` leaf buffers that the tree builder had left far from their registers. The next clean run, F5 at `0972882`, moved those leaf buffers and signed off the slice again, but the top's ECO stopped in its reroute on overflow in the port rows ([runs/full_signoff_f5.rst](runs/full_signoff_f5.rst)). With the reroute fixed, the ECO and sign-off of the top on F5's build (run P6c) passed every check but one item: the clock slew now reads 42.3 ps, and the port skew of the L2 data port registers reads 62.0 ps at SS against 50 ps. The ECO's clock steps caused it, since they read a net that they had just made as no wire. Reading such nets from placement estimates instead (run P8) was no better founded and was reverted, so the flow at the head is the one that P6c ran, and the miss stands in `signoff/pending`. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Figures are from run F3 at `4d85c72` unless the last column says otherwise. WNS 
 | layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases, and by sign-off's routing check | F3 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.37% VDD, 0.33% VSS; top 1.54% and 1.85% fed at the bumps; total 1.91% and 2.18% | F3 |
 | port budgets | one set holds in all four placements | every slice pin group positive in all four placements, both modes, SS and FF ([doc/budgets.rst](doc/budgets.rst)) | F3 (flat timing) |
-| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | slice passes; top port skew passes, clock-pin slew **75.5 ps, 22 of 4,265 pins over** | F3 |
+| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | slice passes; top port skew passes, clock-pin slew **75.5 ps, 22 of 4,265 pins over**; on the current flow (P6c, not a clean run) the slew reads 42.3 ps and the port skew **62.0 ps at SS, 512 of 604 port registers over** | F3, P6c |
 | slews and port buffers | 320 ps; a buffer at every port | 0 pins over at both levels, every port buffered | F3 |
 | gate-level simulation | every test at every start state | slice 24 of 24, top 24 of 24 on the ECO netlists; equivalence passes | F3 |
 | bench coverage | 90% of lines and branches | top 99.6% of lines and 99.4% of branches, slice 100% and 100% | F3 |
@@ -37,14 +37,14 @@ Figures are from run F3 at `4d85c72` unless the last column says otherwise. WNS 
 
 Cells after the ECO (run F3), fill, decap and tap cells left out: 23,897 in the slice and 29,381 in the top besides the four slices, so 124,969 in the flat design of four slices and the top, against the 102,000 that the requirements estimate (22,000 a slice and 14,000 at the top). The first synthesis gave 17,160 a slice and 17,415 at the top ([runs/lanes.rst](runs/lanes.rst)); `LANES` stays at 8, the count nearest 22,000 and the one that gives 32 samples per clock. Placement, the clock tree, hold repair and the ECOs add about 40% to the slice and 70% to the top, mostly buffers from hold repair, design-rule repair and the ports.
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C24 is the CI sequence run in a clean clone with an empty home folder at `6c43890`, the last change to the flow: 9 of 9 steps passed in 13 min 11 s.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C25 is the CI sequence run in a clean clone with an empty home folder at `ff1aa15`, whose flow through placement is that of the head: 9 of 9 steps passed in 12 min 54 s.
 
 ## What is open
 
-- The top is not signed off in a clean run. In F3 it missed only on the clock slew at 22 `reg_clk` clock pins (75.5 ps at TT against 60). The tree builder spreads the few leaf buffers of that small tree on the grid of its H-tree, and four of them stood 87 to 110 um from their registers. The tree stage now moves a leaf buffer whose farthest register is more than 45 um away to the middle of its registers (`place_leaf_buffers` in `flow/top_clock.tcl`). Run P5 rebuilt the top from the tree stage with it on a copy of F3's build and found a second weakness: the repair at global routing sized up a port buffer that the floorplan fixes one site from its neighbour, and the fill stage stopped on the overlap. The legalization after that repair now takes the port cells along and fixes them again. With the port cells kept at their size instead (run P5b), the route stage ended with 0 router violations, and at the final stage no clock pin of the top is over 60 ps at TT (44.3 ps at worst, against F3's 75.6 ps there). A clean `make signoff` with both changes is the next step.
-- The misses of F2 are closed in F3: the M6 shorts at the slices' east edges (0 in sign-off; the route stage alone still ends with 1 router violation there, which the ECO's reroute clears), the hold path in shift after the reroute (now repaired by the two last hold sessions), the slew pin, the recorded figures, and flat timing at FF in func, where the ECO's hold repairs now also meet the port reference of the flat design (run P4).
+- The top is not signed off in a clean run. F3 missed only on the clock slew at 22 `reg_clk` clock pins. The tree stage now moves a leaf buffer whose farthest register is more than 45 um away to the middle of its registers (`place_leaf_buffers` in `flow/top_clock.tcl`), and the repair at global routing may now resize a port cell, which the legalization after it takes along (run P5). F5 ran both from a clean checkout. Its ECO placed 3,414 cells (F3: 2,177), many of them hold buffers on the L2 inputs, and the reroute's global routing stopped on overflow in the port rows. The reroute now lowers the router's layer reserve from 25% to 15% and then 5% while overflow is left, since the wires that it keeps already hold their tracks. On F5's build with that (P6c) the reroute ended with 0 router violations and the clock slew passed at 42.3 ps, but 512 L2 data port registers sat 62 ps late against the port mean at SS, after their clock gates had taken buffers on arrivals read without the wire of a changed net. With placement estimates for those nets (P8) the steps read the same branch more than 100 ps slower than P6c's extraction implies (a reading of the two runs' figures, not a measurement), so the fix needs arrivals that the extraction confirms, for example by balancing the gated port registers after the reroute. That is the next step, followed by a clean `make signoff`.
+- The misses of F2 are closed in F3: the M6 shorts at the slices' east edges (0 in sign-off; the route stage alone still ends with 1 router violation there in F3 and 6 in F5, which the ECO's reroute clears), the hold path in shift after the reroute (now repaired by the two last hold sessions), the slew pin, the recorded figures, and flat timing at FF in func, where the ECO's hold repairs now also meet the port reference of the flat design (run P4).
 - Setup at the top fell from +21.61 ps (F2) to +9.30 ps, on an L2 input path that flat timing reads at +0.85 ps, because the flat design's port reference stands later at SS. The top's Vt swaps now take every path under 20 ps (5 ps before).
-- The legalization after the setup repair at global routing costs the top's translation response paths (`u_xlat.rsp_ppn`) 17 to 52 ps in P5 and P5b; F3 came through it at +9.30 ps. The ECO's setup repair and Vt swaps have to win it back.
+- The top's global routing stage ends with its worst setup path at -51.07 ps in F5 (F3: +9.30 ps at the final stage). Run P7 showed that the legalization after the setup repair costs nothing (+1.16 ps before and after it), and that the loss comes when the incremental router routes the repaired nets again at the end of the stage, where `u_xlat.rsp_ppn[79]` sees a launch clock 51 ps after its capture clock. The ECO wins it back (+22.27 ps at sign-off in P6c), but the stage itself is not fixed.
 - Hold in the slices' hub outputs at FF is thin in flat timing: +7.09 ps (`u_slice0`) and +8.38 ps (`u_slice1`), the reduction into the bounds registers.
 - The slice's ECO still reroutes the whole slice. The top's ECO keeps the wires of the nets that it does not change.
 - Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
