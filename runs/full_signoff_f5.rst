@@ -157,6 +157,28 @@ nets again at the end. ``u_xlat.rsp_ppn[79]`` then sees a launch clock
 with 164 ps of wire delay. That is the cause to work on; it is listed as
 open.
 
+P9: what the gate buffers cost
+------------------------------
+
+Run P9 read P6c's ECO database with the flow's extraction (``eco.spef``)
+at SS, 4 threads, and took the delay of each buffer that the ECO had put
+at the two L2 gates::
+
+    gatedelay_0_u_l2_rd_u_fill_gate_u_icg14478 A 364.8 Y 388.7 step 23.9
+    gatedelay_1_u_l2_rd_u_fill_gate_u_icg14479 A 334.2 Y 364.7 step 30.5
+    gatedelay_2_u_l2_wr_u_data_gate_u_icg14482 A 318.0 Y 347.1 step 29.1
+    gatedelay_1_u_l2_wr_u_data_gate_u_icg14481 A 347.2 Y 370.6 step 23.4
+    gatedelay_0_u_l2_wr_u_data_gate_u_icg14480 A 370.7 Y 394.0 step 23.3
+
+The buffers add 54.4 ps behind the fill gate and 75.8 ps behind the data
+gate. Sign-off found those registers at most 62.0 ps after the mean, so
+without the buffers they would have stood within about 8 ps of it, by
+subtraction and without the change of load that taking a buffer out brings.
+The gate step alone made the miss, on an arrival that it read without
+the wire of the shortened branch. A fix that keeps the gate step from acting on the arrival of a net
+without parasitics, or that checks the gated registers again on the
+extracted layout after the reroute, is the next step.
+
 What was not done
 -----------------
 

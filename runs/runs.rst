@@ -850,6 +850,17 @@ counts the router's violations.
      - --
      - --
      - `Sign-off attempt F5 <full_signoff_f5.rst>`_
+   * - P9
+     - P6c's ECO database, 4 threads
+     - top
+     - delay of the five buffers that the ECO put at the L2 gates, flow extraction at SS: 54.4 ps (fill gate) and 75.8 ps (data gate), more than the 62.0 ps by which the port skew missed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Sign-off attempt F5 <full_signoff_f5.rst>`_
 
 Run C25 repeats it at ``ff1aa15``, with the ECO reroute's lowered layer
 reserve and F5's records; its flow through placement is that of the head:
