@@ -862,6 +862,9 @@ counts the router's violations.
      - --
      - `Sign-off attempt F5 <full_signoff_f5.rst>`_
 
+Run C26 repeats it at ``888c45f``, with the ECO's clock change reverted
+and F5's records: 9 steps passed, 0 failed, in 12 min 59 s.
+
 Run C25 repeats it at ``ff1aa15``, with the ECO reroute's lowered layer
 reserve and F5's records; its flow through placement is that of the head:
 9 steps passed, 0 failed, in 12 min 54 s.

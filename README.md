@@ -37,7 +37,7 @@ Figures are from run F3 at `4d85c72` unless the last column says otherwise. WNS 
 
 Cells after the ECO (run F3), fill, decap and tap cells left out: 23,897 in the slice and 29,381 in the top besides the four slices, so 124,969 in the flat design of four slices and the top, against the 102,000 that the requirements estimate (22,000 a slice and 14,000 at the top). The first synthesis gave 17,160 a slice and 17,415 at the top ([runs/lanes.rst](runs/lanes.rst)); `LANES` stays at 8, the count nearest 22,000 and the one that gives 32 samples per clock. Placement, the clock tree, hold repair and the ECOs add about 40% to the slice and 70% to the top, mostly buffers from hold repair, design-rule repair and the ports.
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C25 is the CI sequence run in a clean clone with an empty home folder at `ff1aa15`, whose flow through placement is that of the head: 9 of 9 steps passed in 12 min 54 s.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C26 is the CI sequence run in a clean clone with an empty home folder at `888c45f`, whose flow is that of the head: 9 of 9 steps passed in 12 min 59 s.
 
 ## What is open
 
