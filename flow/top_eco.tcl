@@ -118,8 +118,34 @@ foreach pin [get_pins -hier */CLK] {
     lappend core_clocks $pin
   }
 }
+# The arrivals come from the extraction of the final stage, where a net that the tree steps above changed has no
+# wire. In run P6c they shortened the branch to the two L2 gates, the registers behind them read 111 ps early, and
+# the five buffers put in here (54 and 76 ps, run P9) left 512 port registers 62 ps late at sign-off. A gate whose
+# branch this session changed is therefore left as it is.
+proc branch_nets {pin} {
+  set names {}
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 60 && [llength $net]} {incr depth} {
+    lappend names [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} break
+    set input [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/A]
+    if {![llength $input]} break
+    set net [get_nets -of_objects $input]
+  }
+  return $names
+}
+set changed_clock_nets [changed_nets $nets_before]
 set core_mean [mean_arrival $core_clocks]
 dict for {gate clocks} $gated {
+  set changed_branch [lmap name [branch_nets [get_pins $gate/CLK]] {
+    expr {$name in $changed_clock_nets ? $name : [continue]}
+  }]
+  if {[llength $changed_branch]} {
+    puts "gate $gate: [llength $clocks] port registers, left as it is, since its branch changed here\
+      ([lindex $changed_branch 0])"
+    continue
+  }
   set start [mean_arrival $clocks]
   set count 0
   while {[mean_arrival $clocks] < $core_mean - 20 && $count < 4} {

@@ -6,7 +6,8 @@ with the fixes of F3's one miss. It signed off the slice and stopped in the
 top's ECO. Runs P6 to P8 then worked on F5's build. P6c took the top
 through its ECO and sign-off, and everything passed but one clock item,
 the port skew of the L2 data port registers. Its cause lies in the ECO's
-clock steps, and the first fix of them (run P8) failed and was reverted.
+clock steps. The first fix of them (run P8) failed and was reverted, and the
+second (run P10) has only run through the ECO's first session.
 Four clean runs started after F5 were stopped before their ECO, each when a
 run on F5's build had shown that its commit would fail; they have no row.
 
@@ -172,12 +173,28 @@ at the two L2 gates::
 
 The buffers add 54.4 ps behind the fill gate and 75.8 ps behind the data
 gate. Sign-off found those registers at most 62.0 ps after the mean, so
-without the buffers they would have stood within about 8 ps of it, by
+without the buffers they would have stood within about 14 ps of it, by
 subtraction and without the change of load that taking a buffer out brings.
-The gate step alone made the miss, on an arrival that it read without
-the wire of the shortened branch. A fix that keeps the gate step from acting on the arrival of a net
-without parasitics, or that checks the gated registers again on the
-extracted layout after the reroute, is the next step.
+The gate step alone made the miss, on an arrival that it read without the
+wire of the shortened branch.
+
+P10: the gate step leaves a changed branch alone
+------------------------------------------------
+
+The gate step now leaves a gate alone when the tree steps of the same
+session changed a net on its branch, since the final stage's extraction
+has no wire for that net. Run P10 started the ECO with it on F5's build.
+Its first session made the same tree changes as P6c and then::
+
+    gate u_l2_rd.u_fill_gate.u_icg: 256 port registers, left as it is, since its branch changed here (clknet_leaf_2_core_clk)
+    gate u_l2_wr.u_data_gate.u_icg: 256 port registers, left as it is, since its branch changed here (clknet_leaf_2_core_clk)
+
+The rest of P10 (reroute, hold sessions, sign-off) did not finish in this
+session, so whether the port skew is met, and what the earlier clock at
+the L2 port registers costs in hold buffers in the port rows, is not known.
+The chain shortening has the same weakness as the gate step, since it reads
+the arrivals again after each buffer that it takes out.
+
 
 What was not done
 -----------------

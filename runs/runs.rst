@@ -861,6 +861,17 @@ counts the router's violations.
      - --
      - --
      - `Sign-off attempt F5 <full_signoff_f5.rst>`_
+   * - P10
+     - the gate step off changed branches, on F5's build
+     - top
+     - ECO's first session: both L2 gates left without buffers; reroute, hold sessions and sign-off not finished in the session
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Sign-off attempt F5 <full_signoff_f5.rst>`_
 
 Run C26 repeats it at ``888c45f``, with the ECO's clock change reverted
 and F5's records: 9 steps passed, 0 failed, in 12 min 59 s.
