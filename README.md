@@ -41,7 +41,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C26 is 
 
 ## What is open
 
-- The top is not signed off in a clean run. F3 missed only on the clock slew at 22 `reg_clk` clock pins. The tree stage now moves a leaf buffer whose farthest register is more than 45 um away to the middle of its registers (`place_leaf_buffers` in `flow/top_clock.tcl`), and the repair at global routing may now resize a port cell, which the legalization after it takes along (run P5). F5 ran both from a clean checkout. Its ECO placed 3,414 cells (F3: 2,177), many of them hold buffers on the L2 inputs, and the reroute's global routing stopped on overflow in the port rows. The reroute now lowers the router's layer reserve from 25% to 15% and then 5% while overflow is left, since the wires that it keeps already hold their tracks. On F5's build with that (P6c) the reroute ended with 0 router violations and the clock slew passed at 42.3 ps, but 512 L2 data port registers sat 62 ps late against the port mean at SS, after their clock gates had taken buffers on arrivals read without the wire of a changed net. With placement estimates for those nets (P8) the steps read the same branch more than 100 ps slower than P6c's extraction implies (a reading of the two runs' figures, not a measurement), so the fix needs arrivals that the extraction confirms. The five buffers that the ECO put at the two L2 gates add 54.4 and 75.8 ps (run P9), more than the 62.0 ps of the miss, so the gate step now leaves a gate alone when the same session changed a net on its branch (run P10, which reached only the end of the ECO's first session, where both L2 gates were left without buffers). A clean `make signoff` with it is the next step; whether it meets the port skew, and what the earlier clock at the L2 port registers costs in hold buffers, is not known yet.
+- The top is not signed off in a clean run. F3 missed only on the clock slew at 22 `reg_clk` clock pins. The tree stage now moves a leaf buffer whose farthest register is more than 45 um away to the middle of its registers (`place_leaf_buffers` in `flow/top_clock.tcl`), and the repair at global routing may now resize a port cell, which the legalization after it takes along (run P5). F5 ran both from a clean checkout. Its ECO placed 3,414 cells (F3: 2,177), 1,742 of them within 20 um of the south edge under the L2 pins, and the reroute's global routing stopped on overflow in the port rows. The reroute now lowers the router's layer reserve from 25% to 15% and then 5% while overflow is left, since the wires that it keeps already hold their tracks. On F5's build with that (P6c) the reroute ended with 0 router violations and the clock slew passed at 42.3 ps, but 512 L2 data port registers sat 62 ps late against the port mean at SS, after their clock gates had taken buffers on arrivals read without the wire of a changed net. With placement estimates for those nets (P8) the steps read the same branch more than 100 ps slower than P6c's extraction implies (a reading of the two runs' figures, not a measurement), so the fix needs arrivals that the extraction confirms. The five buffers that the ECO put at the two L2 gates add 54.4 and 75.8 ps (run P9), more than the 62.0 ps of the miss, so the gate step now leaves a gate alone when the same session changed a net on its branch (run P10, which reached only the end of the ECO's first session, where both L2 gates were left without buffers). A clean `make signoff` with it is the next step; whether it meets the port skew, and what the earlier clock at the L2 port registers costs in hold buffers, is not known yet.
 - The misses of F2 are closed in F3: the M6 shorts at the slices' east edges (0 in sign-off; the route stage alone still ends with 1 router violation there in F3 and 6 in F5, which the ECO's reroute clears), the hold path in shift after the reroute (now repaired by the two last hold sessions), the slew pin, the recorded figures, and flat timing at FF in func, where the ECO's hold repairs now also meet the port reference of the flat design (run P4).
 - Setup at the top fell from +21.61 ps (F2) to +9.30 ps, on an L2 input path that flat timing reads at +0.85 ps, because the flat design's port reference stands later at SS. The top's Vt swaps now take every path under 20 ps (5 ps before).
 - The top's global routing stage ends with its worst setup path at -51.07 ps in F5 (F3: +9.30 ps at the final stage). Run P7 showed that the legalization after the setup repair costs nothing (+1.16 ps before and after it), and that the loss comes when the incremental router routes the repaired nets again at the end of the stage, where `u_xlat.rsp_ppn[79]` sees a launch clock 51 ps after its capture clock. The ECO wins it back (+22.27 ps at sign-off in P6c), but the stage itself is not fixed.
