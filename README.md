@@ -6,7 +6,7 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` after its ECO (run F3, not signed off): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**The design is not signed off.** The last complete run from a clean checkout is F3 (`make signoff` at `4d85c72`, [runs/full_signoff_f3.rst](runs/full_signoff_f3.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 28 passed`, and every project check passed, flat timing included. The top missed on one check, the clock slew at 22 of its 4,265 clock pins (75.5 ps at TT against 60 ps), behind `reg_clk` leaf buffers that the tree builder had left far from their registers. The next clean run, F5 at `0972882`, moved those leaf buffers and signed off the slice again, but the top's ECO stopped in its reroute on overflow in the port rows ([runs/full_signoff_f5.rst](runs/full_signoff_f5.rst)). With the reroute fixed, the ECO and sign-off of the top on F5's build (run P6c) passed every check but one item: the clock slew now reads 42.3 ps, and the port skew of the L2 data port registers reads 62.0 ps at SS against 50 ps. The ECO's clock steps caused it, since they read a net that they had just made as no wire. Reading such nets from placement estimates instead (run P8) was no better founded and was reverted. The gate step now leaves alone a gate whose branch the same session changed (run P10, not yet through sign-off), and the miss stands in `signoff/pending`. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
+**The design is not signed off.** The last complete run from a clean checkout is F3 (`make signoff` at `4d85c72`, [runs/full_signoff_f3.rst](runs/full_signoff_f3.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 28 passed`, and every project check passed, flat timing included. The top missed on one check, the clock slew at 22 of its 4,265 clock pins (75.5 ps at TT against 60 ps), behind `reg_clk` leaf buffers that the tree builder had left far from their registers. The next clean run, F5 at `0972882`, moved those leaf buffers and signed off the slice again, but the top's ECO stopped in its reroute on overflow in the port rows ([runs/full_signoff_f5.rst](runs/full_signoff_f5.rst)). With the reroute fixed, the ECO and sign-off of the top on F5's build (run P6c) passed every check but one item: the clock slew now reads 42.3 ps, and the port skew of the L2 data port registers reads 62.0 ps at SS against 50 ps. The ECO's clock steps caused it, since they read a net that they had just made as no wire. Reading such nets from placement estimates instead (run P8) was no better founded and was reverted. The gate step now leaves alone a gate whose branch the same session changed (run P10, not yet through sign-off). The miss's row is taken out of `signoff/pending` for the next clean run (F6), which is to show whether that change closes it; if it does not, F6's sign-off fails on the clock check and says so. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
 
 ## Targets and results
 
