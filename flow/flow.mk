@@ -129,7 +129,7 @@ TOP_CLOCKED := $(BOTH_CORNERS) SLICE_DIR=$(SLICE_BUILD)/routed
 $(eval $(call stage,dtu_top,cts,$(TOP_BUILD)/placed.odb,top_cts.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS) $(SLICE_LATENCY) flow/cts.tcl flow/top_clock.tcl))
 $(eval $(call stage,dtu_top,cts_repair,$(TOP_BUILD)/cts.odb,cts_repair.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
 $(eval $(call stage,dtu_top,global_route,$(TOP_BUILD)/cts_repair.odb,global_route.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
-$(eval $(call stage,dtu_top,route,$(TOP_BUILD)/global_route.odb,route.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
+$(eval $(call stage,dtu_top,route,$(TOP_BUILD)/global_route.odb,top_route.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS) flow/route.tcl))
 $(eval $(call stage,dtu_top,fill,$(TOP_BUILD)/route.odb,fill.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
 $(eval $(call stage,dtu_top,final,$(TOP_BUILD)/fill.odb,final.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
 
