@@ -189,11 +189,13 @@ Its first session made the same tree changes as P6c and then::
     gate u_l2_rd.u_fill_gate.u_icg: 256 port registers, left as it is, since its branch changed here (clknet_leaf_2_core_clk)
     gate u_l2_wr.u_data_gate.u_icg: 256 port registers, left as it is, since its branch changed here (clknet_leaf_2_core_clk)
 
-The rest of P10 (reroute, hold sessions, sign-off) did not finish in this
-session, so whether the port skew is met, and what the earlier clock at
-the L2 port registers costs in hold buffers in the port rows, is not known.
-The chain shortening has the same weakness as the gate step, since it reads
-the arrivals again after each buffer that it takes out.
+The rest of P10 (reroute, hold sessions, sign-off) ran later. The port
+skew stayed at 63.2 ps, and its cause turned out to lie in F5's global
+routing of one clock net, not in the ECO's clock steps; the record "Port
+skew at the L2 data registers: a clock net on a detour" gives P10's outcome,
+the cause and the fix. The chain shortening has the same weakness as the
+gate step, since it reads the arrivals again after each buffer that it
+takes out.
 
 
 What was not done

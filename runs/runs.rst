@@ -862,16 +862,60 @@ counts the router's violations.
      - --
      - `Sign-off attempt F5 <full_signoff_f5.rst>`_
    * - P10
-     - the gate step off changed branches, on F5's build
+     - the gate step off changed branches (``bd7bfd8``), on F5's build
      - top
-     - ECO's first session: both L2 gates left without buffers; reroute, hold sessions and sign-off not finished in the session
+     - ECO and sign-off: both L2 gates left without buffers; SIGNOFF FAIL, open only on the port skew (63.2 ps at SS against 50, 256 of 604 over; 512 at TT and FF); record failed, since it did not record
+     - +19.83
+     - 0
+     - +5.80 shift FF
+     - 0
+     - 0
+     - 48,150
+     - `Port skew and a clock detour <top_clock_detour.rst>`_
+   * - F6
+     - ``7a671a1``
+     - slice, top
+     - ``make signoff`` from a clean checkout, stopped at the top's route stage when P10 missed the port skew
      - --
      - --
      - --
      - --
      - --
      - --
-     - `Sign-off attempt F5 <full_signoff_f5.rst>`_
+     - `Port skew and a clock detour <top_clock_detour.rst>`_
+   * - F7
+     - ``7a671a1``, nice 10
+     - slice, top
+     - repeat of F6, stopped with it
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Port skew and a clock detour <top_clock_detour.rst>`_
+   * - P11
+     - the detour step alone on F5's routed database
+     - top
+     - route stage's new step: ``clknet_1_1_0_core_clk`` routed again, 95.4 um (192.5 um before); the route stage's 6 violations left, 18 min
+     - --
+     - --
+     - --
+     - --
+     - 6
+     - --
+     - `Port skew and a clock detour <top_clock_detour.rst>`_
+   * - P12
+     - ``aa78811`` from the top's route stage, on a copy of F5's build
+     - top
+     - route stage with the detour step, ECO and sign-off: SIGNOFF FAIL on record only (setup 26.6 ps over F3's recorded figure, not recorded); port skew 30.0 ps, 0 of 604 over
+     - +35.85
+     - 0
+     - +8.01 shift FF
+     - 0
+     - 0, 6 route
+     - 48,004
+     - `Port skew and a clock detour <top_clock_detour.rst>`_
 
 Run C26 repeats it at ``888c45f``, with the ECO's clock change reverted
 and F5's records: 9 steps passed, 0 failed, in 12 min 59 s.

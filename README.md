@@ -6,7 +6,7 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` after its ECO (run F3, not signed off): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**The design is not signed off.** The last complete run from a clean checkout is F3 (`make signoff` at `4d85c72`, [runs/full_signoff_f3.rst](runs/full_signoff_f3.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 28 passed`, and every project check passed, flat timing included. The top missed on one check, the clock slew at 22 of its 4,265 clock pins (75.5 ps at TT against 60 ps), behind `reg_clk` leaf buffers that the tree builder had left far from their registers. The next clean run, F5 at `0972882`, moved those leaf buffers and signed off the slice again, but the top's ECO stopped in its reroute on overflow in the port rows ([runs/full_signoff_f5.rst](runs/full_signoff_f5.rst)). With the reroute fixed, the ECO and sign-off of the top on F5's build (run P6c) passed every check but one item: the clock slew now reads 42.3 ps, and the port skew of the L2 data port registers reads 62.0 ps at SS against 50 ps. The ECO's clock steps caused it, since they read a net that they had just made as no wire. Reading such nets from placement estimates instead (run P8) was no better founded and was reverted. The gate step now leaves alone a gate whose branch the same session changed (run P10, not yet through sign-off). The miss's row is taken out of `signoff/pending` for the next clean run (F6), which is to show whether that change closes it; if it does not, F6's sign-off fails on the clock check and says so. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
+**The design is not signed off.** The last complete run from a clean checkout is F3 (`make signoff` at `4d85c72`, [runs/full_signoff_f3.rst](runs/full_signoff_f3.rst)). It signed off the slice, `SIGNOFF PASS dtu_slice: 28 passed`, and every project check passed, flat timing included. The top missed on one check, the clock slew at 22 of its 4,265 clock pins (75.5 ps at TT against 60 ps), behind `reg_clk` leaf buffers that the tree builder had left far from their registers. The next clean run, F5 at `0972882`, moved those leaf buffers and signed off the slice again, but the top's ECO stopped in its reroute on overflow in the port rows ([runs/full_signoff_f5.rst](runs/full_signoff_f5.rst)). With the reroute fixed, the ECO and sign-off of the top on F5's build passed every check but the port skew of the 512 L2 data port registers: 62.0 ps at SS against 50 ps with buffers at their clock gates (run P6c), and 63.2 ps without them (run P10). The cause was one clock net, `clknet_1_1_0_core_clk`, which F5's global routing took 192.5 um round for pins 93.5 um apart (F3: 99 um). The top's route stage now routes such a clock net again alone, once every other net holds its tracks. On a copy of F5's build (run P12) it took that net 95.4 um, and the top then passed every sign-off check except the record of figures, which fails in a run that does not record: port skew 30.0 ps, clock-pin slew 42.2 ps, setup +35.85 ps ([runs/top_clock_detour.rst](runs/top_clock_detour.rst)). The signing run, `make signoff` from a clean checkout at that commit, has not finished yet. The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Figures are from run F3 at `4d85c72` unless the last column says otherwise. WNS 
 | layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases, and by sign-off's routing check | F3 |
 | static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.37% VDD, 0.33% VSS; top 1.54% and 1.85% fed at the bumps; total 1.91% and 2.18% | F3 |
 | port budgets | one set holds in all four placements | every slice pin group positive in all four placements, both modes, SS and FF ([doc/budgets.rst](doc/budgets.rst)) | F3 (flat timing) |
-| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | slice passes; top port skew passes, clock-pin slew **75.5 ps, 22 of 4,265 pins over**; on the current flow (P6c, not a clean run) the slew reads 42.3 ps and the port skew **62.0 ps at SS, 512 of 604 port registers over** | F3, P6c |
+| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | slice passes; top port skew passes, clock-pin slew **75.5 ps, 22 of 4,265 pins over**; on the current flow (P12, not a clean run) the port skew reads 30.0 ps at SS and the slew 42.2 ps | F3, P12 |
 | slews and port buffers | 320 ps; a buffer at every port | 0 pins over at both levels, every port buffered | F3 |
 | gate-level simulation | every test at every start state | slice 24 of 24, top 24 of 24 on the ECO netlists; equivalence passes | F3 |
 | bench coverage | 90% of lines and branches | top 99.6% of lines and 99.4% of branches, slice 100% and 100% | F3 |
@@ -41,7 +41,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C26 is 
 
 ## What is open
 
-- The top is not signed off in a clean run. F3 missed only on the clock slew at 22 `reg_clk` clock pins. The tree stage now moves a leaf buffer whose farthest register is more than 45 um away to the middle of its registers (`place_leaf_buffers` in `flow/top_clock.tcl`), and the repair at global routing may now resize a port cell, which the legalization after it takes along (run P5). F5 ran both from a clean checkout. Its ECO placed 3,414 cells (F3: 2,177), 1,742 of them within 20 um of the south edge under the L2 pins, and the reroute's global routing stopped on overflow in the port rows. The reroute now lowers the router's layer reserve from 25% to 15% and then 5% while overflow is left, since the wires that it keeps already hold their tracks. On F5's build with that (P6c) the reroute ended with 0 router violations and the clock slew passed at 42.3 ps, but 512 L2 data port registers sat 62 ps late against the port mean at SS, after their clock gates had taken buffers on arrivals read without the wire of a changed net. With placement estimates for those nets (P8) the steps read the same branch more than 100 ps slower than P6c's extraction implies (a reading of the two runs' figures, not a measurement), so the fix needs arrivals that the extraction confirms. The five buffers that the ECO put at the two L2 gates add 54.4 and 75.8 ps (run P9), more than the 62.0 ps of the miss, so the gate step now leaves a gate alone when the same session changed a net on its branch (run P10, which reached only the end of the ECO's first session, where both L2 gates were left without buffers). A clean `make signoff` with it is the next step; whether it meets the port skew, and what the earlier clock at the L2 port registers costs in hold buffers, is not known yet.
+- The top is not signed off in a clean run. F3 missed only on the clock slew at 22 `reg_clk` clock pins. The tree stage now moves a leaf buffer whose farthest register is more than 45 um away to the middle of its registers (`place_leaf_buffers` in `flow/top_clock.tcl`), and the repair at global routing may resize a port cell, which the legalization after it takes along (run P5). F5 ran both from a clean checkout, and its ECO's reroute stopped on overflow in the port rows; the reroute now lowers the router's layer reserve while overflow is left (run P6c). The port skew that P6c and P10 then missed came from a clock net on a detour in global routing, which the route stage now routes again (run P12). The ECO's clock steps still read a net that they changed as no wire until the reroute; in F5 the chain step took two repeaters out of the detoured branch on that reading, and they gained 13.9 ps on the extracted layout. The gate step leaves a gate alone when the same session changed its branch.
 - The misses of F2 are closed in F3: the M6 shorts at the slices' east edges (0 in sign-off; the route stage alone still ends with 1 router violation there in F3 and 6 in F5, which the ECO's reroute clears), the hold path in shift after the reroute (now repaired by the two last hold sessions), the slew pin, the recorded figures, and flat timing at FF in func, where the ECO's hold repairs now also meet the port reference of the flat design (run P4).
 - Setup at the top fell from +21.61 ps (F2) to +9.30 ps, on an L2 input path that flat timing reads at +0.85 ps, because the flat design's port reference stands later at SS. The top's Vt swaps now take every path under 20 ps (5 ps before).
 - The top's global routing stage ends with its worst setup path at -51.07 ps in F5 (F3: +9.30 ps at the final stage). Run P7 showed that the legalization after the setup repair costs nothing (+1.16 ps before and after it), and that the loss comes when the incremental router routes the repaired nets again at the end of the stage, where `u_xlat.rsp_ppn[79]` sees a launch clock 51 ps after its capture clock. The ECO wins it back (+22.27 ps at sign-off in P6c), but the stage itself is not fixed.
