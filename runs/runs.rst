@@ -916,6 +916,32 @@ counts the router's violations.
      - 0, 6 route
      - 48,004
      - `Port skew and a clock detour <top_clock_detour.rst>`_
+   * - F8
+     - ``aa78811``
+     - slice
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +10.48
+     - 0
+     - +7.62 FF
+     - 0
+     - 0
+     - 4,439
+     - `Signing run F8 <full_signoff_f8.rst>`_
+   * - F8
+     - ``aa78811``
+     - top
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS; every project check passes; 180 min 59 s
+     - +35.85
+     - 0
+     - +8.01 shift FF
+     - 0
+     - 0, 6 route
+     - 48,004
+     - `Signing run F8 <full_signoff_f8.rst>`_
+
+Run C27 repeats the CI sequence at ``2b4ca34``, with the route stage's
+detour step and the records of P10 to P12: 9 steps passed, 0 failed, in
+14 min 59 s, beside F8.
 
 Run C26 repeats it at ``888c45f``, with the ECO's clock change reverted
 and F5's records: 9 steps passed, 0 failed, in 12 min 59 s.

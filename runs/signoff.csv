@@ -13,16 +13,16 @@ dtu_slice,synth_cells,17093
 dtu_slice,timed_endpoints,21654
 dtu_slice,wire_length_um,153389
 dtu_top,bench_samples_per_clock,32
-dtu_top,cell_area_um2,3891.33
+dtu_top,cell_area_um2,3855.91
 dtu_top,core_area_um2,71723.5
 dtu_top,die_area_um2,74147.8
 dtu_top,excepted_endpoints,454
 dtu_top,exceptions,7
-dtu_top,hold_slack_ns,0.007991
+dtu_top,hold_slack_ns,0.008013
 dtu_top,max_delays_ns,1
 dtu_top,period_ns,1
-dtu_top,power_mw,215.141
-dtu_top,setup_slack_ns,0.009296
+dtu_top,power_mw,215.126
+dtu_top,setup_slack_ns,0.035854
 dtu_top,synth_cells,19962
 dtu_top,timed_endpoints,29967
-dtu_top,wire_length_um,697655
+dtu_top,wire_length_um,695394
