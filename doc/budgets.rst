@@ -85,10 +85,10 @@ two levels. With 500 ps outside and the 30 ps of uncertainty the slice keeps
 One hub input is not registered in the slice. ``mem_wr_ready`` enables the
 load of the next write-back beat, so within the cycle it reaches the read
 address of the tile-cache macro. It has the same 500 ps budget, and the top
-drives it from a register of its write-back join. Flat timing of run F3
-reads its worst setup slack as +253.2 ps (``u_slice0``), +244.4 ps
-(``u_slice1``), +390.0 ps (``u_slice2``) and +314.1 ps (``u_slice3``) in
-``func`` at SS, and its worst hold slack as +67.3 ps (``u_slice2``) at FF, so
+drives it from a register of its write-back join. Flat timing of run F8
+reads its worst setup slack as +276.6 ps (``u_slice0``), +259.4 ps
+(``u_slice1``), +413.5 ps (``u_slice2``) and +330.2 ps (``u_slice3``) in
+``func`` at SS, and its worst hold slack as +51.2 ps (``u_slice2``) at FF, so
 no register is added.
 
 In ``shift`` every slice port has 4,500 ps outside, the top's 4,000 ps and
@@ -104,19 +104,21 @@ Slack in the four placements
 
 Flat timing reads both levels with their extracted parasitics, the slice's
 once for each copy, and gives the worst slack through each group of slice
-pins in each placement (``scripts/flat_timing.sh``, run F3, commit
-``4d85c72``). Every figure across the slice boundaries is positive, so the
-one set of budgets holds in all four placements. The thinnest are the
-fragment inputs of ``u_slice1`` at SS (+65.4 ps) and the hub outputs of
-``u_slice0`` and ``u_slice1`` at FF in hold (+7.1 and +8.4 ps), the
-reduction into the bounds registers. In ``shift`` every setup slack through
-the slice pins is at least +3,631 ps, so only hold is listed there. The flat
-design's worst setup path in F3, +0.85 ps in ``func`` at SS, crosses no slice
-pin, since every path through one has at least +65.4 ps. The four tables
+pins in each placement (``scripts/flat_timing.sh``, run F8, commit
+``aa78811``). Every figure across the slice boundaries is positive, so the
+one set of budgets holds in all four placements. The thinnest are the scan
+input of ``u_slice0`` in ``func`` at SS (+66.5 ps, ``scan_in[1]`` into a
+fragment port register) and, in hold at FF, the fragment inputs of
+``u_slice3`` (+25.0 ps in ``func``, +24.6 ps in ``shift``) and the hub
+outputs of ``u_slice0`` and ``u_slice1`` (+27.1 and +28.2 ps, the reduction
+into the bounds registers). In ``shift`` every setup slack through the slice
+pins is at least +3,685 ps, so only hold is listed there. The flat design's
+worst setup path in F8, +13.89 ps in ``func`` at SS, lies inside
+``u_slice3`` and crosses no slice pin. The four tables
 below are generated from flat timing's port-group reports by
 ``scripts/budget_tables.py``.
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at SS, run F3
+.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at SS, run F8
    :header-rows: 1
 
    * - placement, check
@@ -128,71 +130,71 @@ below are generated from flat timing's port-group reports by
      - ``scan``
      - ``mem_wr_ready``
    * - ``u_slice0``, setup
-     - +109.0
-     - +195.8
-     - +163.3
-     - +95.5
-     - +188.8
-     - +96.1
-     - +253.2
+     - +115.8
+     - +193.1
+     - +189.7
+     - +130.0
+     - +180.4
+     - +66.5
+     - +276.6
    * - ``u_slice0``, hold
-     - +71.0
-     - +317.7
-     - +185.0
-     - +165.2
-     - +93.9
-     - +155.5
-     - +270.6
+     - +67.0
+     - +305.8
+     - +199.6
+     - +140.2
+     - +88.9
+     - +149.3
+     - +248.0
    * - ``u_slice1``, setup
-     - +65.4
-     - +148.7
+     - +141.7
+     - +160.1
+     - +126.7
+     - +101.0
+     - +166.4
+     - +112.8
+     - +259.4
+   * - ``u_slice1``, hold
+     - +90.2
+     - +342.2
+     - +273.5
+     - +137.3
+     - +128.3
+     - +142.1
+     - +270.5
+   * - ``u_slice2``, setup
+     - +96.6
+     - +216.0
+     - +168.1
+     - +295.9
+     - +341.8
+     - +139.7
+     - +413.5
+   * - ``u_slice2``, hold
+     - +81.1
+     - +292.2
+     - +227.7
+     - +127.1
+     - +90.2
      - +136.6
-     - +88.5
-     - +137.2
-     - +117.2
-     - +244.3
-   * - ``u_slice1``, hold
-     - +111.0
-     - +354.1
-     - +272.7
-     - +162.6
-     - +105.9
-     - +147.5
-     - +280.2
-   * - ``u_slice2``, setup
-     - +138.8
-     - +206.7
-     - +179.9
-     - +281.8
-     - +327.3
-     - +146.6
-     - +390.0
-   * - ``u_slice2``, hold
-     - +74.1
-     - +301.3
-     - +231.3
-     - +136.9
-     - +86.6
-     - +126.2
-     - +146.2
+     - +127.2
    * - ``u_slice3``, setup
-     - +113.0
-     - +185.1
-     - +149.9
-     - +206.9
-     - +249.7
-     - +84.9
-     - +314.1
+     - +109.4
+     - +215.6
+     - +154.9
+     - +199.6
+     - +256.8
+     - +91.3
+     - +330.2
    * - ``u_slice3``, hold
-     - +65.8
-     - +320.3
-     - +231.6
-     - +113.5
-     - +91.5
-     - +163.8
-     - +212.4
+     - +64.4
+     - +293.4
+     - +226.7
+     - +99.9
+     - +86.4
+     - +178.2
+     - +199.9
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at FF, run F3
+.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at FF, run F8
    :header-rows: 1
 
    * - placement, check
@@ -204,71 +206,71 @@ below are generated from flat timing's port-group reports by
      - ``scan``
      - ``mem_wr_ready``
    * - ``u_slice0``, setup
-     - +293.6
-     - +350.9
-     - +311.6
-     - +481.6
-     - +543.4
-     - +251.5
-     - +538.8
+     - +298.8
+     - +366.6
+     - +342.1
+     - +479.7
+     - +537.5
+     - +229.7
+     - +565.7
    * - ``u_slice0``, hold
-     - +38.9
-     - +177.2
-     - +90.1
-     - +96.8
-     - +7.1
-     - +84.3
-     - +151.7
+     - +35.2
+     - +166.4
+     - +98.7
+     - +77.4
+     - +27.1
+     - +78.4
+     - +128.3
    * - ``u_slice1``, setup
-     - +272.4
-     - +324.9
-     - +307.5
-     - +440.0
-     - +530.2
-     - +265.7
-     - +540.9
+     - +304.1
+     - +335.7
+     - +299.2
+     - +436.9
+     - +537.2
+     - +261.5
+     - +548.1
    * - ``u_slice1``, hold
-     - +61.1
-     - +199.3
-     - +145.3
-     - +92.6
-     - +8.4
-     - +89.1
-     - +152.0
+     - +53.8
+     - +191.1
+     - +148.8
+     - +70.6
+     - +28.2
+     - +85.8
+     - +142.9
    * - ``u_slice2``, setup
-     - +316.2
-     - +369.3
-     - +335.8
-     - +545.5
-     - +640.5
-     - +287.1
-     - +630.9
+     - +276.3
+     - +376.6
+     - +327.0
+     - +556.4
+     - +644.8
+     - +280.7
+     - +650.3
    * - ``u_slice2``, hold
-     - +36.9
-     - +165.8
-     - +121.9
-     - +63.7
-     - +35.6
-     - +68.8
-     - +67.2
+     - +41.9
+     - +159.1
+     - +119.1
+     - +51.2
+     - +37.5
+     - +70.6
+     - +51.2
    * - ``u_slice3``, setup
-     - +302.1
-     - +352.8
-     - +311.1
-     - +506.9
-     - +599.4
-     - +251.8
-     - +588.4
+     - +299.6
+     - +374.5
+     - +299.6
+     - +502.7
+     - +583.1
+     - +249.9
+     - +605.0
    * - ``u_slice3``, hold
-     - +26.8
-     - +178.7
-     - +122.5
-     - +51.6
-     - +32.0
-     - +90.9
-     - +106.1
+     - +25.0
+     - +160.8
+     - +120.0
+     - +36.6
+     - +37.7
+     - +101.2
+     - +92.0
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at SS, run F3
+.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at SS, run F8
    :header-rows: 1
 
    * - placement, check
@@ -280,39 +282,39 @@ below are generated from flat timing's port-group reports by
      - ``scan``
      - ``mem_wr_ready``
    * - ``u_slice0``, hold
-     - +70.9
-     - +317.8
-     - +185.2
-     - +165.2
-     - +93.9
-     - +155.4
-     - +270.6
+     - +66.0
+     - +306.8
+     - +200.7
+     - +140.2
+     - +88.9
+     - +148.2
+     - +248.0
    * - ``u_slice1``, hold
-     - +110.8
-     - +354.3
-     - +272.9
-     - +162.6
-     - +105.9
-     - +147.4
-     - +280.2
+     - +89.2
+     - +343.2
+     - +274.5
+     - +137.3
+     - +128.3
+     - +141.1
+     - +270.5
    * - ``u_slice2``, hold
-     - +74.0
-     - +301.4
-     - +231.5
-     - +136.9
-     - +86.6
-     - +126.0
-     - +146.2
+     - +80.1
+     - +293.2
+     - +228.7
+     - +127.1
+     - +90.2
+     - +135.6
+     - +127.2
    * - ``u_slice3``, hold
-     - +65.7
-     - +320.4
-     - +231.7
-     - +113.5
-     - +91.5
-     - +163.7
-     - +212.4
+     - +63.4
+     - +294.4
+     - +227.7
+     - +99.9
+     - +86.4
+     - +177.2
+     - +199.9
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at FF, run F3
+.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at FF, run F8
    :header-rows: 1
 
    * - placement, check
@@ -324,34 +326,34 @@ below are generated from flat timing's port-group reports by
      - ``scan``
      - ``mem_wr_ready``
    * - ``u_slice0``, hold
-     - +39.6
-     - +176.5
-     - +89.4
-     - +96.8
-     - +7.1
-     - +85.0
-     - +151.7
+     - +34.8
+     - +166.8
+     - +99.1
+     - +77.4
+     - +27.1
+     - +78.0
+     - +128.3
    * - ``u_slice1``, hold
-     - +61.8
-     - +198.6
-     - +144.6
-     - +92.6
-     - +8.4
-     - +89.8
-     - +152.0
+     - +53.4
+     - +191.5
+     - +149.2
+     - +70.6
+     - +28.2
+     - +85.4
+     - +142.9
    * - ``u_slice2``, hold
-     - +37.6
-     - +165.1
-     - +121.2
-     - +63.7
-     - +35.6
-     - +69.5
-     - +67.2
+     - +41.5
+     - +159.5
+     - +119.5
+     - +51.2
+     - +37.5
+     - +70.2
+     - +51.2
    * - ``u_slice3``, hold
-     - +27.5
-     - +178.0
-     - +121.8
-     - +51.6
-     - +32.0
-     - +91.6
-     - +106.1
+     - +24.6
+     - +161.2
+     - +120.4
+     - +36.6
+     - +37.7
+     - +100.8
+     - +92.0

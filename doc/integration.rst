@@ -1,17 +1,16 @@
 Integration notes
 =================
 
-``dtu_top`` is a hard block of 379.836 x 195.210 um on ASAP7 (runs T18 to F3). It contains four instances of the
+``dtu_top`` is a hard block of 379.836 x 195.210 um on ASAP7 (runs T18 to F8). It contains four instances of the
 slice ``dtu_slice`` and 25 SRAM macros. The block uses every routing layer
 over its area, M1 to M7 for signals and M8 and M9 for its supply, so the
 chip routes nothing across it. It is placed with its south edge against the
 raster crossbar and its L2 channels.
 
-The design is not signed off. In the last full run from a clean checkout
-(F3) the slice signed off, every project check passed, flat timing included,
-and the top missed on one check, the clock slew at 22 clock pins of the
-register port (see the README). Every view of the top listed at the end is
-therefore preliminary, and the figures below come from F3 unless they say
+Release 1.0 is the design at ``aa78811``, signed off by run F8, a
+``make signoff`` from a clean checkout: both levels give SIGNOFF PASS, and
+flat timing, total IR drop and scan shift pass. The views listed at the end
+come from F8's build, and the figures below are F8's unless they say
 otherwise.
 
 Pins and edges
@@ -201,7 +200,7 @@ IR analysis the macros are taken at 3 mW per 128x64, 2 mW per 256x64 and
 ``signoff/dtu_top.toml``, 8 points under each bump, written by
 ``flow/bump_sources.tcl``. The top's own drop is 1.54% on VDD and 1.85% on
 VSS, and with the slice's 0.37% and 0.33% the total is 1.91% and 2.18%
-(runs F2 and F3).
+(runs F3 and F8).
 
 Scan
 ----
@@ -251,7 +250,8 @@ names the run and the commit. Generated views are not committed.
        at SS and FF, with the worst slack through each slice pin group in
        each placement
 
-The SLVT share is 8.8% of the slice's cells and 2.7% of the top's (run F3).
+The SLVT share is 8.4% of the slice's cells and 2.3% of the top's, as the
+floorplan check counts them (run F8).
 
 Every macro has only a typical timing view, used with a 10% derate. Every
 timing figure that depends on the macros, in the Liberty model too, is

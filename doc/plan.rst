@@ -573,7 +573,16 @@ ahead of the ``core_clk`` mean in run T11, where 50 ps is allowed. The ECO
 puts buffers of the tree's cell at the output of each gate whose port
 registers arrive more than 20 ps early, until they are within 8 ps. It also
 moves a register that stands far from its leaf buffer (more than 45 ps of
-clock slew at SS) to the nearest leaf of the same gate.
+clock slew at SS) to the nearest leaf of the same gate. A gate whose branch
+the same ECO session changed is left alone, because the changed net reads
+as no wire until the reroute.
+
+Global routing gives a clock net no room ahead of the signals around it. In
+run F5 it took the branch to the two L2 data gates 192.5 um round for pins
+93.5 um apart, and the 512 port registers behind them missed the port skew
+by 13 ps. The top's route stage therefore routes every clock net whose wire
+is longer than 1.5 times its pins' half perimeter plus 20 um again, alone,
+once the other nets hold their tracks (runs P10 to P12).
 
 In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift`` it is
 left free and timed against the 10 ns clocks, so that shift and capture

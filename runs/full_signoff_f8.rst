@@ -157,6 +157,23 @@ reduction into the bounds registers), and the thinnest setup +66.45 ps.
      - 23,893, 28,964
      - 23,893, 29,372
 
+Release checks and hand-off
+---------------------------
+
+On F8's build, at ``aa78811``, ``signoff run --release`` passed on both
+levels with nothing open (``--out build/signoff/rel_dtu_slice`` and
+``rel_dtu_top``)::
+
+    SIGNOFF PASS dtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dtu_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+``make handoff RUN_NAME=F8`` took 7 min 55 s. It wrote GDS, LEF, Liberty
+at SS and FF, netlists, SPEF and SDC of both levels with a manifest that
+names F8 and ``aa78811``, found ``handoff/dtu_top.pins`` equal to the
+layout's pin order, and ran flat timing again with the figures above
+(`Flat timing F8 <flat_timing_f8.rst>`_). The floorplan check, which holds
+that file to the crossbar's order, passed in F8.
+
 What closed the top
 -------------------
 

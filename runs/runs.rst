@@ -939,6 +939,12 @@ counts the router's violations.
      - 48,004
      - `Signing run F8 <full_signoff_f8.rst>`_
 
+Run H2 is ``make handoff RUN_NAME=F8`` on F8's build at ``aa78811``: every
+view written, the committed pin order equal to the layout's, flat timing
+passed, 7 min 55 s. On the same build ``signoff run --release`` passed on
+both levels with nothing open (``SIGNOFF PASS dtu_slice: 29 passed``,
+``SIGNOFF PASS dtu_top: 31 passed``).
+
 Run C27 repeats the CI sequence at ``2b4ca34``, with the route stage's
 detour step and the records of P10 to P12: 9 steps passed, 0 failed, in
 14 min 59 s, beside F8.

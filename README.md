@@ -6,7 +6,7 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` after its ECO (run F8): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**Signed off in run F8.** `make signoff` from a clean checkout at `aa78811`, with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF PASS dtu_top: 30 passed`, the outline goals included, and every project check passed: the four-state run, the floorplan checks of both levels, scan shift, total IR drop and flat timing ([runs/full_signoff_f8.rst](runs/full_signoff_f8.rst)). F8 closed the misses of the clean runs before it. F3 missed on the clock slew at 22 `reg_clk` pins, which the tree stage's leaf-buffer move cleared. On F5's build the port skew of the 512 L2 data port registers missed (62.0 ps at SS against 50 ps in run P6c, 63.2 ps in P10), because global routing had taken one clock net 192.5 um round for pins 93.5 um apart; the route stage now routes such a net again alone, and F8 reads 30.0 ps ([runs/top_clock_detour.rst](runs/top_clock_detour.rst)). The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
+**Release 1.0, signed off.** Release 1.0 is the design at `aa78811`. Run F8, `make signoff` from a clean checkout at that commit with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF PASS dtu_top: 30 passed`, the outline goals included, and every project check passed: the four-state run, the floorplan checks of both levels, scan shift, total IR drop and flat timing ([runs/full_signoff_f8.rst](runs/full_signoff_f8.rst)). On F8's build `signoff run --release` passed on both levels with nothing open (`SIGNOFF PASS dtu_slice: 29 passed`, `SIGNOFF PASS dtu_top: 31 passed`), and `make handoff RUN_NAME=F8` wrote the views, found the committed pin order equal to the layout's, and passed flat timing ([runs/flat_timing_f8.rst](runs/flat_timing_f8.rst)). A second `make signoff` and `make handoff` from a fresh clone at the release commit, to compare with these figures, has not been run yet. F8 closed the misses of the clean runs before it. F3 missed on the clock slew at 22 `reg_clk` pins, which the tree stage's leaf-buffer move cleared. On F5's build the port skew of the 512 L2 data port registers missed (62.0 ps at SS against 50 ps in run P6c, 63.2 ps in P10), because global routing had taken one clock net 192.5 um round for pins 93.5 um apart; the route stage now routes such a net again alone, and F8 reads 30.0 ps ([runs/top_clock_detour.rst](runs/top_clock_detour.rst)). The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
 
 ## Targets and results
 
@@ -45,14 +45,14 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C27 is 
 
 - The ECO's clock steps read a net that they changed as no wire until the reroute. In F5 the chain step took two repeaters out of the detoured L2 branch on that reading, and they gained 13.9 ps on the extracted layout. The gate step leaves a gate alone when the same session changed its branch; the chain step has no such guard, and in F8 it found nothing to take out of that branch.
 - The top's route stage ends with 6 router violations (M6 shorts at the slices' east edges), which the ECO's reroute clears. The detour step adds 18 min to the route stage, most of it in the router's iterations on those violations.
-- Flat timing reads setup 22 ps worse than the top's own sign-off (+13.89 against +35.85 ps in F8), because the flat design's port reference stands later at SS. The top's Vt swaps take every path under 20 ps.
-- The top's global routing stage ends with its worst setup path at -51.07 ps in F5 (F3: +9.30 ps at the final stage). Run P7 showed that the legalization after the setup repair costs nothing (+1.16 ps before and after it), and that the loss comes when the incremental router routes the repaired nets again at the end of the stage, where `u_xlat.rsp_ppn[79]` sees a launch clock 51 ps after its capture clock. The ECO wins it back (+35.85 ps at sign-off in F8), but the stage itself is not fixed.
+- The flat design's worst setup path, +13.89 ps in F8, lies inside `u_slice3` (`data_forward` to `u_depth.test_row[15]`); the slice's own sign-off reads its worst at +10.48 ps. The top's Vt swaps take every path under 20 ps.
+- The top's global routing stage ends with its worst setup path at -51.07 ps in F5 and F8, whose databases are the same up to that stage. Run P7 showed that the legalization after the setup repair costs nothing (+1.16 ps before and after it), and that the loss comes when the incremental router routes the repaired nets again at the end of the stage, where `u_xlat.rsp_ppn[79]` sees a launch clock 51 ps after its capture clock. The ECO wins it back (+35.85 ps at sign-off in F8), but the stage itself is not fixed.
 - The thinnest hold across a slice boundary at FF in flat timing is +24.60 ps, at the fragment inputs of `u_slice3` (F3: +7.09 ps, the reduction into the bounds registers).
 - The slice's ECO still reroutes the whole slice. The top's ECO keeps the wires of the nets that it does not change.
 - Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
 - Both levels rely on the macros holding their read data between reads, as our models do (see the plan, Memories). Every figure that depends on the macros rests on their typical-only timing views and is an estimate.
 - The protocol model checks data across two slices only with one depth value, because the full model did not finish in five minutes (see the document "Protocol models").
-- `make handoff` writes the views of both levels (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC, the pin order and flat timing) into `build/handoff`. On F3's build it wrote every view, found the committed pin order equal to the layout's, and flat timing passed ([runs/flat_timing_f3.rst](runs/flat_timing_f3.rst)); those views are preliminary, and release 1.0 waits for a signing run.
+- The repeat of the release from a fresh clone at the release commit (`make signoff` and `make handoff`, about 3 h 10 min) has not been run, so the README's figures rest on F8 alone, and on P12, which produced the same top database byte for byte from a copy of F5's build.
 
 ## Tools
 
