@@ -945,6 +945,9 @@ passed, 7 min 55 s. On the same build ``signoff run --release`` passed on
 both levels with nothing open (``SIGNOFF PASS dtu_slice: 29 passed``,
 ``SIGNOFF PASS dtu_top: 31 passed``).
 
+Run C28 repeats the CI sequence at ``7684db5``, the release commit with
+F8's records: 9 steps passed, 0 failed, in 12 min 33 s.
+
 Run C27 repeats the CI sequence at ``2b4ca34``, with the route stage's
 detour step and the records of P10 to P12: 9 steps passed, 0 failed, in
 14 min 59 s, beside F8.
