@@ -105,7 +105,7 @@ Slack in the four placements
 Flat timing reads both levels with their extracted parasitics, the slice's
 once for each copy, and gives the worst slack through each group of slice
 pins in each placement (``scripts/flat_timing.sh``, run F8, commit
-``aa78811``). Every figure across the slice boundaries is positive, so the
+``aa78811``; its repeat F9 wrote the same reports). Every figure across the slice boundaries is positive, so the
 one set of budgets holds in all four placements. The thinnest are the scan
 input of ``u_slice0`` in ``func`` at SS (+66.5 ps, ``scan_in[1]`` into a
 fragment port register) and, in hold at FF, the fragment inputs of

@@ -11,7 +11,9 @@ Release 1.0 is the design at ``aa78811``, signed off by run F8, a
 ``make signoff`` from a clean checkout: both levels give SIGNOFF PASS, and
 flat timing, total IR drop and scan shift pass. The views listed at the end
 come from F8's build, and the figures below are F8's unless they say
-otherwise.
+otherwise. Run F9 repeated ``make signoff`` and ``make handoff`` from a
+fresh clone at the release commit ``7684db5`` and wrote the same databases
+and views.
 
 Pins and edges
 --------------

@@ -938,6 +938,34 @@ counts the router's violations.
      - 0, 6 route
      - 48,004
      - `Signing run F8 <full_signoff_f8.rst>`_
+   * - F9
+     - ``7684db5``, the release commit
+     - slice
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS; every database the same as F8's
+     - +10.48
+     - 0
+     - +7.62 FF
+     - 0
+     - 0
+     - 4,439
+     - `Release repeat F9 <release_repeat_f9.rst>`_
+   * - F9
+     - ``7684db5``, the release commit
+     - top
+     - ``make signoff`` and ``make handoff`` from a fresh clone, SIGNOFF PASS; every project check passes; 172 min 59 s and 7 min 23 s; every database and view the same as F8's
+     - +35.85
+     - 0
+     - +8.01 shift FF
+     - 0
+     - 0, 6 route
+     - 48,004
+     - `Release repeat F9 <release_repeat_f9.rst>`_
+
+Run F9 is ``make signoff`` and then ``make handoff RUN_NAME=F9`` in a
+fresh clone of the release commit ``7684db5``. Every database, netlist and
+view equals F8's, the GDS and SPEF files apart from their date stamps, and
+``signoff run --release`` passed again on its build
+(``SIGNOFF PASS dtu_slice: 29 passed``, ``SIGNOFF PASS dtu_top: 31 passed``).
 
 Run H2 is ``make handoff RUN_NAME=F8`` on F8's build at ``aa78811``: every
 view written, the committed pin order equal to the layout's, flat timing

@@ -6,11 +6,11 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` after its ECO (run F8): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**Release 1.0, signed off.** Release 1.0 is the design at `aa78811`. Run F8, `make signoff` from a clean checkout at that commit with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF PASS dtu_top: 30 passed`, the outline goals included, and every project check passed: the four-state run, the floorplan checks of both levels, scan shift, total IR drop and flat timing ([runs/full_signoff_f8.rst](runs/full_signoff_f8.rst)). On F8's build `signoff run --release` passed on both levels with nothing open (`SIGNOFF PASS dtu_slice: 29 passed`, `SIGNOFF PASS dtu_top: 31 passed`), and `make handoff RUN_NAME=F8` wrote the views, found the committed pin order equal to the layout's, and passed flat timing ([runs/flat_timing_f8.rst](runs/flat_timing_f8.rst)). A second `make signoff` and `make handoff` from a fresh clone at the release commit, to compare with these figures, has not been run yet. F8 closed the misses of the clean runs before it. F3 missed on the clock slew at 22 `reg_clk` pins, which the tree stage's leaf-buffer move cleared. On F5's build the port skew of the 512 L2 data port registers missed (62.0 ps at SS against 50 ps in run P6c, 63.2 ps in P10), because global routing had taken one clock net 192.5 um round for pins 93.5 um apart; the route stage now routes such a net again alone, and F8 reads 30.0 ps ([runs/top_clock_detour.rst](runs/top_clock_detour.rst)). The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
+**Release 1.0, signed off.** Release 1.0 is the design at `aa78811`. Run F8, `make signoff` from a clean checkout at that commit with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF PASS dtu_top: 30 passed`, the outline goals included, and every project check passed: the four-state run, the floorplan checks of both levels, scan shift, total IR drop and flat timing ([runs/full_signoff_f8.rst](runs/full_signoff_f8.rst)). On F8's build `signoff run --release` passed on both levels with nothing open (`SIGNOFF PASS dtu_slice: 29 passed`, `SIGNOFF PASS dtu_top: 31 passed`), and `make handoff RUN_NAME=F8` wrote the views, found the committed pin order equal to the layout's, and passed flat timing ([runs/flat_timing_f8.rst](runs/flat_timing_f8.rst)). Run F9 then repeated `make signoff` and `make handoff` from a fresh clone at the release commit `7684db5`. Both levels signed off again and passed `signoff run --release` again, every figure in the table below read the same, and every database, netlist and view equals F8's byte for byte, the GDS and SPEF files apart from their date stamps ([runs/release_repeat_f9.rst](runs/release_repeat_f9.rst)). F8 closed the misses of the clean runs before it. F3 missed on the clock slew at 22 `reg_clk` pins, which the tree stage's leaf-buffer move cleared. On F5's build the port skew of the 512 L2 data port registers missed (62.0 ps at SS against 50 ps in run P6c, 63.2 ps in P10), because global routing had taken one clock net 192.5 um round for pins 93.5 um apart; the route stage now routes such a net again alone, and F8 reads 30.0 ps ([runs/top_clock_detour.rst](runs/top_clock_detour.rst)). The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
 
 ## Targets and results
 
-Every figure is from the signing run F8 (`make signoff` from a clean checkout at `aa78811`, [runs/full_signoff_f8.rst](runs/full_signoff_f8.rst)) unless the last column says otherwise. WNS in ps.
+Every figure is from the signing run F8 (`make signoff` from a clean checkout at `aa78811`, [runs/full_signoff_f8.rst](runs/full_signoff_f8.rst)) unless the last column says otherwise, and its repeat F9 read the same. WNS in ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,7 +52,6 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C28 is 
 - Mutant survivors: the victim pointer bits and the order of the bounds sweep (both free by the specification), a bit of the reduction key for negative depths (every negative depth reads as code 0), the slice's translation-done flag outside the wait state (no response can arrive there), and the count terms of the residency queue's full condition (the queue never holds more than two of its four entries). [runs/mutants.rst](runs/mutants.rst) lists them.
 - Both levels rely on the macros holding their read data between reads, as our models do (see the plan, Memories). Every figure that depends on the macros rests on their typical-only timing views and is an estimate.
 - The protocol model checks data across two slices only with one depth value, because the full model did not finish in five minutes (see the document "Protocol models").
-- The repeat of the release from a fresh clone at the release commit (`make signoff` and `make handoff`, about 3 h 10 min) has not been run, so the README's figures rest on F8 alone, and on P12, which produced the same top database byte for byte from a copy of F5's build.
 
 ## Tools
 
