@@ -973,6 +973,9 @@ passed, 7 min 55 s. On the same build ``signoff run --release`` passed on
 both levels with nothing open (``SIGNOFF PASS dtu_slice: 29 passed``,
 ``SIGNOFF PASS dtu_top: 31 passed``).
 
+Run C29 repeats the CI sequence at ``e3f69fc``, the release commit's flow and design with
+F9's records: 9 steps passed, 0 failed, in 13 min 55 s.
+
 Run C28 repeats the CI sequence at ``7684db5``, the release commit with
 F8's records: 9 steps passed, 0 failed, in 12 min 33 s.
 

@@ -39,7 +39,7 @@ Cells after the ECO (run F8), fill, decap and tap cells left out and the macros 
 
 Sign-off's power figure, 215.1 mW for the top with its four slices (each counted at the 38.3 mW of the slice's own run), uses the activity of the gate-level workload run (`test=workload`) in `func` at TT. That run has no cell delays, so glitch power is left out, and the SRAM macros' power is the figure given for the IR analysis, so the total is an estimate.
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C28 is the CI sequence run in a clean clone with an empty home folder at `7684db5`, the release commit: 9 of 9 steps passed in 12 min 33 s.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C29 is the CI sequence run in a clean clone with an empty home folder at `e3f69fc`, the release commit's flow and design with F9's records: 9 of 9 steps passed in 13 min 55 s.
 
 ## What is open
 
