@@ -7,13 +7,14 @@ JOBS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: help ci lock lint fourstate scan-shift model model-faults signoff signoff-slice handoff
+.PHONY: help ci lock lint fourstate scan-shift cell-count model model-faults signoff signoff-slice handoff
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
 	@echo "make lint        Verilator lint of both levels"
 	@echo "make fourstate   four-state reset run in Icarus"
 	@echo "make scan-shift  scan shift through every chain of the routed netlists"
+	@echo "make cell-count  placed cells of both levels by kind, the flat total against the goals"
 	@echo "make model       Murphi protocol and pipeline models (outside CI)"
 	@echo "make place-slice, make place-top   flow through placement"
 	@echo "make signoff     every level to GDS and the full sign-off (hours)"
@@ -42,6 +43,11 @@ fourstate:
 
 scan-shift:
 	bash scripts/scan_shift.sh
+
+# Placed cells of both levels' ECO databases (CELL_COUNT_SLICE, CELL_COUNT_TOP name others) by kind, into
+# build/reports/cell_count.txt; fails when 4 slices and the top are over the placed_cells goals.
+cell-count:
+	openroad -no_splash -exit -threads 2 scripts/cell_count.tcl
 
 model:
 	$(MAKE) -C murphi model

@@ -106,3 +106,119 @@ Two checks failed in run M1 on faults of their own, and were changed:
   no wire. They are now listed apart as "no load" and not counted. A driver
   with a load and no parasitics still fails the run, as the mismatched SPEF
   above showed with 66 drivers; that case was not run again after the change.
+
+Cell count by kind
+------------------
+
+``scripts/cell_count.tcl`` (``make cell-count``, and ``cell-count`` in the
+own checks of ``scripts/signoff.sh``) reads the ECO databases of both levels,
+or the ones that ``CELL_COUNT_SLICE`` and ``CELL_COUNT_TOP`` name, and counts
+the placed standard cells of each level by kind, with their area (master
+width x height). Fill, decap, tap cells, end caps and macros, the four slices
+at the top among them, are left out, as in sign-off's ``placed_cells``. The
+flat total of four slices and the top is held to 4 x the slice's
+``placed_cells`` max + the top's, read from the ``[[goal]]`` tables of
+``signoff/dtu_slice.limits.toml`` and ``signoff/dtu_top.limits.toml``
+(20,500 and 26,000, so 108,000). A missing or unreadable database, a missing
+goal or a level without cells fails. The tables go to
+``build/reports/cell_count.txt``.
+
+Kinds, the first match winning: clock tree (a buffer or inverter that drives
+a clock net, and ``clkbuf``, ``clkload``, ``delaybuf``, ``clkdelay``,
+``regclk``, ``gatedelay`` names), hold (``hold<N>``), ECO (``eco*``, the
+slice ECO's ``eco_hold_<N>``), port (``input<N>``, ``output<N>``),
+design-rule repair (``place``, ``load_slew``, ``wire``, ``max_cap``,
+``max_length``, ``fanout`` with a number), setup repair (``rebuffer``,
+``split``, ``clone`` with a number), logic (``_<N>_``, names with ``.`` or
+``$``, and the tie cells) and other. The tie cells of ``repair_tie_fanout``
+are named after their load with a number (``u_slice1_11252``,
+``u_xlat.g_way\[0\].u_ram.u_macro_11294``), so they are found by their
+master and counted as logic: none in the slice, 142 at the top (2 TIEHI, 140
+TIELO). The top ECO's own buffers (``regclk_delay_<N>``, ``gatedelay_*``)
+drive clock nets and count as clock tree; its repair passes name their
+buffers ``hold<N>``, ``place<N>`` and so on, so the top's ECO row is 0.
+
+Run F9 (release 1.0, its ECO databases), the "before" table of the area
+recovery. Cells and um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - slice cells
+     - slice um2
+     - top cells
+     - top um2
+   * - clock tree
+     - 527
+     - 122.9
+     - 503
+     - 117.3
+   * - hold
+     - 5,574
+     - 406.4
+     - 3,950
+     - 288.0
+   * - ECO
+     - 399
+     - 29.1
+     - 0
+     - 0.0
+   * - port
+     - 933
+     - 68.2
+     - 1,955
+     - 142.8
+   * - design-rule repair
+     - 537
+     - 69.8
+     - 4,531
+     - 491.4
+   * - setup repair
+     - 4
+     - 0.3
+     - 10
+     - 0.7
+   * - logic
+     - 15,919
+     - 2,591.7
+     - 18,015
+     - 2,815.7
+   * - other
+     - 0
+     - 0.0
+     - 0
+     - 0.0
+   * - total
+     - 23,893
+     - 3,288.5
+     - 28,964
+     - 3,855.9
+
+The totals are sign-off's ``placed_cells`` of F9, and the areas agree with
+its ``cell_area_um2`` (3,288.49 and 3,855.91 in ``runs/signoff.csv``). In
+the slice, design-rule repair is 458 ``place``,
+61 ``load_slew`` and 18 ``wire`` buffers; at the top 3,522 ``place``, 461
+``load_slew`` and 548 ``wire`` buffers, and two more ``wire`` buffers drive
+clock nets and count as clock tree. Nothing fell into other on either level,
+nor on F9's ``global_place``, ``repair``, ``cts_repair``, ``global_route``
+and ``eco_route`` databases.
+
+Bad input: F9's databases, which are over the new limit::
+
+   flat: 4 x 23893 + 28964 = 124536 cells, limit 4 x 20500 + 26000 = 108000
+   CELL COUNT FAIL: flat 124536 cells over the limit of 108000
+
+Bad input: F9's slice with the top's path pointing at a missing file
+(``CELL_COUNT_TOP=/tmp/cc/missing/eco.odb``); the slice's table is printed,
+then::
+
+   CELL COUNT FAIL: dtu_top: no database /tmp/cc/missing/eco.odb
+
+Both exited with status 1. A copy of the script in a test tree whose top
+limits had no ``placed_cells`` goal, with the slice's path on a file that is
+not a database, failed with
+``CELL COUNT FAIL: dtu_slice: /tmp/cc/junk.odb cannot be read (database file
+is not an OpenDB Database); dtu_top: no single placed_cells max in ...``.
+F9's ``repair`` databases (before the clock tree) passed with
+``CELL COUNT PASS: flat 93592 cells, limit 108000`` and status 0.

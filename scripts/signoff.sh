@@ -46,6 +46,7 @@ run floorplan-top env LEVEL=dtu_top BUILD_DIR=build/dtu_top CHECK_STAGE=eco SIGN
 run scan-shift make scan-shift
 run total-ir bash scripts/total_ir.sh
 run flat-timing bash scripts/flat_timing.sh
+run cell-count make cell-count
 
 echo "sign-off: ${failed[*]:-nothing failed}"
 [ ${#failed[@]} -eq 0 ]

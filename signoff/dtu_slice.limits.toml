@@ -29,3 +29,17 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 7323.0
+
+# Area recovery of release 1.1. Release 1.0 placed 23,893 cells with 3,288.5 um2 of standard cells, and the
+# slice's workload power was 38.27 mW.
+[[goal]]
+figure = "placed_cells"
+max = 20500
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3100.0
+
+[[goal]]
+figure = "power_mw"
+max = 38.3

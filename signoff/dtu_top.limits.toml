@@ -83,3 +83,17 @@ min = 32.0
 [[goal]]
 figure = "die_area_um2"
 max = 74148.0
+
+# Area recovery of release 1.1. Release 1.0 placed 28,964 cells of the top's own with 3,855.9 um2 of standard cells,
+# and the workload power of the top with its four slices was 215.13 mW.
+[[goal]]
+figure = "placed_cells"
+max = 26000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3650.0
+
+[[goal]]
+figure = "power_mw"
+max = 215.2

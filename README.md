@@ -72,6 +72,7 @@ This is what `.ci/run` calls. It runs, in order: `signoff lock`; `signoff run` w
 | `make lint` | Verilator lint of both levels |
 | `make fourstate` | four-state reset run in Icarus |
 | `make scan-shift` | shift through every scan chain of the routed netlists of both levels in Icarus |
+| `make cell-count` | placed cells of both ECO databases by kind, with their area, into `build/reports/cell_count.txt`; fails when four slices and the top are over the `placed_cells` goals |
 | `make model` | Murphi protocol and pipeline models (outside CI) |
 | `make synth-slice`, `make synth-top` | ORFS synthesis |
 | `make place-slice`, `make place-top` | floorplan to detailed placement, a database after each stage |
