@@ -56,12 +56,14 @@ foreach inst [$block getInsts] {
 set macro_nets [dict create]
 foreach entry $macro_pins {
   lassign $entry iterm port
-  dict lappend macro_nets [list [[$iterm getInst] getName] $port] $iterm
+  set role [expr {[[$iterm getMTerm] getName] eq "wclk" ? "write" : "read"}]
+  dict lappend macro_nets [list [[$iterm getInst] getName] $port $role] $iterm
 }
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set write_buffers [dict create]
 set index 0
 dict for {key iterms} $macro_nets {
-  lassign $key name port
+  lassign $key name port role
   set macro [[lindex $iterms 0] getInst]
   set pin [[lindex $iterms 0] getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -91,7 +93,41 @@ dict for {key iterms} $macro_nets {
   $buffer setPlacementStatus PLACED
   puts [format "clock: %s on [$buffer getName], fed from %s, %.1f um from the nearest leaf buffer" $name \
     [$best getName] [microns $distance]]
+  if {$role eq "write"} {
+    dict set write_buffers $buffer $name
+  }
   incr index
+}
+
+# WRITE CLOCKS
+# The register files hold their write inputs for 50 ps after wclk. Clocked with the leaf registers, each write-data
+# pin needed about three hold buffers (run F9). The write clock's buffer is therefore fed from further up the
+# ungated tree, one buffer at a time, until the write pins hold by 10 ps at FF or their setup slack at SS is down
+# to 150 ps. It sits beside the driver of the net that feeds it, so that the long wire to the macro does not load
+# and slow the register tree. The read clock stays with the leaves, where the read address from mem_wr_ready needs
+# it.
+set_propagated_clock [all_clocks]
+dict for {buffer name} $write_buffers {
+  set pins [get_pins $name/w*_in*]
+  while {1} {
+    estimate_parasitics -placement
+    set hold [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
+    set setup [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+    set feed [[$buffer findITerm A] getNet]
+    set driver [driver_of $feed]
+    if {$hold >= 10 || $setup < 150 || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+    set upper [driver_of $source]
+    if {$upper ne "NULL"} {
+      $buffer setLocation {*}[[$upper getInst] getLocation]
+    }
+  }
+  puts [format "clock: wclk of %s fed from %s, write pins at %.1f ps hold and %.1f ps setup" $name [$feed getName] \
+    $hold $setup]
 }
 
 set_propagated_clock [all_clocks]

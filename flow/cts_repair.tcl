@@ -1,7 +1,7 @@
 source flow/load.tcl
 # Port budgets now count from the mean arrival of the built tree, so the constraints are read with the tree.
 set ::clock_tree_built 1
-open_stage cts
+open_stage chains
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set_dont_use $::env(DONT_USE)
@@ -12,6 +12,8 @@ report_slacks
 
 # Hold buffers at the tile-cache pins land over the macros and move far in legalization, so the repair runs once
 # more on the legal placement.
+# Hold margins are derived in the plan (Sizes and margins, Hold margins).
+set hold_margin [expr {$level eq "dtu_slice" ? 9 : 15}]
 foreach round {1 2} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -skip_last_gasp -max_passes 200 -repair_tns 100
@@ -20,7 +22,7 @@ foreach round {1 2} {
   # A port input that feeds both an early clock gate and late registers gets its hold buffers on the shared net,
   # and legalization then took the gate's last 24 ps, so hold repair keeps 20 ps of setup slack.
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 40
+  repair_hold -hold_margin $hold_margin -setup_margin 20 -max_buffer_percent 40
   set_case_analysis 0 [get_ports scan_en]
 
   detailed_placement

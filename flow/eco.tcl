@@ -24,21 +24,21 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
-# Endpoints under the hold margin at FF by extraction, each net's failing loads behind one buffer of their own. An
-# endpoint within 30 ps of setup gets none, since a buffer there took drop_page[7] to -8 ps of setup in run E7.
-# The margin covers the 4 to 6 ps by which hold inside a block reads worse in flat timing than alone, and the 9 ps
-# that the full reroute below took from a buffered endpoint.
-set hold_margin 12
+# Endpoints under the hold margin at FF by extraction, each net's failing loads behind one HB1xp67 of their own,
+# the cell of most delay for its area. An endpoint within 36 ps of setup gets none, since a BUFx2 there took
+# drop_page[7] to -8 ps of setup in run E7, and HB1xp67 is 5 ps slower at SS. The margin covers the worst loss that
+# the full reroute below gave an endpoint in run F9 (see the plan, Hold margins).
+set hold_margin 8
 set hold_loads [dict create]
 # Endpoint names are taken first, because a slack query frees the path ends that find_timing_paths returned.
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 400 \
+foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 5000 \
     -endpoint_path_count 1] {
   lappend hold_pins [get_full_name [get_property $path endpoint]]
 }
 foreach name $hold_pins {
   set pin [get_pins $name]
-  if {[get_property $pin slack_max] < 30} {
+  if {[get_property $pin slack_max] < 36} {
     puts "no hold buffer on $name: setup slack [get_property $pin slack_max]"
     continue
   }
@@ -48,7 +48,7 @@ foreach name $hold_pins {
 set index 0
 dict for {net pins} $hold_loads {
   puts "hold buffer on $net: $pins"
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pins] -buffer_name eco_hold_$index \
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pins] -buffer_name eco_hold_$index \
     -net_name eco_hold_net_$index
   incr index
 }

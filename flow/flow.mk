@@ -11,7 +11,13 @@ export FLOW_THREADS := 8
 export FLOW_CORNERS := SS
 export STAGE_TIMEOUT ?= 7200
 
-# Yosys maps flops to DFFHQNx*, which the scan stage swaps for SDFH. DFFHQx4 has no scan twin.
+# Cells barred from synthesis and repair:
+# - *x1p* and *xp*, the fractional drives, as in the platform. Their weak outputs are slow at SS on this floorplan's
+#   wires: an HB4xp67 on frag_valid took 144 ps there. Hold repair frees the HB*xp67 delay cells alone
+#   (repair_hold in flow/load.tcl).
+# - SDF*, because Yosys must map flops to DFFHQNx*, which the scan stage swaps for the SDFH of the same drive and Vt.
+# - ICG*, because the RTL instances its own clock gates, which repair must not swap or add.
+# - DFFHQx4, which has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 export DONT_USE
 
@@ -118,7 +124,8 @@ $(eval $(call stage,dtu_top,repair,$(TOP_BUILD)/stitch.odb,repair.tcl))
 $(eval $(call stage,dtu_top,placed,$(TOP_BUILD)/repair.odb,detail_place.tcl))
 
 $(eval $(call stage,dtu_slice,cts,$(SLICE_BUILD)/placed.odb,cts.tcl,$(BOTH_CORNERS)))
-$(eval $(call stage,dtu_slice,cts_repair,$(SLICE_BUILD)/cts.odb,cts_repair.tcl,$(BOTH_CORNERS)))
+$(eval $(call stage,dtu_slice,chains,$(SLICE_BUILD)/cts.odb,chains.tcl,$(BOTH_CORNERS)))
+$(eval $(call stage,dtu_slice,cts_repair,$(SLICE_BUILD)/chains.odb,cts_repair.tcl,$(BOTH_CORNERS)))
 $(eval $(call stage,dtu_slice,global_route,$(SLICE_BUILD)/cts_repair.odb,global_route.tcl,$(BOTH_CORNERS)))
 $(eval $(call stage,dtu_slice,route,$(SLICE_BUILD)/global_route.odb,route.tcl,$(BOTH_CORNERS)))
 $(eval $(call stage,dtu_slice,fill,$(SLICE_BUILD)/route.odb,fill.tcl,$(BOTH_CORNERS)))
@@ -127,7 +134,8 @@ $(eval $(call stage,dtu_slice,final,$(SLICE_BUILD)/fill.odb,final.tcl,$(BOTH_COR
 # The top's tree is balanced to the insertion delay in the routed slice's views, which it reads from here on.
 TOP_CLOCKED := $(BOTH_CORNERS) SLICE_DIR=$(SLICE_BUILD)/routed
 $(eval $(call stage,dtu_top,cts,$(TOP_BUILD)/placed.odb,top_cts.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS) $(SLICE_LATENCY) flow/cts.tcl flow/top_clock.tcl))
-$(eval $(call stage,dtu_top,cts_repair,$(TOP_BUILD)/cts.odb,cts_repair.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
+$(eval $(call stage,dtu_top,chains,$(TOP_BUILD)/cts.odb,chains.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
+$(eval $(call stage,dtu_top,cts_repair,$(TOP_BUILD)/chains.odb,cts_repair.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
 $(eval $(call stage,dtu_top,global_route,$(TOP_BUILD)/cts_repair.odb,global_route.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))
 $(eval $(call stage,dtu_top,route,$(TOP_BUILD)/global_route.odb,top_route.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS) flow/route.tcl))
 $(eval $(call stage,dtu_top,fill,$(TOP_BUILD)/route.odb,fill.tcl,$(TOP_CLOCKED),$(ROUTED_VIEWS)))

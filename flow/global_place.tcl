@@ -20,6 +20,26 @@ if {$level eq "dtu_slice"} {
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Timing-driven placement keeps the buffers of its last virtual repair. At the top, 600 of them sat right behind
+# the fragment port buffers in the port rows, where the repair stage on the final placement put back 40 (run F9's
+# placement), so they go.
+if {$level eq "dtu_top"} {
+  set behind_ports {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^place\d+$} [$inst getName]]} {
+      continue
+    }
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver ne "NULL" && [regexp {^input\d+$} [[$driver getInst] getName]]} {
+      lappend behind_ports [$inst getName]
+    }
+  }
+  puts "placement: [llength $behind_ports] buffers behind input port buffers removed"
+  if {[llength $behind_ports]} {
+    remove_buffers {*}$behind_ports
+  }
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

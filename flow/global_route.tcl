@@ -24,7 +24,7 @@ repair_timing -setup -skip_last_gasp -max_passes 100 -repair_tns 100
 # hold buffer then took a minute of incremental rerouting (run T15), so its ECO repairs hold on the extracted layout.
 if {$::env(LEVEL) eq "dtu_slice"} {
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 20
+  repair_hold -hold_margin 6 -setup_margin 10 -max_buffer_percent 20
   set_case_analysis 0 [get_ports scan_en]
 }
 legalize_with_port_cells

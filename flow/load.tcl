@@ -125,8 +125,99 @@ proc clock_source {net {ungated 0}} {
   return ""
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# HOLD REPAIR
+# The kit's delay cells HB1xp67 to HB4xp67 give up to twice the delay per area of BUFx2 at FF. DONT_USE bars them
+# with every other fractional-drive cell, so they are freed for hold repair alone. Their weak output makes them much
+# slower at SS than the repair reckons: an HB4xp67 on frag_valid took 144 ps and left the port clock gate's enable
+# 140 ps short. Any delay cell that the repair put within its setup margin is therefore swapped for BUFx2, and hold
+# is repaired again with buffers alone.
+proc repair_hold {args} {
+  set filter "ref_name =~ HB*xp67_ASAP7_75t_*"
+  set before [dict create]
+  foreach cell [get_cells -quiet -filter $filter] {
+    dict set before [get_full_name $cell] 1
+  }
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+
+  set index [lsearch $args -setup_margin]
+  set setup_margin [expr {$index < 0 ? 0 : [lindex $args $index+1]}]
+  set swapped 0
+  foreach cell [get_cells -quiet -filter $filter] {
+    if {[dict exists $before [get_full_name $cell]]} {
+      continue
+    }
+    if {[get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max] < $setup_margin} {
+      replace_cell $cell BUFx2_ASAP7_75t_R
+      incr swapped
+    }
+  }
+  puts "hold: $swapped delay cells within $setup_margin ps of setup swapped for BUFx2"
+  if {$swapped} {
+    repair_timing -hold {*}$args
+  }
+}
+
+# SCAN CHAINS
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc stage1 {inst} {
+  return [regexp {\.stage1(\\?\[\d+\\?\])?\$} [$inst getName]]
+}
+
+# Manhattan length from register to register along a chain, in um
+proc chain_wire {chain} {
+  set length 0.0
+  set from [center [lindex $chain 0]]
+  foreach inst [lrange $chain 1 end] {
+    set to [center $inst]
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set from $to
+  }
+  return $length
+}
+
+# One line a chain (number clock length cell wire first last registers), into scan_chains.txt, which the scan shift
+# run compares with the netlist.
+proc write_chain_report {report} {
+  set stream [open $::build/scan_chains.txt w]
+  puts $stream [format "%-6s %-8s %7s %-9s %11s  %s" chain clock length "end cell" "wire (um)" "first and last register"]
+  foreach line $report {
+    lassign $line number clock length cell wire first last
+    puts $stream [format "%-6s %-8s %7d %-9s %11.0f  %s .. %s" $number $clock $length $cell $wire $first $last]
+  }
+  foreach line $report {
+    lassign $line number clock length cell wire first last chain
+    puts $stream "\nchain $number: scan_in\[$number\]"
+    foreach inst $chain {
+      puts $stream "  [$inst getName]"
+    }
+    puts $stream "  $cell to scan_out\[$number\]"
+  }
+  close $stream
+  puts [exec head -n [expr {[llength $report] + 1}] $::build/scan_chains.txt]
 }
 
 # REPORTS

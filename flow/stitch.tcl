@@ -12,11 +12,6 @@ if {$level eq "dtu_slice"} {
   set chains {16 core_clk 17 core_clk 18 reg_clk}
 }
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 # REGISTERS BY DOMAIN
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -101,10 +96,6 @@ proc by_gate {chain} {
   return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
 }
 
-proc stage1 {inst} {
-  return [regexp {\.stage1(\\?\[\d+\\?\])?\$} [$inst getName]]
-}
-
 set order [dict create]
 foreach clock [lsort -unique [dict values $chains]] {
   set numbers [dict keys [dict filter $chains value $clock]]
@@ -180,15 +171,8 @@ dict for {number chain} $order {
   lassign [center [lindex $chain end]] x y
   $cell setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
 
-  set length 0.0
-  set from [center [lindex $chain 0]]
-  foreach inst [lrange $chain 1 end] {
-    set to [center $inst]
-    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    set from $to
-  }
   lappend report [list $number [dict get $chains $number] [llength $chain] [expr {$inverted ? "INVx2" : "BUFx2"}] \
-    $length [[lindex $chain 0] getName] [[lindex $chain end] getName] $chain]
+    [chain_wire $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName] $chain]
 }
 
 # The tie cell that held the scan outputs low goes once nothing else reads it, with any buffer in between.
@@ -228,22 +212,6 @@ if {$stitched != $registers} {
   error "$stitched of $registers registers stitched"
 }
 
-# REPORT
-set stream [open $build/scan_chains.txt w]
-puts $stream [format "%-6s %-8s %7s %-9s %11s  %s" chain clock length "end cell" "wire (um)" "first and last register"]
-foreach line $report {
-  lassign $line number clock length cell wire first last
-  puts $stream [format "%-6s %-8s %7d %-9s %11.0f  %s .. %s" $number $clock $length $cell $wire $first $last]
-}
-foreach line $report {
-  lassign $line number clock length cell wire first last chain
-  puts $stream "\nchain $number: scan_in\[$number\]"
-  foreach inst $chain {
-    puts $stream "  [$inst getName]"
-  }
-  puts $stream "  $cell to scan_out\[$number\]"
-}
-close $stream
-puts [exec head -n [expr {[llength $report] + 1}] $build/scan_chains.txt]
+write_chain_report $report
 
 save_stage stitch

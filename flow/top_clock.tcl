@@ -24,19 +24,6 @@ proc update_arrivals {} {
   worst_slack -max
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-
 proc loads_of {net} {
   set loads {}
   foreach iterm [$net getITerms] {

@@ -238,7 +238,7 @@ with_long_wire_rc {
 set setup_margin 30
 
 # HOLD
-repair_func_hold 10 $setup_margin 10
+repair_func_hold 3 $setup_margin 10
 
 # SETUP
 # The whole top is routed again after the ECO, so setup repair may also buffer.
@@ -273,7 +273,7 @@ report_to $reports/eco_func_estimate.txt {
   report_slacks
 }
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -max_passes 50
-repair_func_hold 10 $setup_margin 10
+repair_func_hold 3 $setup_margin 10
 set new_cells [changed_cells]
 puts "top ECO, second pass: [llength $new_cells] new or resized cells"
 legalize_only $new_cells

@@ -41,10 +41,10 @@ with_long_wire_rc {
   repair_design -slew_margin 5 -cap_margin 5
 }
 if {$mode eq "func"} {
-  repair_func_hold 5 30 1
+  repair_func_hold 6 30 1
 } else {
   with_flat_port_reference shift_clk {
-    repair_timing -hold -hold_margin 5 -setup_margin 30 -max_buffer_percent 1
+    repair_hold -hold_margin 6 -setup_margin 30 -max_buffer_percent 1
   }
 }
 set new_cells {}

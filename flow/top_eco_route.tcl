@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 report_to $reports/eco_shift_before.txt {
   report_slacks
 }
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_hold -hold_margin 3 -max_buffer_percent 5
 
 # DESIGN RULES
 # Without this pass the hold buffers and the reroute left 111 pins over the slew limit, up to 864 ps (run T10).

@@ -154,7 +154,7 @@ proc repair_func_hold {hold_margin setup_margin buffer_percent} {
   set_timing_derate -early -cell_delay 0.85 [get_cells u_slice*]
   unset_case_analysis [get_ports scan_en]
   with_flat_port_reference core_clk {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent
+    repair_hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent
   }
   set_case_analysis 0 [get_ports scan_en]
   set_timing_derate -early -cell_delay 0.95 [get_cells u_slice*]
