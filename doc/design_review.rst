@@ -11,12 +11,17 @@ The plan and Interface were corrected for every finding.
 Cases R1 to R6 were found later by reading the plan. Nothing was run to find
 them, and their fixes are in the plan and in Interface.
 
-A case is closed when every run in its row passes. At commit ``3f349f9`` the
-twelve bench runs pass in signoff's bench check, the Murphi models pass (see
-Protocol models), and the four-state run passes. Gate-level runs, the early
-IR run and the IR check have not been run, so L1 and B1 stay open on those
-items. The fixes of R1 to R6 change the architecture and have not yet had a
-review of their own.
+A case is closed when every run in its row passes. The Murphi models passed
+at commit ``3f349f9`` (see Protocol models). Release 1.0 was signed off by
+run F8 and again by its repeat F9, in which the twelve bench runs passed
+sign-off's bench check, sign-off's gate-level runs from every start state
+passed on the ECO netlists of both levels (24 of 24 at each), sign-off's IR
+check passed at both levels (top 1.54% and 1.85%, slice 0.37% and 0.33%),
+and the four-state run passed. No early IR run was made. The
+``signoff run --early`` that CI runs on both placed databases judges
+constraints and taps only, so B1 rests on the IR checks of the full
+sign-off. The fixes of R1 to R6 changed the architecture and had a review of
+their own, in the last section.
 
 .. list-table::
    :header-rows: 1

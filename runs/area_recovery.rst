@@ -1,0 +1,196 @@
+Area recovery
+=============
+
+Release 1.0 (run F9) placed 23,893 cells in the slice and 28,964 at the
+top, 124,536 in the flat design, against 17,093 and 19,962 from synthesis.
+The counts by kind come from ``scripts/cell_count.tcl`` and stand in
+`Own checks on bad inputs <own_checks.rst>`_. The slice's growth was mostly
+hold buffers (5,574 from the flow stages and 399 from the ECO, all BUFx2),
+the top's hold buffers (3,950) and repair buffers (4,531). These runs found
+the causes on copies of F9's databases and on scratch builds, each judged at
+the clock-tree repair or global routing against F9 at the same stage. Every
+run used the flow's scripts of the working tree at the time, 8 threads for
+the slice and 4 or 6 for the top.
+
+Scan chains
+-----------
+
+On F9's tree (``cts.odb``, placement parasitics, FF, ``scan_en`` free), the
+QN-to-SI hops between registers of one leaf net held with 14.8 ps at worst
+(10th percentile 16.4 ps, the 8 ps uncertainty included). Hops between two
+leaf nets saw their skew, down to -41.7 ps, with a median of 7.3 ps. Of the
+slice's 3,957 register-to-register hops, 3,168 crossed leaf nets, because
+the chains were ordered by place before the tree existed.
+
+``flow/chains.tcl`` now orders each chain by leaf net after the tree, with
+its first and last register kept. Its log on the slice::
+
+   chain 0: 990 registers on 133 leaf nets, 133 hops between them (787 before), wire 3530 um (2085 before)
+   chain 1: 990 registers on 172 leaf nets, 173 hops between them (806 before), wire 4376 um (2186 before)
+   chain 2: 990 registers on 145 leaf nets, 146 hops between them (871 before), wire 4495 um (2211 before)
+   chain 3: 991 registers on 125 leaf nets, 124 hops between them (704 before), wire 3191 um (2078 before)
+
+and on the top (run A6)::
+
+   chain 16: 2088 registers on 187 leaf nets, 187 hops between them (943 before), wire 7306 um (6368 before)
+   chain 17: 2089 registers on 170 leaf nets, 170 hops between them (1279 before), wire 6425 um (4865 before)
+   chain 18: 88 registers on 8 leaf nets, 8 hops between them (28 before), wire 552 um (402 before)
+   chains: 24 unloaded buffers removed
+
+The first version also moved the chain ends. Chain 2 then began on
+``u_miss.fill_ppn[2]``, behind the fill clock gate, whose SI from
+``scan_in[2]`` missed hold by 102.8 ps before repair (run A3). The ends now
+stay.
+
+Delay cells
+-----------
+
+``DONT_USE`` bars every fractional-drive cell, the kit's delay cells
+HB1xp67 to HB4xp67 among them, so F9 repaired hold with BUFx2 alone. Run A1
+repaired F9's tree again with the delay cells freed for hold repair: 3,173
+HB4xp67 and 3 BUFx2 instead of 5,469 BUFx2, and a design area of 4,326 um2
+against 4,401 um2. With the chains ordered by leaf as well (A2), 2,980
+endpoints under the margin fell to 1,254 and the hold cells to 1,734.
+
+In A3 the second repair pass put HB4xp67 ``hold3112`` on ``frag_valid``,
+which feeds the port clock gate and late registers::
+
+     2    4.2   89.7  144.0 1083.1 v hold3112/Y (HB4xp67_ASAP7_75t_R)
+                            -140.6   slack (VIOLATED)
+
+The repair had reckoned the cell far faster at SS. ``repair_hold`` in
+``flow/load.tcl`` now swaps every delay cell that it put within the setup
+margin for BUFx2 and repairs hold again with buffers alone. In A4 that
+swapped 4 and then 1 cell, and the path ended at -17.3 ps after the tree
+and met after the ECO.
+
+Write clocks
+------------
+
+The worst hold path of F9's slice after the tree ran into a tile-cache
+write-data pin::
+
+   131.4 ^ u_miss.store_wr_data[151]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   187.1 v u_store.gen_bank[2].u_sram.u_macro/wdata_in[23] (fakeregfile_128x64)
+   202.2 ^ clkbuf_macro_2_core_clk/Y (BUFx12_ASAP7_75t_L)
+   206.0 ^ u_store.gen_bank[2].u_sram.u_macro/wclk (fakeregfile_128x64)
+    50.0 264.0   library hold time
+   -76.9   slack (VIOLATED)
+
+The macro's buffer hung on the input net of the ungated leaf buffers, behind
+the tree's six delay buffers, and clocked the macro 75 ps after the
+registers that launch its write data, against a hold time of 50 ps. The
+write clock pin now has a buffer of its own, fed one buffer further up the
+ungated tree at a time until the write pins hold by 10 ps at FF. The read
+clock stays, since the read address from ``mem_wr_ready`` needs it. In A3
+the write buffers sat at the macros and their wires loaded the delay chain,
+which moved the ungated registers 25 ps later at SS (``u_tags.slot_valid[4]``
+351.4 ps against 326.3 ps in F9) and took the tile clock gate's enable from
+-9.3 to -34.4 ps after the tree. Placed beside the driver of their feed, the
+buffers cost 4.8 ps there (331.2 ps)::
+
+   clock: wclk of u_store.gen_bank\[0\].u_sram.u_macro fed from delaynet_11_core_clk, write pins at 16.5 ps hold and 237.1 ps setup
+   clock: wclk of u_store.gen_bank\[2\].u_sram.u_macro fed from delaynet_10_core_clk, write pins at 10.9 ps hold and 215.3 ps setup
+
+Hold margins
+------------
+
+The margins are derived in the plan (Sizes and margins, Hold repair) from
+two measurements on F9's databases, D1 (the loss from each repairing stage
+to the extracted layout, and flat timing against the slice alone) and D2
+(the top with the slices' views against flat timing). D2 found that the
+slices' FF view has one clock-to-output arc an output, close to the latest
+path, so flat timing reads the top's registers fed from ``zr_min``,
+``zr_max`` and ``zr_valid`` up to 60.98 ps lower, and 33.55 ps lower even
+with the ECO's early derate of 0.85 on the slices. The derate stays, and
+flat timing remains the check of those paths (+27.08 ps in F9).
+
+The top's repair buffers
+------------------------
+
+Of the top's 4,543 design-rule and setup repair buffers in F9, about 3,300
+are repeaters on nets whose pins lie more than 100 um apart (887 on
+``mem_rd_data``, a 256-bit bus from the east column into all four slices)
+and 460 are the ``scan_en`` tree. The SDC forces no splitting: it sets no
+fanout limit, and its transition limit equals the library's. With every
+repair buffer taken off F9's placement, the flow's repair put back 4,806.
+Timing-driven placement keeps the buffers of its last virtual repair
+(``-keep_resize_below_overflow`` defaults to 1 in this build). Set to 0
+(run A5), the repair stage inserted 3,809 buffers and placement ended at
++4.20 ps against +64.48 ps, so the default stays. 600 of the kept buffers
+sat right behind the fragment input port buffers in the port rows, where
+the repair on the final placement put back 40 at +63.07 ps. The top's
+global placement stage now removes them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, start
+     - change
+     - stage
+     - cells (F9 at the stage)
+     - hold cells (F9)
+     - setup / hold WNS (ps)
+   * - A1
+     - slice, F9's tree
+     - delay cells for hold
+     - tree repair
+     - --
+     - 3,176 (5,471)
+     - --
+   * - A2
+     - slice, F9's tree
+     - A1 and chains by leaf
+     - tree repair
+     - --
+     - 1,734 (5,471)
+     - --
+   * - A3
+     - slice, synthesis
+     - A2, write clocks at the macros, margins 10 and 10
+     - tree repair
+     - --
+     - 955 (5,471)
+     - -140.57 / +7.59
+   * - A4
+     - slice, synthesis
+     - A3, swap guard, fixed chain ends, margins 9 and 6
+     - global routing
+     - 18,870 (23,494)
+     - 944 (5,574)
+     - -10.33 / -1.99
+   * - A4
+     - slice
+     - ECO margin 8 with HB1xp67
+     - ECO
+     - 18,915 (23,893)
+     - 944 and 45 ECO (5,574 and 399)
+     - +21.48 / +5.37
+   * - A5
+     - top, F9's grid
+     - placement keeps no repair buffers
+     - detailed placement
+     - 25,909 (24,040)
+     - --
+     - +4.20 / --
+   * - A6
+     - top, F9's placement
+     - tree, chains and delay cells, margin 10
+     - global routing
+     - 25,816 (27,065)
+     - 1,134 (2,415)
+     - -32.46 / -15.15 (-51.07 / -23.73)
+
+A4's slice after its ECO reads, by kind (F9 in brackets): clock tree 531
+(527), hold 944 (5,574), ECO 45 (399), port 933 (933), design-rule repair
+536 (537), setup repair 7 (4), logic 15,919 (15,919), 2,952.9 um2 against
+3,288.5 um2. The router left no violation. A4 ran the write clock buffers
+at the macros, as A3 did, so its setup path into the tile clock gate read
+-6.88 ps on the extracted layout before the ECO's sizing.
+
+Not checked here: the top's ECO on these changes, and every sign-off check,
+which the full run that follows covers.
