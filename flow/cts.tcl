@@ -94,40 +94,37 @@ dict for {key iterms} $macro_nets {
   puts [format "clock: %s on [$buffer getName], fed from %s, %.1f um from the nearest leaf buffer" $name \
     [$best getName] [microns $distance]]
   if {$role eq "write"} {
-    dict set write_buffers $buffer $name
+    dict set write_buffers $buffer [list $name $port]
   }
   incr index
 }
 
 # WRITE CLOCKS
 # The register files hold their write inputs for 50 ps after wclk. Clocked with the leaf registers, each write-data
-# pin needed about three hold buffers (run F9). The write clock's buffer is therefore fed from further up the
-# ungated tree, one buffer at a time, until the write pins hold by 10 ps at FF or their setup slack at SS is down
-# to 150 ps. It sits beside the driver of the net that feeds it, so that the long wire to the macro does not load
-# and slow the register tree. The read clock stays with the leaves, where the read address from mem_wr_ready needs
-# it.
+# pin needed about three hold buffers (run F9). The write clock's buffer is therefore fed from the clock port's net
+# ahead of the tree, beside the tree's first buffer. Fed from within the ungated tree, the buffers loaded its delay
+# chain and moved the ungated port registers 5 ps later at SS, over the limit of port skew (run F10). The read
+# clock stays with the leaves, where the read address from mem_wr_ready needs it.
 set_propagated_clock [all_clocks]
-dict for {buffer name} $write_buffers {
-  set pins [get_pins $name/w*_in*]
-  while {1} {
-    estimate_parasitics -placement
-    set hold [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
-    set setup [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
-    set feed [[$buffer findITerm A] getNet]
-    set driver [driver_of $feed]
-    if {$hold >= 10 || $setup < 150 || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      break
-    }
-    set source [[[$driver getInst] findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $source
-    set upper [driver_of $source]
-    if {$upper ne "NULL"} {
-      $buffer setLocation {*}[[$upper getInst] getLocation]
+dict for {buffer entry} $write_buffers {
+  lassign $entry name port
+  set root [[$block findBTerm $port] getNet]
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      set first [$iterm getInst]
     }
   }
-  puts [format "clock: wclk of %s fed from %s, write pins at %.1f ps hold and %.1f ps setup" $name [$feed getName] \
-    $hold $setup]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $root
+  $buffer setLocation {*}[$first getLocation]
+}
+estimate_parasitics -placement
+dict for {buffer entry} $write_buffers {
+  lassign $entry name port
+  set pins [get_pins $name/w*_in*]
+  puts [format "clock: wclk of %s from %s, write pins at %.1f ps hold and %.1f ps setup" $name $port \
+    [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]] \
+    [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]]
 }
 
 set_propagated_clock [all_clocks]
