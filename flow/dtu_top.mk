@@ -10,8 +10,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/dtu_top.func.sdc
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+# The top maps through ABC's area script. Without ABC it placed 850 more cells and 59 um2 more after the tree, and
+# read 12 ps less setup slack there (runs A7 and A8).
+export SYNTH_ARGS =
+export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_MEMORY_MAX_BITS = 65536

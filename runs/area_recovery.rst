@@ -80,17 +80,34 @@ write-data pin::
 The macro's buffer hung on the input net of the ungated leaf buffers, behind
 the tree's six delay buffers, and clocked the macro 75 ps after the
 registers that launch its write data, against a hold time of 50 ps. The
-write clock pin now has a buffer of its own, fed one buffer further up the
-ungated tree at a time until the write pins hold by 10 ps at FF. The read
-clock stays, since the read address from ``mem_wr_ready`` needs it. In A3
-the write buffers sat at the macros and their wires loaded the delay chain,
+write clock pin now has a buffer of its own, and the read clock stays,
+since the read address from ``mem_wr_ready`` needs it.
+
+The first version fed the write buffer one delay buffer further up the
+ungated tree at a time until the write pins held by 10 ps at FF. In A3 the
+write buffers sat at the macros and their wires loaded the delay chain,
 which moved the ungated registers 25 ps later at SS (``u_tags.slot_valid[4]``
 351.4 ps against 326.3 ps in F9) and took the tile clock gate's enable from
--9.3 to -34.4 ps after the tree. Placed beside the driver of their feed, the
-buffers cost 4.8 ps there (331.2 ps)::
+-9.3 to -34.4 ps after the tree. Beside the driver of their feed, they still
+cost 4.8 ps there (331.2 ps), and the slice's sign-off in run F10 failed on
+it::
 
-   clock: wclk of u_store.gen_bank\[0\].u_sram.u_macro fed from delaynet_11_core_clk, write pins at 16.5 ps hold and 237.1 ps setup
-   clock: wclk of u_store.gen_bank\[2\].u_sram.u_macro fed from delaynet_10_core_clk, write pins at 10.9 ps hold and 215.3 ps setup
+   FAIL  clocks       9 of 10 items passed, 463 s
+         fail port_skew/func/SS/core_clk: 0.052826 ns (at most 0.05), u_tags.slot_unmapped[10]$_SDFFE_PN0P_/CLK at 0.3104, mean 0.2575; 17 of 968 port registers over
+
+F9 had read 47.5 ps. The write buffers are now fed from the clock port's
+net, ahead of the tree and common to every register, beside the tree's
+first buffer. On F9's placement the latest register clock then stands
+40.2 ps over the mean at SS, against 42.9 ps in F9 and 47.6 ps in F10, and
+the write pins hold by 64.0 to 77.9 ps at FF with 122 to 165 ps of setup at
+SS before repair::
+
+   clock: wclk of u_store.gen_bank\[0\].u_sram.u_macro from core_clk, write pins at 77.9 ps hold and 125.4 ps setup
+   clock: wclk of u_store.gen_bank\[2\].u_sram.u_macro from core_clk, write pins at 65.0 ps hold and 122.1 ps setup
+
+The extra load on the port's net moves every register about 24 ps later at
+SS (mean 310.2 ps against 286.2 ps), which the top's tree takes up, since it
+balances to the slice's measured latency.
 
 Hold margins
 ------------
