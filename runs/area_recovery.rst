@@ -201,6 +201,41 @@ Runs
      - 25,816 (27,065)
      - 1,134 (2,415)
      - -32.46 / -15.15 (-51.07 / -23.73)
+   * - A7
+     - top, F9's grid
+     - every change above, margin 15, port-row buffers removed
+     - tree repair
+     - 25,270 (26,957)
+     - 1,246 (2,415)
+     - +15.34 / +13.99
+   * - A7
+     - top
+     - 
+     - global routing
+     - 25,438 (27,065)
+     - 1,246 (2,415)
+     - -12.53 / -5.97 (-51.07 / -23.73)
+   * - A7
+     - top
+     - 
+     - ECO, first session
+     - 26,545 (28,819)
+     - 1,854 (3,808)
+     - --
+   * - A8
+     - top, synthesis
+     - A7 with the top mapped by ABC's area script
+     - tree repair
+     - 24,420 (26,957)
+     - 1,143 (2,415)
+     - +27.33 / +13.96
+   * - A8
+     - top
+     - 
+     - global routing
+     - --
+     - --
+     - -55.09 / +3.02 (-51.07 / -23.73)
 
 A4's slice after its ECO reads, by kind (F9 in brackets): clock tree 531
 (527), hold 944 (5,574), ECO 45 (399), port 933 (933), design-rule repair
@@ -209,5 +244,17 @@ A4's slice after its ECO reads, by kind (F9 in brackets): clock tree 531
 at the macros, as A3 did, so its setup path into the tile clock gate read
 -6.88 ps on the extracted layout before the ECO's sizing.
 
-Not checked here: the top's ECO on these changes, and every sign-off check,
-which the full run that follows covers.
+A7's first ECO session added 608 hold cells and 500 repair buffers, mostly
+repeaters on wires that read slower once extracted, which left the top at
+26,545 cells and 3,710.3 um2, over its goals of 26,000 and 3,650 um2 before
+its last sessions. Its logic from synthesis (18,015 cells, 2,815.7 um2) was
+the largest share left. Mapped by ABC's area script (A8), synthesis gives
+18,552 cells against 19,962, of which 1,433 buffers against 2,100, which
+timing-driven placement replaces anyway, and after the tree repair the top
+held 850 fewer cells, 59 um2 less area and 12 ps more setup slack than A7.
+Its worst path at global routing, into ``u_xlat.rsp_valid[0]``, is of the
+kind that F9 also had there (-51.07 ps) and that the ECO won back. A7 was
+stopped during the ECO's reroute session.
+
+Not checked here: the top's ECO on A8, and every sign-off check, which the
+full run that follows covers.

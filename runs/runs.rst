@@ -961,6 +961,60 @@ counts the router's violations.
      - 48,004
      - `Release repeat F9 <release_repeat_f9.rst>`_
 
+   * - A4
+     - before ``57bf6a9``
+     - slice
+     - scratch build through the ECO: chains by leaf, delay cells, margins 9, 6 and 8 ps; 18,915 cells
+     - +21.48
+     - 0
+     - +5.37 FF
+     - 0
+     - 0
+     - 2,952.9
+     - `Area recovery <area_recovery.rst>`_
+   * - A7
+     - before ``4db388e``
+     - top
+     - scratch build on F9's slice views through the ECO's first session; 26,545 cells
+     - -12.53 (global routing)
+     - -40.90
+     - -5.97 (global routing)
+     - 0
+     - --
+     - 3,710.3
+     - `Area recovery <area_recovery.rst>`_
+   * - A8
+     - ``4db388e``
+     - top
+     - A7 with the top mapped by ABC's area script, global routing; 24,420 cells after the tree repair
+     - -55.09
+     - -60.17
+     - +3.02
+     - 0
+     - --
+     - 3,484.8 (tree repair)
+     - `Area recovery <area_recovery.rst>`_
+   * - F10
+     - ``57bf6a9``
+     - slice
+     - ``make signoff`` from a fresh clone, SIGNOFF FAIL on port skew (52.8 ps); stopped in the top's routing
+     - +19.28
+     - 0
+     - +6.19 FF
+     - 0
+     - 0
+     - 2,949.1
+     - `Area recovery <area_recovery.rst>`_
+
+Run F10 is ``make signoff`` in a fresh clone of ``57bf6a9``. The slice
+signed off on everything but port skew, 52.8 ps against 50 ps, because the
+write clock buffers loaded the ungated tree's delay chain. The run was
+stopped in the top's routing, and the write clocks now come from the clock
+port's net (see the area recovery record).
+
+Run C30 repeats the CI sequence at ``57bf6a9``: 9 steps passed, 0 failed,
+in 16 min 52 s, beside F10.
+
 Run F9 is ``make signoff`` and then ``make handoff RUN_NAME=F9`` in a
 fresh clone of the release commit ``7684db5``. Every database, netlist and
 view equals F8's, the GDS and SPEF files apart from their date stamps, and
