@@ -1071,7 +1071,7 @@ wires and the extraction alone.
      - extracted layout after the full reroute
      - 2.67
      - 7.50
-     - 8
+     - 9
    * - top, after the tree
      - extracted layout, where the ECO repairs
      - 14.68
@@ -1088,7 +1088,10 @@ wires and the extraction alone.
      - 5.27
      - 6
 
-The slice's ECO is its last repair, so its margin covers the worst loss. The
+The slice's ECO is its last repair, so its margin covers the worst loss,
+and a picosecond more, because the loss of an endpoint that the ECO buffers
+cannot be read before the reroute; in run A9 such a port register came out
+at +0.13 ps with a margin of 8 ps. The
 top's last sessions lose 5.27 ps on the 249 registers fed from
 ``l2_rd_rsp_data``, all alike, because the port delays take their clock
 reference afresh when the constraints are read; the wires alone lose at

@@ -27,8 +27,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Endpoints under the hold margin at FF by extraction, each net's failing loads behind one HB1xp67 of their own,
 # the cell of most delay for its area. An endpoint within 36 ps of setup gets none, since a BUFx2 there took
 # drop_page[7] to -8 ps of setup in run E7, and HB1xp67 is 5 ps slower at SS. The margin covers the worst loss that
-# the full reroute below gave an endpoint in run F9 (see the plan, Hold margins).
-set hold_margin 8
+# the full reroute below gave an unbuffered endpoint in run F9, 7.5 ps (see the plan, Hold repair), and a picosecond
+# more, since a buffered port register came out at +0.13 ps in run A9.
+set hold_margin 9
 set hold_loads [dict create]
 # Endpoint names are taken first, because a slack query frees the path ends that find_timing_paths returned.
 set hold_pins {}
@@ -53,33 +54,11 @@ dict for {net pins} $hold_loads {
   incr index
 }
 
-# SETUP REPAIR
-# Sizing only, so every net keeps its extracted parasitics. The margin covers the 8 ps that the full reroute took
-# from an endpoint at +5 ps.
+# BUFFER TREES
+# Masters before any resizing, so that every resized cell is legalized and routed again.
 set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set setup_margin 15
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -max_passes 50
-
-# Repair can leave a gate of drive 1 on a near-critical path, as it left the AO21x1 ahead of the fill clock gate's
-# enable, which the full reroute then took from +5 to -6 ps. Each such gate within 30 ps gets the drive-2 cell of
-# its family.
-foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 30 -group_path_count 20 \
-    -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[regexp {^(SDF|DFF|ICG)} $master]} continue
-    if {[regsub {x1_(ASAP7_75t_[A-Z]+)$} $master {x2_\1} stronger] && [llength [get_lib_cells -quiet */$stronger]]} {
-      puts "setup resize [get_full_name $cell] $master to $stronger"
-      replace_cell $cell $stronger
-    }
-  }
 }
 
 # A gate on a near-critical path that hangs on the leaf net of a large buffer tree moves to the tree's first net,
@@ -132,6 +111,38 @@ foreach root [dict keys $moved] {
     replace_cell $driver $stronger
   }
 }
+
+# SETUP REPAIR
+# Sizing only, after the moves, so that a buffer tree is not sized to hide a path that the reroute then takes back
+# (in run F11 the mem_rd_valid tree went from BUFx5 and BUFx12f to BUFx16f and BUFx24, no gate moved, and the fill
+# clock gate's enable went from +1.9 to -29.1 ps). Every net keeps its extracted parasitics. The margin covers the
+# 8 ps that the full reroute took from an endpoint at +5 ps.
+set setup_margin 15
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -max_passes 50
+
+# Repair can leave a gate of drive 1 on a near-critical path, as it left the AO21x1 ahead of the fill clock gate's
+# enable, which the full reroute then took from +5 to -6 ps. Each such gate within 30 ps gets the drive-2 cell of
+# its family.
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 30 -group_path_count 20 \
+    -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF|ICG)} $master]} continue
+    if {[regsub {x1_(ASAP7_75t_[A-Z]+)$} $master {x2_\1} stronger] && [llength [get_lib_cells -quiet */$stronger]]} {
+      puts "setup resize [get_full_name $cell] $master to $stronger"
+      replace_cell $cell $stronger
+    }
+  }
+}
+
+# DESIGN RULES
+# A slew that extraction takes over the limit is buffered here. In run F11, 11 loads of a 64-load net read 322 ps
+# at FF after routing, where global routing had read them under the limit.
+repair_design -slew_margin 5 -cap_margin 5
 
 # New and resized cells, and the nets on their pins
 set new_cells {}

@@ -256,5 +256,28 @@ Its worst path at global routing, into ``u_xlat.rsp_valid[0]``, is of the
 kind that F9 also had there (-51.07 ps) and that the ECO won back. A7 was
 stopped during the ECO's reroute session.
 
+The slice's ECO
+---------------
+
+Run F11's slice (``make signoff`` from a fresh clone) failed sign-off on two
+items::
+
+   fail setup/func/SS: -0.02914 ns (at least 0), mem_rd_valid to u_miss.u_fill_gate.u_icg/ENA; 1 of 8527 endpoints miss, by 0.02914 ns in all
+   fail slew/func/FF: 11 pins over; worst _18758_/C 0.3271 ns (at most 0.32), _18601_/A 0.3271 ns (at most 0.32)
+
+The fill clock gate's enable read +1.9 ps on the extracted layout before
+the ECO. The ECO's setup repair then sized the ``mem_rd_valid`` buffer tree
+up (``place2067`` BUFx5 to BUFx16f, ``place2065`` BUFx12f to BUFx24), which
+lifted the path out of the 30 ps window of the step that moves a gate to the
+root of its buffer tree, and the reroute took it to -29.1 ps. The 11 slews
+belong to a 64-load net of ``place1912``, which already read 322 ps after
+routing, and the ECO repaired no slew. The ECO now moves gates before it
+sizes and repairs slew with a margin of 5%. Run A9 took F11's routed slice
+through that ECO and through sign-off's slack, electrical and clock checks,
+which passed: setup +9.08 ps, hold +0.13 ps at FF, port skew 45.0 ps,
+clock-pin slew 27.4 ps. The thinnest hold ends were port registers that the
+ECO had buffered, ``u_miss.cmd_ready`` from ``frag_valid`` at +0.13 ps and
+``u_frag_in.port_packet[126]`` at +1.9 ps, so the ECO's margin is now 9 ps.
+
 Not checked here: the top's ECO on A8, and every sign-off check, which the
 full run that follows covers.
