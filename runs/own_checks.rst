@@ -129,7 +129,8 @@ a clock net, and ``clkbuf``, ``clkload``, ``delaybuf``, ``clkdelay``,
 slice ECO's ``eco_hold_<N>``), port (``input<N>``, ``output<N>``),
 design-rule repair (``place``, ``load_slew``, ``wire``, ``max_cap``,
 ``max_length``, ``fanout`` with a number), setup repair (``rebuffer``,
-``split``, ``clone`` with a number), logic (``_<N>_``, names with ``.`` or
+``split``, ``clone``, with or without a number, since run F11's top ECO named
+one buffer plain ``split``), logic (``_<N>_``, names with ``.`` or
 ``$``, and the tie cells) and other. The tie cells of ``repair_tie_fanout``
 are named after their load with a number (``u_slice1_11252``,
 ``u_xlat.g_way\[0\].u_ram.u_macro_11294``), so they are found by their

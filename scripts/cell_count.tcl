@@ -30,7 +30,7 @@ proc kind {inst master} {
     ECO {^eco}
     port {^(input|output)\d+$}
     "design-rule repair" {^(place|load_slew|wire|max_cap|max_length|fanout)\d+$}
-    "setup repair" {^(rebuffer|split|clone)\d+$}
+    "setup repair" {^(rebuffer|split|clone)\d*$}
   } {
     if {[regexp $pattern $name]} {
       return $kind
