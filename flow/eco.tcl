@@ -24,12 +24,16 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
-# Endpoints under the hold margin at FF by extraction, each net's failing loads behind one HB1xp67 of their own,
-# the cell of most delay for its area. An endpoint within 36 ps of setup gets none, since a BUFx2 there took
-# drop_page[7] to -8 ps of setup in run E7, and HB1xp67 is 5 ps slower at SS. The margin covers the worst loss that
-# the full reroute below gave an unbuffered endpoint in run F9, 7.5 ps (see the plan, Hold repair), and a picosecond
-# more, since a buffered port register came out at +0.13 ps in run A9.
+# Endpoints under the hold margin at FF by extraction, each net's failing loads behind one delay cell of their own.
+# The cell is the smallest HB*xp67 whose delay in place covers the net's worst miss and whose delay at SS the
+# net's setup slack can carry. HB1xp67 gave 12.6 ps at FF in place in run F12, and one of them left
+# u_miss.cmd_ready, at -8.8 ps, at -0.5 ps after the reroute; the larger cells are scaled from it by their Liberty
+# delays. An endpoint within 36 ps of setup gets none, since a BUFx2 there took drop_page[7] to -8 ps of setup in
+# run E7, and HB1xp67 is 5 ps slower at SS. The margin covers the worst loss that the full reroute below gave an
+# unbuffered endpoint in run F9, 7.5 ps (see the plan, Hold repair), and a picosecond more.
 set hold_margin 9
+# cell, delay at FF in place and least setup slack, in ps
+set delay_cells {HB1xp67 12 36 HB2xp67 18 57 HB3xp67 24 76 HB4xp67 31 97}
 set hold_loads [dict create]
 # Endpoint names are taken first, because a slack query frees the path ends that find_timing_paths returned.
 set hold_pins {}
@@ -48,8 +52,20 @@ foreach name $hold_pins {
 }
 set index 0
 dict for {net pins} $hold_loads {
-  puts "hold buffer on $net: $pins"
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pins] -buffer_name eco_hold_$index \
+  set need [expr {$hold_margin - [tcl::mathfunc::min {*}[lmap name $pins {get_property [get_pins $name] slack_min}]]}]
+  set setup [tcl::mathfunc::min {*}[lmap name $pins {get_property [get_pins $name] slack_max}]]
+  set cell HB1xp67
+  foreach {candidate delay least_setup} $delay_cells {
+    if {$setup < $least_setup} {
+      break
+    }
+    set cell $candidate
+    if {$delay >= $need} {
+      break
+    }
+  }
+  puts [format "hold buffer %s on %s, %.1f ps short, setup slack %.1f ps: %s" $cell $net $need $setup $pins]
+  insert_buffer -buffer_cell ${cell}_ASAP7_75t_R -load_pins [get_pins $pins] -buffer_name eco_hold_$index \
     -net_name eco_hold_net_$index
   incr index
 }

@@ -279,5 +279,16 @@ clock-pin slew 27.4 ps. The thinnest hold ends were port registers that the
 ECO had buffered, ``u_miss.cmd_ready`` from ``frag_valid`` at +0.13 ps and
 ``u_frag_in.port_packet[126]`` at +1.9 ps, so the ECO's margin is now 9 ps.
 
+Run F12, ``make signoff`` from a fresh clone at ``0172d6d`` with that ECO,
+wrote the same slice database as F11 up to the ECO, byte for byte. Its ECO
+reported hold at -0.53 ps: ``u_miss.cmd_ready`` read -8.76 ps before the
+ECO, and the one HB1xp67 that the ECO gives a net added 12.6 ps in place.
+F12 was stopped during the slice's sign-off. The ECO now picks, for each
+net, the smallest delay cell that covers the net's worst miss and that its
+setup slack can carry. Run A10 took F12's routed slice through it, which
+gave ``u_miss.cmd_ready`` an HB2xp67 (17.8 ps short, 85.5 ps of setup), and
+sign-off's slack, electrical and clock checks passed: setup +6.62 ps, hold
++1.83 ps at FF.
+
 Not checked here: the top's ECO on A8, and every sign-off check, which the
 full run that follows covers.
