@@ -259,8 +259,13 @@ stopped during the ECO's reroute session.
 The slice's ECO
 ---------------
 
-Run F11's slice (``make signoff`` from a fresh clone) failed sign-off on two
-items::
+Run F11 (``make signoff`` from a fresh clone) met every area and power goal
+at both levels: 18,904 cells and 2,950.4 um2 in the slice, 25,276 cells and
+3,622.1 um2 at the top, 100,892 in the flat design. Its top after the ECO:
+
+.. image:: pictures/dtu_top_eco_f11.png
+
+F11's slice failed sign-off on two items::
 
    fail setup/func/SS: -0.02914 ns (at least 0), mem_rd_valid to u_miss.u_fill_gate.u_icg/ENA; 1 of 8527 endpoints miss, by 0.02914 ns in all
    fail slew/func/FF: 11 pins over; worst _18758_/C 0.3271 ns (at most 0.32), _18601_/A 0.3271 ns (at most 0.32)

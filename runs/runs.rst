@@ -1006,11 +1006,80 @@ counts the router's violations.
      - 2,949.1
      - `Area recovery <area_recovery.rst>`_
 
+   * - A9
+     - before ``d58861e``
+     - slice
+     - F11's routed slice through the ECO that moves gates first and repairs slew; sign-off's slack, electrical and clock checks pass
+     - +9.08
+     - 0
+     - +0.13 FF
+     - --
+     - --
+     - --
+     - `Area recovery <area_recovery.rst>`_
+   * - F11
+     - ``bb9f054``, then ``4db388e`` before the top's synthesis
+     - slice
+     - ``make signoff`` from a fresh clone, SIGNOFF FAIL on setup (-29.14 ps) and slew at FF (327 ps); 18,904 cells, every goal met
+     - -29.14
+     - -29.14
+     - +1.25 FF
+     - 0
+     - 0
+     - 2,950.4
+     - `Area recovery <area_recovery.rst>`_
+   * - F11
+     - ``bb9f054``, then ``4db388e``
+     - top
+     - every check passes but ``levels`` (the slice's verdict); every project check passes; 25,276 cells, every goal met; 182 min
+     - +26.84
+     - 0
+     - +6.30 FF
+     - 0
+     - 0, 0 route
+     - 3,622.1
+     - `Area recovery <area_recovery.rst>`_
+   * - F12
+     - ``0172d6d``
+     - slice
+     - ``make signoff`` from a fresh clone, stopped in the slice's sign-off; its ECO read hold at -0.53 ps
+     - +6.63 (ECO report)
+     - 0
+     - -0.53 FF (ECO report)
+     - 0
+     - --
+     - --
+     - `Area recovery <area_recovery.rst>`_
+   * - A10
+     - ``d58861e``
+     - slice
+     - F12's routed slice through the ECO that sizes hold cells to the miss; sign-off's slack, electrical and clock checks pass
+     - +6.62
+     - 0
+     - +1.83 FF
+     - --
+     - --
+     - --
+     - `Area recovery <area_recovery.rst>`_
+
 Run F10 is ``make signoff`` in a fresh clone of ``57bf6a9``. The slice
 signed off on everything but port skew, 52.8 ps against 50 ps, because the
 write clock buffers loaded the ungated tree's delay chain. The run was
 stopped in the top's routing, and the write clocks now come from the clock
 port's net (see the area recovery record).
+
+Run F11 is ``make signoff`` in a fresh clone started at ``bb9f054``.
+Before the top's synthesis began, the clone moved to ``4db388e``, which
+changed only ``flow/dtu_top.mk`` and a record, so every slice stage ran on
+the same inputs as at ``4db388e``. The slice failed setup and slew after its
+ECO, and the top passed every check but ``levels``. Every project check
+passed, the flat total at 100,892 cells. Run F12 at ``0172d6d`` wrote the
+same slice database as F11 up to the ECO and was stopped in the slice's
+sign-off. Run F13 at ``d58861e`` was started after A10 and had not finished
+when this table was written.
+
+Run C31 repeats the CI sequence at ``d58861e``: 9 steps passed, 0 failed,
+in 20 min 22 s, beside F11 and F13.
 
 Run C30 repeats the CI sequence at ``57bf6a9``: 9 steps passed, 0 failed,
 in 16 min 52 s, beside F10.
