@@ -1078,6 +1078,9 @@ same slice database as F11 up to the ECO and was stopped in the slice's
 sign-off. Run F13 at ``d58861e`` was started after A10 and had not finished
 when this table was written.
 
+Run C32 repeats the CI sequence at ``2fe89d5``, with F11's records: 9 steps
+passed, 0 failed, in 19 min 24 s, beside F13.
+
 Run C31 repeats the CI sequence at ``d58861e``: 9 steps passed, 0 failed,
 in 20 min 22 s, beside F11 and F13.
 
