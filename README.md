@@ -8,7 +8,7 @@ The picture is the routed `dtu_top` after its ECO (run F8): the four slices in t
 
 **Release 1.0, signed off.** Release 1.0 is the design at `aa78811`. Run F8, `make signoff` from a clean checkout at that commit with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF PASS dtu_top: 30 passed`, the outline goals included, and every project check passed: the four-state run, the floorplan checks of both levels, scan shift, total IR drop and flat timing ([runs/full_signoff_f8.rst](runs/full_signoff_f8.rst)). On F8's build `signoff run --release` passed on both levels with nothing open (`SIGNOFF PASS dtu_slice: 29 passed`, `SIGNOFF PASS dtu_top: 31 passed`), and `make handoff RUN_NAME=F8` wrote the views, found the committed pin order equal to the layout's, and passed flat timing ([runs/flat_timing_f8.rst](runs/flat_timing_f8.rst)). Run F9 then repeated `make signoff` and `make handoff` from a fresh clone at the release commit `7684db5`. Both levels signed off again and passed `signoff run --release` again, every figure in the table below read the same, and every database, netlist and view equals F8's byte for byte, the GDS and SPEF files apart from their date stamps ([runs/release_repeat_f9.rst](runs/release_repeat_f9.rst)). F8 closed the misses of the clean runs before it. F3 missed on the clock slew at 22 `reg_clk` pins, which the tree stage's leaf-buffer move cleared. On F5's build the port skew of the 512 L2 data port registers missed (62.0 ps at SS against 50 ps in run P6c, 63.2 ps in P10), because global routing had taken one clock net 192.5 um round for pins 93.5 um apart; the route stage now routes such a net again alone, and F8 reads 30.0 ps ([runs/top_clock_detour.rst](runs/top_clock_detour.rst)). The RTL was frozen at `1bdf347`; the bounds merge and the L2 write-data select changed after freeze, with the reports that called for them (see the plan, RTL freeze).
 
-**Release 1.1, not signed off yet.** Release 1.1 recovers area under the goals that the limits now hold: at most 20,500 placed cells and 3,100 um2 of cells in the slice and 26,000 and 3,650 um2 at the top, so at most 108,000 cells in the flat design (4 x 20,500 + 26,000), against the 102,000 that the requirements estimate. The flow now orders the scan chains by the built clock tree, repairs hold with the kit's delay cells at margins measured on release 1.0's databases, clocks the tile-cache write ports ahead of the tree, drops 600 placement buffers behind the top's fragment ports and maps the top through ABC's area script ([runs/area_recovery.rst](runs/area_recovery.rst), and the plan's Hold repair). Run F11, `make signoff` from a fresh clone with an empty build folder, placed 18,904 cells in the slice and 25,276 at the top, 100,892 in the flat design, and met every area and power goal. It did not sign off. The slice failed setup (-29.14 ps into the fill clock gate's enable) and slew at FF (11 pins at 327 ps on one net), both left by its ECO, and the top passed everything but `levels`, which reads the slice's verdict. Every project check passed. The slice's ECO has been changed since, and runs A9 and A10 passed sign-off's slack, electrical and clock checks on the same routed slice. Both items stand in `signoff/pending` until a full run passes them. F11 was started at `bb9f054`, and before the top's synthesis its clone moved to `4db388e`, which changed only the top's synthesis settings and a record, so every slice stage ran on the same inputs as at `4db388e`. Run F13, `make signoff` from a fresh clone at `d58861e`, had not finished when this was written. Release 1.0 remains the signed-off release and builds from `7684db5`.
+**Release 1.1, not signed off yet.** Release 1.1 recovers area under the goals that the limits now hold: at most 20,500 placed cells and 3,100 um2 of cells in the slice and 26,000 and 3,650 um2 at the top, so at most 108,000 cells in the flat design (4 x 20,500 + 26,000), against the 102,000 that the requirements estimate. The flow now orders the scan chains by the built clock tree, repairs hold with the kit's delay cells at margins measured on release 1.0's databases, clocks the tile-cache write ports ahead of the tree, drops 600 placement buffers behind the top's fragment ports and maps the top through ABC's area script ([runs/area_recovery.rst](runs/area_recovery.rst), and the plan's Hold repair). Run F11, `make signoff` from a fresh clone with an empty build folder, placed 18,904 cells in the slice and 25,276 at the top, 100,892 in the flat design, and met every area and power goal. It did not sign off. The slice failed setup (-29.14 ps into the fill clock gate's enable) and slew at FF (11 pins at 327 ps on one net), both left by its ECO, and the top passed everything but `levels`, which reads the slice's verdict. Every project check passed. The slice's ECO has been changed since, and runs A9 and A10 passed sign-off's slack, electrical and clock checks on the same routed slice. Run F14, `make signoff` from a fresh clone at `b5ef619`, passed both in the slice's sign-off, which then failed on the two pending rows themselves, since sign-off fails a pending row that nothing fails under. F14 was stopped there and both rows were taken out of `signoff/pending`. F11 was started at `bb9f054`, and before the top's synthesis its clone moved to `4db388e`, which changed only the top's synthesis settings and a record, so every slice stage ran on the same inputs as at `4db388e`. Run F13, `make signoff` from a fresh clone at `d58861e`, had not finished when this was written. Release 1.0 remains the signed-off release and builds from `7684db5`.
 
 | figure | 1.0 (F9) | 1.1 so far (F11) |
 |---|---|---|
@@ -68,7 +68,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C29 is 
 
 ## What is open
 
-- Release 1.1 is not signed off. F11's slice missed setup and slew after its ECO (`signoff/pending`). The revised ECO passed those checks on the same routed slice (A9, A10), but no full run has passed yet. Release 1.1's hand-off, `signoff run --release` and the slack tables of `doc/budgets.rst`, which still come from release 1.0 (F9), wait for a run that signs off.
+- Release 1.1 is not signed off. F11's slice missed setup and slew after its ECO. The revised ECO passed those checks on the same routed slice (A9, A10) and in F14's slice, but no full run has signed off yet. Release 1.1's hand-off, `signoff run --release` and the slack tables of `doc/budgets.rst`, which still come from release 1.0 (F9), wait for a run that signs off.
 - The slice's ECO still inserts one delay cell a net, chosen from Liberty delays scaled by the one that was measured in place (HB1xp67, 12.6 ps at FF). The thinnest hold after its reroute was a buffered port register (+0.13 ps in A9, +1.83 ps in A10).
 - The slices' FF view has one clock-to-output arc an output, near the latest path, so the top reads hold from `zr_min`, `zr_max` and `zr_valid` into `u_bounds` up to 60.98 ps better than flat timing does (33.55 ps with the top ECO's early derate of 0.85 on the slices, run D2 in the area recovery record). Flat timing is the check of those paths. In F11 the thinnest hold across a slice boundary in flat timing was +20.85 ps (`u_slice0`, fragment inputs, shift at FF).
 - After placement, `scan_out[16]` and `scan_out[17]` at the top read slews of 566 to 825 ps on the placement estimate, in F9 and in the area recovery's placements. Sign-off's slew check passes on the routed top, and the cause was not followed up.
