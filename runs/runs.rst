@@ -1061,6 +1061,28 @@ counts the router's violations.
      - --
      - --
      - `Area recovery <area_recovery.rst>`_
+   * - F13
+     - ``d58861e``
+     - slice
+     - ``make signoff`` from a fresh clone, ended by the stop of the session during the slice's sign-off; its ECO read setup +6.62 ps, hold +2.22 ps
+     - +6.62 (ECO report)
+     - 0
+     - +2.22 FF (ECO report)
+     - 0
+     - --
+     - --
+     - `Area recovery <area_recovery.rst>`_
+   * - F14
+     - ``b5ef619``
+     - slice
+     - ``make signoff`` from a fresh clone; the slice's sign-off passed slack and electrical and failed both on their stale pending rows; stopped there
+     - +6.6
+     - 0
+     - +2.8 FF
+     - 0
+     - --
+     - --
+     - `Area recovery <area_recovery.rst>`_
 
 Run F10 is ``make signoff`` in a fresh clone of ``57bf6a9``. The slice
 signed off on everything but port skew, 52.8 ps against 50 ps, because the
@@ -1075,8 +1097,13 @@ the same inputs as at ``4db388e``. The slice failed setup and slew after its
 ECO, and the top passed every check but ``levels``. Every project check
 passed, the flat total at 100,892 cells. Run F12 at ``0172d6d`` wrote the
 same slice database as F11 up to the ECO and was stopped in the slice's
-sign-off. Run F13 at ``d58861e`` was started after A10 and had not finished
-when this table was written.
+sign-off. Run F13 at ``d58861e`` was started after A10 and ended with the
+session that ran it, during the slice's sign-off. Run F14 at ``b5ef619``,
+whose flow equals ``d58861e``'s, reached the same point. Its slice passed
+``slack`` (setup +6.6 ps, hold +2.8 ps at FF) and ``electrical``, and both
+items then failed on their pending rows, because sign-off fails a pending row
+that nothing fails under. The rows were taken out at ``b2ec306`` and F14 was
+stopped in the top's clock tree.
 
 Run C32 repeats the CI sequence at ``2fe89d5``, with F11's records: 9 steps
 passed, 0 failed, in 19 min 24 s, beside F13.
