@@ -2,7 +2,8 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/eco_steps.tcl
 set ::clock_tree_built 1
-# The top's last hold repair comes between its reroute and this stage.
+# The top's last hold repair, and the slice's reroute of nets against supply shapes, come between the reroute
+# and this stage.
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "eco_route"}]
 open_stage $input
 

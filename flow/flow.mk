@@ -209,16 +209,21 @@ global-route-top: $(TOP_BUILD)/global_route.odb
 
 # ECO
 # Hold and setup repair on the extracted final database. Only the new and resized cells move, and the whole block
-# is then routed again in detail. Vt swaps on the routed slice then take the last setup misses, with no new routing.
+# is then routed again in detail. Signal nets that the router's check finds against a supply shape are routed again,
+# and Vt swaps on the routed slice then take the last setup misses, with no new routing.
 # Four threads, whatever FLOW_THREADS says.
 ECO_THREADS := 4
 $(SLICE_BUILD)/eco_route.odb: $(SLICE_BUILD)/final.odb FORCE
 	@$(STAGE) $@ $(SLICE_BUILD)/logs/eco.log flow/eco.tcl $< $(SLICE_BUILD)/final.spef $(FLOW_TCL) $(SDC_dtu_slice) -- \
 	  env $(ENV_dtu_slice) $(BOTH_CORNERS) FLOW_THREADS=$(ECO_THREADS) \
 	    openroad -no_splash -exit -threads $(ECO_THREADS) flow/eco.tcl
-$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco_route.odb FORCE
-	@$(STAGE) $@ $(SLICE_BUILD)/logs/eco_vt.log flow/eco_vt.tcl flow/eco_steps.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
+$(SLICE_BUILD)/eco_drc.odb: $(SLICE_BUILD)/eco_route.odb FORCE
+	@$(STAGE) $@ $(SLICE_BUILD)/logs/eco_drc.log flow/eco_drc.tcl flow/eco_steps.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
 	  env $(ENV_dtu_slice) $(BOTH_CORNERS) FLOW_THREADS=$(ECO_THREADS) \
+	    openroad -no_splash -exit -threads $(ECO_THREADS) flow/eco_drc.tcl
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco_drc.odb FORCE
+	@$(STAGE) $@ $(SLICE_BUILD)/logs/eco_vt.log flow/eco_vt.tcl flow/eco_steps.tcl $< $(FLOW_TCL) $(SDC_dtu_slice) -- \
+	  env $(ENV_dtu_slice) $(BOTH_CORNERS) FLOW_THREADS=$(ECO_THREADS) ECO_INPUT=eco_drc \
 	    openroad -no_splash -exit -threads $(ECO_THREADS) flow/eco_vt.tcl
 
 $(SLICE_BUILD)/eco.gds: $(SLICE_BUILD)/eco.odb FORCE

@@ -1083,6 +1083,17 @@ counts the router's violations.
      - --
      - --
      - `Area recovery <area_recovery.rst>`_
+   * - F15
+     - ``b2ec306``
+     - slice
+     - ``make signoff`` from a fresh clone, ended with the machine during the slice's sign-off; its slice ECO database equals F14's
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Area recovery <area_recovery.rst>`_
 
 Run F10 is ``make signoff`` in a fresh clone of ``57bf6a9``. The slice
 signed off on everything but port skew, 52.8 ps against 50 ps, because the
@@ -1104,6 +1115,10 @@ whose flow equals ``d58861e``'s, reached the same point. Its slice passed
 items then failed on their pending rows, because sign-off fails a pending row
 that nothing fails under. The rows were taken out at ``b2ec306`` and F14 was
 stopped in the top's clock tree.
+Run F15, ``make signoff`` from a fresh clone of ``b2ec306``, wrote a slice
+ECO database equal to F14's (same MD5 sum) and ended during the slice's
+sign-off when its machine was replaced. Its build folder went with the
+machine.
 
 Run C32 repeats the CI sequence at ``2fe89d5``, with F11's records: 9 steps
 passed, 0 failed, in 19 min 24 s, beside F13.
