@@ -297,3 +297,35 @@ sign-off's slack, electrical and clock checks passed: setup +6.62 ps, hold
 
 Not checked here: the top's ECO on A8, and every sign-off check, which the
 full run that follows covers.
+
+Signal wires against supply shapes
+----------------------------------
+
+Run F16, ``make signoff`` from a fresh clone at ``a1f4017`` (the flow of
+``b2ec306``), wrote the same slice ECO database as F14 and F15 (same MD5
+sum). Its slice passed every sign-off item but ``routing``
+(``SIGNOFF FAIL dtu_slice (not signed off): 27 passed; failed: routing``),
+with setup +6.62 ps, hold +1.83 ps at FF, 18,929 cells and 2,951.7 um2::
+
+   FAIL  routing      5 of 7 items passed, 410 s
+        fail rules/Lef58EolKeepOut/M4: 1 in .../routing/violations.txt: VDD and frag_tile[20] at 47.308 71.031 um
+        fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: VDD and frag_tile[20] at 47.308 71.031 um
+
+The ECO's reroute had ended at ``Number of violations = 0``. Sign-off reads
+the layout back and runs the router's check over the whole block, which on
+the ECO database gives 124 markers. The one between a signal and a supply
+net is a patch of ``frag_tile[20]`` on M4 (``RECT ( -78 -12 -53 12 )`` at
+the via to M3), which the router adds after its last iteration, 18 nm below
+the M4 landing of the VDD via at the top end of an M5 stripe. The others lie
+between signal nets and are of the kinds that sign-off passed in F11.
+
+A new stage after the ECO's reroute, ``flow/eco_drc.tcl``, runs the same
+router check, takes the wire off each signal net that a marker names next to
+a supply net, and routes the block again in detail, which keeps every other
+wire. On F16's routed slice it found ``frag_tile[20]`` alone, routed it on
+M3, M4 and M5 away from the via, and the second check found no marker
+against a supply shape (122 markers, 124 before). Only that net's wire
+changed in the DEF. The Vt-swap stage after it gave the same nine swaps,
+setup +6.62 ps and hold +2.22 ps as before. The stage takes 8 minutes on
+four threads. The top has no such stage, since its routing check passed in
+F11.
