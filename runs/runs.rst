@@ -1094,6 +1094,28 @@ counts the router's violations.
      - --
      - --
      - `Area recovery <area_recovery.rst>`_
+   * - F16
+     - ``a1f4017``
+     - slice
+     - ``make signoff`` from a fresh clone; the slice failed sign-off's routing check alone (a router patch of ``frag_tile[20]`` 18 nm from a VDD via on M4); 18,929 cells, 2,951.7 um2
+     - +6.62
+     - 0
+     - +1.83 FF
+     - 0
+     - 2 (sign-off)
+     - 2,951.7
+     - `Area recovery <area_recovery.rst>`_
+   * - F16
+     - ``a1f4017``
+     - top
+     - sign-off passed every item but ``levels``, which reads the slice's verdict; every project check passed, flat total 101,027 cells; ``make signoff`` took 2 h 41 min
+     - +23.19
+     - 0
+     - +6.56 FF
+     - 0
+     - 0
+     - 3,630.2
+     - `Area recovery <area_recovery.rst>`_
 
 Run F10 is ``make signoff`` in a fresh clone of ``57bf6a9``. The slice
 signed off on everything but port skew, 52.8 ps against 50 ps, because the
