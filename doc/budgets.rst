@@ -85,10 +85,10 @@ two levels. With 500 ps outside and the 30 ps of uncertainty the slice keeps
 One hub input is not registered in the slice. ``mem_wr_ready`` enables the
 load of the next write-back beat, so within the cycle it reaches the read
 address of the tile-cache macro. It has the same 500 ps budget, and the top
-drives it from a register of its write-back join. Flat timing of run F8
-reads its worst setup slack as +276.6 ps (``u_slice0``), +259.4 ps
-(``u_slice1``), +413.5 ps (``u_slice2``) and +330.2 ps (``u_slice3``) in
-``func`` at SS, and its worst hold slack as +51.2 ps (``u_slice2``) at FF, so
+drives it from a register of its write-back join. Flat timing of run F17
+reads its worst setup slack as +275.4 ps (``u_slice0``), +241.9 ps
+(``u_slice1``), +388.0 ps (``u_slice2``) and +286.1 ps (``u_slice3``) in
+``func`` at SS, and its worst hold slack as +50.3 ps (``u_slice2``) at FF, so
 no register is added.
 
 In ``shift`` every slice port has 4,500 ps outside, the top's 4,000 ps and
@@ -104,21 +104,23 @@ Slack in the four placements
 
 Flat timing reads both levels with their extracted parasitics, the slice's
 once for each copy, and gives the worst slack through each group of slice
-pins in each placement (``scripts/flat_timing.sh``, run F8, commit
-``aa78811``; its repeat F9 wrote the same reports). Every figure across the slice boundaries is positive, so the
-one set of budgets holds in all four placements. The thinnest are the scan
-input of ``u_slice0`` in ``func`` at SS (+66.5 ps, ``scan_in[1]`` into a
-fragment port register) and, in hold at FF, the fragment inputs of
-``u_slice3`` (+25.0 ps in ``func``, +24.6 ps in ``shift``) and the hub
-outputs of ``u_slice0`` and ``u_slice1`` (+27.1 and +28.2 ps, the reduction
-into the bounds registers). In ``shift`` every setup slack through the slice
-pins is at least +3,685 ps, so only hold is listed there. The flat design's
-worst setup path in F8, +13.89 ps in ``func`` at SS, lies inside
-``u_slice3`` and crosses no slice pin. The four tables
+pins in each placement (``scripts/flat_timing.sh`` in ``make handoff``, run
+F17, commit ``2d5cbb9``, release 1.1). Every figure across the slice
+boundaries is positive, so the one set of budgets holds in all four
+placements. The thinnest in setup, ``func`` at SS, are the fragment inputs
+of ``u_slice1`` (+36.8 ps, ``frag1_depth[100]`` into its port register) and
+the scan input of ``u_slice3`` (+37.1 ps, ``scan_in[12]`` into a fragment
+port register). In hold at FF they are the fragment inputs of ``u_slice0``
+and ``u_slice3`` (+23.6 and +23.8 ps in ``func``, +23.4 and +23.7 ps in
+``shift``) and the hub inputs of ``u_slice3`` (+32.5 ps). In ``shift``
+every setup slack through the slice pins is at least +2,005 ps, so only
+hold is listed there. The flat design's worst setup path in F17 is
++14.70 ps in ``func`` at SS. Release 1.0 (run F8) read +66.5 ps and
++24.6 ps for the thinnest setup and hold across the slice pins. The four tables
 below are generated from flat timing's port-group reports by
 ``scripts/budget_tables.py``.
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at SS, run F8
+.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at SS, run F17
    :header-rows: 1
 
    * - placement, check
@@ -130,147 +132,147 @@ below are generated from flat timing's port-group reports by
      - ``scan``
      - ``mem_wr_ready``
    * - ``u_slice0``, setup
-     - +115.8
-     - +193.1
-     - +189.7
-     - +130.0
-     - +180.4
-     - +66.5
-     - +276.6
+     - +87.7
+     - +247.0
+     - +177.1
+     - +127.4
+     - +162.1
+     - +44.9
+     - +275.4
    * - ``u_slice0``, hold
-     - +67.0
-     - +305.8
-     - +199.6
-     - +140.2
-     - +88.9
-     - +149.3
-     - +248.0
+     - +61.5
+     - +264.0
+     - +193.5
+     - +95.7
+     - +94.5
+     - +141.0
+     - +237.5
    * - ``u_slice1``, setup
-     - +141.7
-     - +160.1
-     - +126.7
-     - +101.0
-     - +166.4
-     - +112.8
-     - +259.4
+     - +36.8
+     - +151.4
+     - +149.0
+     - +97.3
+     - +149.7
+     - +73.2
+     - +241.9
    * - ``u_slice1``, hold
-     - +90.2
-     - +342.2
-     - +273.5
-     - +137.3
-     - +128.3
-     - +142.1
-     - +270.5
+     - +82.7
+     - +350.1
+     - +288.2
+     - +139.3
+     - +98.8
+     - +114.8
+     - +265.2
    * - ``u_slice2``, setup
-     - +96.6
-     - +216.0
-     - +168.1
-     - +295.9
-     - +341.8
-     - +139.7
-     - +413.5
+     - +61.7
+     - +214.2
+     - +162.4
+     - +197.0
+     - +291.7
+     - +84.4
+     - +388.0
    * - ``u_slice2``, hold
-     - +81.1
-     - +292.2
-     - +227.7
-     - +127.1
-     - +90.2
-     - +136.6
-     - +127.2
+     - +71.8
+     - +295.4
+     - +227.0
+     - +92.8
+     - +74.8
+     - +107.5
+     - +138.9
    * - ``u_slice3``, setup
-     - +109.4
-     - +215.6
-     - +154.9
-     - +199.6
-     - +256.8
-     - +91.3
+     - +39.1
+     - +170.2
+     - +143.7
+     - +156.8
+     - +177.8
+     - +37.1
+     - +286.1
+   * - ``u_slice3``, hold
+     - +71.1
+     - +338.3
+     - +235.4
+     - +107.0
+     - +83.2
+     - +149.0
+     - +220.2
+
+.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at FF, run F17
+   :header-rows: 1
+
+   * - placement, check
+     - ``frag``
+     - ``frag_ready``
+     - ``pass``
+     - ``hub_in``
+     - ``hub_out``
+     - ``scan``
+     - ``mem_wr_ready``
+   * - ``u_slice0``, setup
+     - +294.0
+     - +399.6
+     - +317.2
+     - +479.0
+     - +522.5
+     - +228.3
+     - +572.2
+   * - ``u_slice0``, hold
+     - +23.6
+     - +141.2
+     - +99.0
+     - +37.5
+     - +42.9
+     - +79.3
+     - +117.2
+   * - ``u_slice1``, setup
+     - +266.8
      - +330.2
-   * - ``u_slice3``, hold
-     - +64.4
-     - +293.4
-     - +226.7
-     - +99.9
-     - +86.4
-     - +178.2
-     - +199.9
-
-.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at FF, run F8
-   :header-rows: 1
-
-   * - placement, check
-     - ``frag``
-     - ``frag_ready``
-     - ``pass``
-     - ``hub_in``
-     - ``hub_out``
-     - ``scan``
-     - ``mem_wr_ready``
-   * - ``u_slice0``, setup
-     - +298.8
-     - +366.6
-     - +342.1
-     - +479.7
-     - +537.5
-     - +229.7
-     - +565.7
-   * - ``u_slice0``, hold
-     - +35.2
-     - +166.4
-     - +98.7
-     - +77.4
-     - +27.1
-     - +78.4
-     - +128.3
-   * - ``u_slice1``, setup
-     - +304.1
-     - +335.7
-     - +299.2
-     - +436.9
-     - +537.2
-     - +261.5
-     - +548.1
+     - +307.7
+     - +465.4
+     - +519.6
+     - +249.4
+     - +558.5
    * - ``u_slice1``, hold
-     - +53.8
-     - +191.1
-     - +148.8
-     - +70.6
-     - +28.2
-     - +85.8
-     - +142.9
+     - +31.6
+     - +197.6
+     - +158.5
+     - +51.4
+     - +44.0
+     - +60.3
+     - +126.4
    * - ``u_slice2``, setup
-     - +276.3
-     - +376.6
-     - +327.0
-     - +556.4
-     - +644.8
-     - +280.7
-     - +650.3
+     - +301.0
+     - +372.9
+     - +321.8
+     - +545.1
+     - +600.7
+     - +256.0
+     - +652.0
    * - ``u_slice2``, hold
-     - +41.9
-     - +159.1
-     - +119.1
-     - +51.2
-     - +37.5
-     - +70.6
-     - +51.2
+     - +32.4
+     - +162.5
+     - +119.2
+     - +34.9
+     - +42.8
+     - +54.9
+     - +50.3
    * - ``u_slice3``, setup
-     - +299.6
-     - +374.5
-     - +299.6
-     - +502.7
-     - +583.1
-     - +249.9
-     - +605.0
+     - +270.9
+     - +330.0
+     - +304.4
+     - +531.1
+     - +541.9
+     - +220.6
+     - +583.7
    * - ``u_slice3``, hold
-     - +25.0
-     - +160.8
-     - +120.0
-     - +36.6
-     - +37.7
-     - +101.2
-     - +92.0
+     - +23.8
+     - +195.2
+     - +123.2
+     - +32.5
+     - +39.4
+     - +85.2
+     - +106.8
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at SS, run F8
+.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at SS, run F17
    :header-rows: 1
 
    * - placement, check
@@ -282,39 +284,39 @@ below are generated from flat timing's port-group reports by
      - ``scan``
      - ``mem_wr_ready``
    * - ``u_slice0``, hold
-     - +66.0
-     - +306.8
-     - +200.7
-     - +140.2
-     - +88.9
-     - +148.2
-     - +248.0
-   * - ``u_slice1``, hold
-     - +89.2
-     - +343.2
-     - +274.5
-     - +137.3
-     - +128.3
+     - +61.6
+     - +263.9
+     - +193.3
+     - +95.7
+     - +94.5
      - +141.1
-     - +270.5
+     - +237.5
+   * - ``u_slice1``, hold
+     - +82.8
+     - +349.9
+     - +288.1
+     - +139.3
+     - +98.8
+     - +115.0
+     - +265.2
    * - ``u_slice2``, hold
-     - +80.1
-     - +293.2
-     - +228.7
-     - +127.1
-     - +90.2
-     - +135.6
-     - +127.2
+     - +72.0
+     - +295.3
+     - +226.8
+     - +92.8
+     - +74.8
+     - +107.7
+     - +138.9
    * - ``u_slice3``, hold
-     - +63.4
-     - +294.4
-     - +227.7
-     - +99.9
-     - +86.4
-     - +177.2
-     - +199.9
+     - +71.3
+     - +338.1
+     - +235.3
+     - +107.0
+     - +83.2
+     - +149.1
+     - +220.2
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at FF, run F8
+.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at FF, run F17
    :header-rows: 1
 
    * - placement, check
@@ -326,34 +328,34 @@ below are generated from flat timing's port-group reports by
      - ``scan``
      - ``mem_wr_ready``
    * - ``u_slice0``, hold
-     - +34.8
-     - +166.8
+     - +23.4
+     - +141.4
      - +99.1
-     - +77.4
-     - +27.1
-     - +78.0
-     - +128.3
-   * - ``u_slice1``, hold
-     - +53.4
-     - +191.5
-     - +149.2
-     - +70.6
-     - +28.2
-     - +85.4
-     - +142.9
-   * - ``u_slice2``, hold
-     - +41.5
-     - +159.5
-     - +119.5
-     - +51.2
      - +37.5
-     - +70.2
-     - +51.2
+     - +42.9
+     - +79.2
+     - +117.2
+   * - ``u_slice1``, hold
+     - +31.5
+     - +197.7
+     - +158.6
+     - +51.4
+     - +44.0
+     - +60.1
+     - +126.4
+   * - ``u_slice2``, hold
+     - +32.2
+     - +162.6
+     - +119.4
+     - +34.9
+     - +42.8
+     - +54.8
+     - +50.3
    * - ``u_slice3``, hold
-     - +24.6
-     - +161.2
-     - +120.4
-     - +36.6
-     - +37.7
-     - +100.8
-     - +92.0
+     - +23.6
+     - +195.4
+     - +123.3
+     - +32.5
+     - +39.4
+     - +85.1
+     - +106.8

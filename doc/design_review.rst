@@ -21,7 +21,11 @@ and the four-state run passed. No early IR run was made. The
 ``signoff run --early`` that CI runs on both placed databases judges
 constraints and taps only, so B1 rests on the IR checks of the full
 sign-off. The fixes of R1 to R6 changed the architecture and had a review of
-their own, in the last section.
+their own, in the last section. Release 1.1 was signed off by run F17, in
+which the same checks passed again: sign-off's bench check, its gate-level
+runs on the ECO netlists of both levels (24 of 24 at each), its IR check at
+both levels (top 1.54% and 1.84%, slice 0.24% and 0.24%) and the four-state
+run.
 
 .. list-table::
    :header-rows: 1

@@ -1116,6 +1116,28 @@ counts the router's violations.
      - 0
      - 3,630.2
      - `Area recovery <area_recovery.rst>`_
+   * - F17
+     - ``2d5cbb9``
+     - slice
+     - ``make signoff`` from a fresh clone: ``SIGNOFF PASS dtu_slice: 28 passed``; 18,929 cells
+     - +6.62
+     - 0
+     - +1.83 FF
+     - 0
+     - 0
+     - 2,951.7
+     - `Release 1.1 <release_f17.rst>`_
+   * - F17
+     - ``2d5cbb9``
+     - top
+     - ``SIGNOFF PASS dtu_top: 30 passed``; every project check passed, flat total 100,998 cells; 174 min 59 s; release runs and hand-off on its build
+     - +29.38
+     - 0
+     - +6.34 FF
+     - 0
+     - 0
+     - 3,620.8
+     - `Release 1.1 <release_f17.rst>`_
 
 Run F10 is ``make signoff`` in a fresh clone of ``57bf6a9``. The slice
 signed off on everything but port skew, 52.8 ps against 50 ps, because the
@@ -1141,6 +1163,13 @@ Run F15, ``make signoff`` from a fresh clone of ``b2ec306``, wrote a slice
 ECO database equal to F14's (same MD5 sum) and ended during the slice's
 sign-off when its machine was replaced. Its build folder went with the
 machine.
+
+Run F17, ``make signoff`` from a fresh clone of ``2d5cbb9``, signed off
+both levels and is release 1.1 (see its record).
+
+Run C33 repeats the CI sequence at ``2a7af2d``, whose flow, design and
+constraints equal ``2d5cbb9``'s: 9 steps passed, 0 failed, in 15 min 58 s,
+beside F17.
 
 Run C32 repeats the CI sequence at ``2fe89d5``, with F11's records: 9 steps
 passed, 0 failed, in 19 min 24 s, beside F13.
