@@ -1164,8 +1164,10 @@ output slows further on a loaded net: an HB4xp67 on ``frag_valid`` took
 144 ps at SS and left the port clock gate's enable 140 ps short. The repair
 therefore swaps every delay cell within its setup margin for a BUFx2 and
 repairs hold again with buffers alone (``repair_hold`` in
-``flow/load.tcl``). The slice's ECO puts one HB1xp67 in front of each
-failing net, the smallest cell of the list with more delay than a BUFx2.
+``flow/load.tcl``). The slice's ECO puts one delay cell in front of the
+failing loads of each net: the smallest HB*xp67 whose delay in place covers
+the net's worst miss and whose delay at SS the net's setup slack can carry
+(run A10), HB1xp67 where one is enough.
 
 Verification
 ------------
