@@ -195,5 +195,5 @@ Not run
 -------
 
 The release was not repeated from a second clone, so F17 has no repeat
-such as F9 was for 1.0. The CI sequence was run at ``2a7af2d`` (C33), whose
-flow, design and constraints equal ``2d5cbb9``'s.
+such as F9 was for 1.0. The CI sequence passed at ``2a7af2d`` (C33) and at
+``0ff5740`` (C34), whose flow, design and constraints equal ``2d5cbb9``'s.

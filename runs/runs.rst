@@ -1167,6 +1167,10 @@ machine.
 Run F17, ``make signoff`` from a fresh clone of ``2d5cbb9``, signed off
 both levels and is release 1.1 (see its record).
 
+Run C34 repeats the CI sequence at ``0ff5740``, the release commit's flow,
+design and constraints with F17's records: 9 steps passed, 0 failed, in
+18 min 2 s.
+
 Run C33 repeats the CI sequence at ``2a7af2d``, whose flow, design and
 constraints equal ``2d5cbb9``'s: 9 steps passed, 0 failed, in 15 min 58 s,
 beside F17.

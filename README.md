@@ -68,7 +68,7 @@ The flat design holds 100,998 standard cells after the ECOs (fill, decap and tap
 
 Sign-off's power figure, 214.5 mW for the top with its four slices (each counted at the 38.1 mW of the slice's own run), uses the activity of the gate-level workload run (`test=workload`) in `func` at TT. That run has no cell delays, so glitch power is left out, and the SRAM macros' power is the figure given for the IR analysis, so the total is an estimate.
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C33 is the CI sequence run in a clean clone with an empty home folder at `2a7af2d`, whose flow, design and constraints equal the release commit's: 9 of 9 steps passed in 15 min 58 s.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C34 is the CI sequence run in a clean clone with an empty home folder at `0ff5740`, the release commit's flow, design and constraints with F17's records: 9 of 9 steps passed in 18 min 2 s (C33 at `2a7af2d`: 9 of 9 in 15 min 58 s).
 
 ## What is open
 
