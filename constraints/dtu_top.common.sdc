@@ -38,8 +38,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x256}]
 
 # ASYNCHRONOUS RESETS
-# Both resets are asynchronous inputs that dtu_reset_sync takes into each domain, so they are bounded to one core
-# cycle rather than timed against a clock edge.
+# Both resets are asynchronous inputs that dtu_reset_sync takes into each domain, and that clear the port
+# synchronisers and so close the handshake ports without a clock edge. They are bounded to one core cycle rather than
+# timed against a clock edge, so a reset launched from core_clk reaches every port before the next edge.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # An asynchronous reset has no hold relation to the clock of its first synchroniser stage.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

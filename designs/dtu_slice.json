@@ -23,6 +23,7 @@
     "top": "dtu_tb",
     "files": [
       "rtl/common/dtu_reset_sync.sv",
+      "rtl/common/dtu_reset_sync_async.sv",
       "rtl/common/dtu_sram_256x256.sv",
       "rtl/common/dtu_sram_256x64.sv",
       "rtl/common/dtu_sync.sv",

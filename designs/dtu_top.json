@@ -4,6 +4,7 @@
     "rtl/common/dtu_pkg.sv",
     "rtl/common/dtu_clock_gate.sv",
     "rtl/common/dtu_reset_sync.sv",
+    "rtl/common/dtu_reset_sync_async.sv",
     "rtl/common/dtu_sram_128x64.sv",
     "rtl/common/dtu_sram_256x256.sv",
     "rtl/common/dtu_sram_256x64.sv",

@@ -35,10 +35,19 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped"
 
+# The two stages of each port synchroniser have an asynchronous reset, and no scan flop of the kit has one, so they
+# stay out of the chains.
+set unscanned 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
-    error "[$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+  set master [[$inst getMaster] getName]
+  if {[string match DFFASRHQN* $master] && [string match *_port_sync.* [$inst getName]]} {
+    incr unscanned
+    continue
+  }
+  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+    error "[$inst getName] ($master) has no scan twin"
   }
 }
+puts "scan: $unscanned port synchroniser stages left out"
 
 save_stage scan

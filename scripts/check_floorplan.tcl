@@ -262,9 +262,15 @@ if {$level eq "dtu_slice"} {
 }
 
 # SCAN FLOPS
+# Only the stages of the top's two port synchronisers, which have an asynchronous reset, are left out.
 set flops 0
+set unscanned 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match DFFASRHQN* $master] && [string match *_port_sync.* [$inst getName]]} {
+    incr unscanned
+    continue
+  }
   expect {![regexp {^(DFF|DHL|DLL)} $master]} "[$inst getName] is $master, which has no scan twin"
   if {![string match SDFH* $master]} continue
   incr flops
@@ -287,7 +293,8 @@ foreach inst [$block getInsts] {
   expect {$source eq "scan_en"} "SE of [$inst getName] is not driven from scan_en"
 }
 expect {$flops > 0} "no scan flops"
-puts "scan flops: $flops"
+expect {$unscanned == [dict get {dtu_slice 0 dtu_top 4} $level]} "$unscanned port synchroniser stages out of the chains"
+puts "scan flops: $flops, port synchroniser stages: $unscanned"
 
 # ROUTING LAYERS
 set max_signal [[[ord::get_db_tech] findLayer $signal_top] getRoutingLevel]

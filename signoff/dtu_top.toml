@@ -234,9 +234,19 @@ names = ["l2_rd_req_addr[0]", "l2_rd_req_addr[1]", "l2_rd_req_addr[2]", "l2_rd_r
 reason = "L2 addresses are 32-byte aligned, so their bits 4:0 are tied low"
 
 [[allow]]
+what = "constant_output"
+names = ["l2_wr_strb"]
+reason = "every write beat carries a whole row, so all 32 strobes are tied high"
+
+[[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the registers are 32-bit words, so bits 1:0 of the byte address are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_rd_rsp_last"]
+reason = "a fill or walk response is taken beat by beat by its source, and the drain of a core reset lasts its full 256 cycles rather than counting responses to their last beat"
 
 # CROSSINGS
 [[crossing]]

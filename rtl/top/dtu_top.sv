@@ -67,10 +67,13 @@ module dtu_top
   output logic         l2_wr_last,
 
   // CLOCKS AND RESETS
+  // Each reset feeds a synchroniser of the reset tree and one that closes the ports without a clock edge.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         reg_clk,
   input  logic         reg_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // REGISTER PORT
   input  logic         reg_req,
@@ -141,12 +144,13 @@ module dtu_top
   logic [13:0] cmd_vpage;
   logic [3:0]  cmd_done;
   logic        cmd_hold;
-  logic        slice_hold;
 
   // RESETS
   logic                drain;
   logic                reg_rst_sync_n;
   logic                core_rst_reg_n;
+  logic                core_port_en;
+  logic                reg_port_en;
   logic [BRANCHES-1:0] branch_rst_n;
 
   // TRANSLATION AND WALK
@@ -178,9 +182,8 @@ module dtu_top
   // L2 CHANNELS
   logic [3:0][31:0] probe_tile;
   logic [3:0]       probe_hit;
-  logic             rd_idle;
-  logic             wr_idle;
-  logic             wr_drained;
+  logic [3:0]       tile_due;
+  logic [3:0]       tile_written;
 
   // REGISTERS AND COMMANDS
   logic [31:0] pt_base;
@@ -202,34 +205,38 @@ module dtu_top
   logic [13:0] bnd_index;
   logic        bnd_read_done;
   logic [15:0] bnd_read_data;
-  logic        bnd_idle;
+  logic [3:0]  zr_held;
+  logic [3:0]  zr_taken;
+  logic        bnd_pipe_idle;
   logic        bnd_sweep_done;
+  logic        reg_ack_level;
 
   // ------------------------------------------------------------------
   // PACKET PORTS
+  // Closed while the core is in reset, from the first edge of a power-on.
 
-  assign frag_valid[0] = frag0_valid;
-  assign frag0_ready = frag_ready[0];
+  assign frag_valid[0] = frag0_valid && core_port_en;
+  assign frag0_ready = frag_ready[0] && core_port_en;
   assign frag_group[0] = {frag0_row, frag0_tile, frag0_func, frag0_cover, frag0_depth};
-  assign pass0_valid = pass_valid[0];
+  assign pass0_valid = pass_valid[0] && core_port_en;
   assign pass0_mask = pass_mask[0];
 
-  assign frag_valid[1] = frag1_valid;
-  assign frag1_ready = frag_ready[1];
+  assign frag_valid[1] = frag1_valid && core_port_en;
+  assign frag1_ready = frag_ready[1] && core_port_en;
   assign frag_group[1] = {frag1_row, frag1_tile, frag1_func, frag1_cover, frag1_depth};
-  assign pass1_valid = pass_valid[1];
+  assign pass1_valid = pass_valid[1] && core_port_en;
   assign pass1_mask = pass_mask[1];
 
-  assign frag_valid[2] = frag2_valid;
-  assign frag2_ready = frag_ready[2];
+  assign frag_valid[2] = frag2_valid && core_port_en;
+  assign frag2_ready = frag_ready[2] && core_port_en;
   assign frag_group[2] = {frag2_row, frag2_tile, frag2_func, frag2_cover, frag2_depth};
-  assign pass2_valid = pass_valid[2];
+  assign pass2_valid = pass_valid[2] && core_port_en;
   assign pass2_mask = pass_mask[2];
 
-  assign frag_valid[3] = frag3_valid;
-  assign frag3_ready = frag_ready[3];
+  assign frag_valid[3] = frag3_valid && core_port_en;
+  assign frag3_ready = frag_ready[3] && core_port_en;
   assign frag_group[3] = {frag3_row, frag3_tile, frag3_func, frag3_cover, frag3_depth};
-  assign pass3_valid = pass_valid[3];
+  assign pass3_valid = pass_valid[3] && core_port_en;
   assign pass3_mask = pass_mask[3];
 
   // Slices 1 and 3 are placed mirrored and take both groups in reverse bit order.
@@ -284,7 +291,7 @@ module dtu_top
     .cmd_op(cmd_op),
     .cmd_vpage(cmd_vpage),
     .cmd_done(cmd_done[0]),
-    .cmd_hold(slice_hold),
+    .cmd_hold(cmd_hold),
     .cfg_reverse(1'b0),
     .cfg_clear_depth(clear_depth),
     .scan_en(scan_en),
@@ -330,7 +337,7 @@ module dtu_top
     .cmd_op(cmd_op),
     .cmd_vpage(cmd_vpage),
     .cmd_done(cmd_done[1]),
-    .cmd_hold(slice_hold),
+    .cmd_hold(cmd_hold),
     .cfg_reverse(1'b1),
     .cfg_clear_depth(clear_depth),
     .scan_en(scan_en),
@@ -376,7 +383,7 @@ module dtu_top
     .cmd_op(cmd_op),
     .cmd_vpage(cmd_vpage),
     .cmd_done(cmd_done[2]),
-    .cmd_hold(slice_hold),
+    .cmd_hold(cmd_hold),
     .cfg_reverse(1'b0),
     .cfg_clear_depth(clear_depth),
     .scan_en(scan_en),
@@ -422,7 +429,7 @@ module dtu_top
     .cmd_op(cmd_op),
     .cmd_vpage(cmd_vpage),
     .cmd_done(cmd_done[3]),
-    .cmd_hold(slice_hold),
+    .cmd_hold(cmd_hold),
     .cfg_reverse(1'b1),
     .cfg_clear_depth(clear_depth),
     .scan_en(scan_en),
@@ -435,10 +442,6 @@ module dtu_top
   // ------------------------------------------------------------------
   // RESET
 
-  // Slices stop taking packets as soon as a core reset is seen, ahead of their own reset
-  // at the end of the drain, so no fragment port accepts a packet that the reset would drop.
-  assign slice_hold = cmd_hold | drain;
-
   top_reset #(
     .BRANCHES(BRANCHES)
   ) u_reset (
@@ -446,10 +449,11 @@ module dtu_top
     .core_rst_n(core_rst_n),
     .reg_clk(reg_clk),
     .reg_rst_n(reg_rst_n),
-    .drain_idle(rd_idle && wr_drained),
     .drain(drain),
     .reg_rst_sync_n(reg_rst_sync_n),
     .core_rst_reg_n(core_rst_reg_n),
+    .core_port_en(core_port_en),
+    .reg_port_en(reg_port_en),
     .branch_rst_n(branch_rst_n)
   );
 
@@ -546,7 +550,9 @@ module dtu_top
     .read_vpage(bnd_index),
     .read_done(bnd_read_done),
     .read_data(bnd_read_data),
-    .idle(bnd_idle),
+    .zr_held(zr_held),
+    .zr_taken(zr_taken),
+    .pipe_idle(bnd_pipe_idle),
     .sweep_done(bnd_sweep_done)
   );
 
@@ -557,6 +563,7 @@ module dtu_top
     .clk(core_clk),
     .rst_n(branch_rst_n[BRANCH_L2_RD]),
     .drain(drain),
+    .port_en(core_port_en),
     .scan_en(scan_en),
     .fill_req_valid(mem_rd_req_valid),
     .fill_req_ready(mem_rd_req_ready),
@@ -578,14 +585,13 @@ module dtu_top
     .l2_rd_rsp_ready(l2_rd_rsp_ready),
     .l2_rd_rsp_data(l2_rd_rsp_data),
     .l2_rd_rsp_id(l2_rd_rsp_id),
-    .l2_rd_rsp_last(l2_rd_rsp_last),
-    .idle(rd_idle)
+    .l2_rd_rsp_last(l2_rd_rsp_last)
   );
 
   top_l2_wr u_l2_wr (
     .clk(core_clk),
     .rst_n(branch_rst_n[BRANCH_L2_WR]),
-    .drain(drain),
+    .port_en(core_port_en),
     .scan_en(scan_en),
     .wb_valid(mem_wr_valid),
     .wb_ready(mem_wr_ready),
@@ -600,8 +606,8 @@ module dtu_top
     .l2_wr_data(l2_wr_data),
     .l2_wr_strb(l2_wr_strb),
     .l2_wr_last(l2_wr_last),
-    .idle(wr_idle),
-    .drained(wr_drained)
+    .tile_due(tile_due),
+    .tile_written(tile_written)
   );
 
   // ------------------------------------------------------------------
@@ -615,7 +621,7 @@ module dtu_top
     .reg_write(reg_write),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
+    .reg_ack(reg_ack_level),
     .reg_rdata(reg_rdata),
     .clk(core_clk),
     .rst_n(branch_rst_n[BRANCH_REGS]),
@@ -646,9 +652,14 @@ module dtu_top
     .bnd_index(bnd_index),
     .bnd_read_done(bnd_read_done),
     .bnd_read_data(bnd_read_data),
-    .wr_idle(wr_idle),
-    .bnd_idle(bnd_idle)
+    .tile_due(tile_due),
+    .tile_written(tile_written),
+    .zr_held(zr_held),
+    .zr_taken(zr_taken),
+    .bnd_pipe_idle(bnd_pipe_idle)
   );
+
+  assign reg_ack = reg_ack_level && reg_port_en;
 
   // ------------------------------------------------------------------
   // ASSERTIONS

@@ -22,7 +22,9 @@ module top_bounds
   output logic             read_done,
   output logic [15:0]      read_data,
 
-  output logic             idle,
+  output logic [3:0]       zr_held,
+  output logic [3:0]       zr_taken,
+  output logic             pipe_idle,
   output logic             sweep_done
 );
 
@@ -298,6 +300,16 @@ module top_bounds
     end
   end
 
-  assign idle = (held == '0) && (stage == STAGE_IDLE);
+  // REDUCTIONS IN THE TOP
+  // A reduction waits in its slice's register until it is granted, and is written three cycles later. The write
+  // has ended whenever the stage is idle again.
+  assign zr_held = held;
+  assign pipe_idle = (stage == STAGE_IDLE);
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      zr_taken[slice] = update_go && (grant_index == 2'(slice));
+    end
+  end
 
 endmodule

@@ -5,6 +5,7 @@ module top_l2_rd
   input  logic             clk,
   input  logic             rst_n,
   input  logic             drain,
+  input  logic             port_en,
   input  logic             scan_en,
 
   input  logic [3:0]       fill_req_valid,
@@ -29,9 +30,7 @@ module top_l2_rd
   output logic             l2_rd_rsp_ready,
   input  logic [255:0]     l2_rd_rsp_data,
   input  logic [2:0]       l2_rd_rsp_id,
-  input  logic             l2_rd_rsp_last,
-
-  output logic             idle
+  input  logic             l2_rd_rsp_last
 );
 
   localparam int SOURCES = 5;
@@ -42,13 +41,15 @@ module top_l2_rd
   logic [3:0]       held_next;
   logic [3:0]       blocked;
 
+  // REQUEST REGISTER
+  logic               request_valid;
+
   // ARBITRATION
   logic [SOURCES-1:0] candidates;
   logic [2:0]         grant_index;
   logic               issue;
 
-  // OUTSTANDING READS
-  logic [SOURCES-1:0] outstanding;
+  // HANDSHAKES
   logic               accepted;
   logic               response;
 
@@ -60,7 +61,7 @@ module top_l2_rd
   // The write-back probe is registered to keep it off the arbitration path. A new
   // request is blocked in its first cycle, until its own probe result is known.
   assign candidates = {walk_req_valid, held & ~blocked};
-  assign issue = !l2_rd_req_valid && !drain && (candidates != '0);
+  assign issue = !request_valid && !drain && (candidates != '0);
   assign walk_req_ready = issue && (grant_index == L2_ID_WALK);
 
   top_rr_arbiter #(.N(SOURCES)) u_arbiter (
@@ -78,9 +79,10 @@ module top_l2_rd
     end
   end
 
+  // The request is withdrawn while the port is closed, and only what the L2 can see counts as accepted.
+  assign l2_rd_req_valid = request_valid && port_en;
   assign accepted = l2_rd_req_valid && l2_rd_req_ready;
   assign response = l2_rd_rsp_valid && l2_rd_rsp_ready;
-  assign idle = !l2_rd_req_valid && (outstanding == '0);
 
   // REQUEST SIDE
   always_ff @(posedge clk) begin
@@ -88,25 +90,16 @@ module top_l2_rd
       held <= '0;
       blocked <= '1;
       fill_req_ready <= '0;
-      l2_rd_req_valid <= 1'b0;
-      outstanding <= '0;
+      request_valid <= 1'b0;
     end else begin
       held <= held_next;
       blocked <= ~held | probe_hit;
       fill_req_ready <= ~held_next;
 
       if (issue) begin
-        l2_rd_req_valid <= 1'b1;
+        request_valid <= 1'b1;
       end else if (accepted) begin
-        l2_rd_req_valid <= 1'b0;
-      end
-
-      for (int source = 0; source < SOURCES; source++) begin
-        if (accepted && (l2_rd_req_id == 3'(source))) begin
-          outstanding[source] <= 1'b1;
-        end else if (response && l2_rd_rsp_last && (l2_rd_rsp_id == 3'(source))) begin
-          outstanding[source] <= 1'b0;
-        end
+        request_valid <= 1'b0;
       end
     end
   end

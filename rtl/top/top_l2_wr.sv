@@ -4,7 +4,7 @@ module top_l2_wr
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              drain,
+  input  logic              port_en,
   input  logic              scan_en,
 
   input  logic [3:0]        wb_valid,
@@ -23,8 +23,8 @@ module top_l2_wr
   output logic [31:0]       l2_wr_strb,
   output logic              l2_wr_last,
 
-  output logic              idle,
-  output logic              drained
+  output logic [3:0]        tile_due,
+  output logic [3:0]        tile_written
 );
 
   // JOIN BUFFERS
@@ -34,7 +34,6 @@ module top_l2_wr
   logic [3:0][2:0]   row_index;
   logic [3:0]        row_take;
   logic [3:0]        join_hit;
-  logic [3:0]        join_empty;
 
   // BURST
   logic        burst_open;
@@ -44,13 +43,15 @@ module top_l2_wr
   logic        burst_start;
   logic [1:0]  grant_index;
   logic [1:0]  source;
+  logic        beat_valid;
   // The clock-gate model latches its enable, which lint reads as an asynchronous use.
   /* verilator lint_off SYNCASYNCNET */
   logic        load_row;
   /* verilator lint_on SYNCASYNCNET */
-  logic        load_pad;
-  logic        strobe_on;
   logic        data_clk;
+
+  // WRITE-BACKS IN THE TOP
+  logic [3:0]  tile_handed;
 
   // WRITE-DATA SELECT
   localparam int DATA_GROUPS = 16;
@@ -76,8 +77,7 @@ module top_l2_wr
       .row_index(row_index[slice]),
       .row_take(row_take[slice]),
       .probe_tile(probe_tile[slice]),
-      .probe_hit(join_hit[slice]),
-      .empty(join_empty[slice])
+      .probe_hit(join_hit[slice])
     );
   end
 
@@ -86,7 +86,7 @@ module top_l2_wr
   // select comes from a register. The output register loads only when empty,
   // which matches the rate of one row every two cycles from a slice and keeps
   // l2_wr_ready off the load path.
-  assign burst_start = !burst_open && !l2_wr_valid && !drain && (row_full != '0);
+  assign burst_start = !burst_open && !beat_valid && (row_full != '0);
 
   top_rr_arbiter #(.N(4)) u_arbiter (
     .clk(clk),
@@ -97,8 +97,7 @@ module top_l2_wr
   );
 
   assign source = burst_slice;
-  assign load_row = burst_open && !l2_wr_valid && !drain && row_full[burst_slice];
-  assign load_pad = burst_open && !l2_wr_valid && drain && (burst_row != '0);
+  assign load_row = burst_open && !beat_valid && row_full[burst_slice];
 
   always_comb begin
     row_take = '0;
@@ -106,27 +105,27 @@ module top_l2_wr
   end
 
   // OUTPUT REGISTER
+  // The beat is withdrawn while the port is closed, and only what the L2 can see counts as taken.
+  assign l2_wr_valid = beat_valid && port_en;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_wr_valid <= 1'b0;
+      beat_valid <= 1'b0;
       l2_wr_last <= 1'b0;
       burst_open <= 1'b0;
       burst_row <= '0;
     end else begin
-      if (load_row || load_pad) begin
-        l2_wr_valid <= 1'b1;
+      if (load_row) begin
+        beat_valid <= 1'b1;
         l2_wr_last <= (burst_row == 3'(ROWS - 1));
         burst_open <= (burst_row != 3'(ROWS - 1));
         burst_row <= burst_row + 3'd1;
       end else if (l2_wr_valid && l2_wr_ready) begin
-        l2_wr_valid <= 1'b0;
+        beat_valid <= 1'b0;
       end
 
-      // A burst granted but not yet on the channel is simply dropped in the drain.
       if (burst_start) begin
         burst_open <= 1'b1;
-      end else if (drain && burst_open && (burst_row == '0)) begin
-        burst_open <= 1'b0;
       end
     end
   end
@@ -139,10 +138,6 @@ module top_l2_wr
 
     if (load_row) begin
       l2_wr_addr <= {row_tile[source], row_index[source], 5'd0};
-      strobe_on <= 1'b1;
-    end else if (load_pad) begin
-      l2_wr_addr <= {burst_tile, burst_row, 5'd0};
-      strobe_on <= 1'b0;
     end
   end
 
@@ -154,7 +149,8 @@ module top_l2_wr
     end
   end
 
-  assign l2_wr_strb = {32{strobe_on}};
+  // Every beat writes a whole row.
+  assign l2_wr_strb = '1;
 
   dtu_clock_gate u_data_gate (
     .clk(clk),
@@ -189,18 +185,41 @@ module top_l2_wr
       assert (data_select == {DATA_GROUPS{burst_slice}});
     end
   end
+
+  // ONE WRITE-BACK A SLICE
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert ((tile_handed & tile_due & ~tile_written) == '0);
+    end
+  end
 `endif
 
   // HAZARD PROBE
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       probe_hit[slice] = join_hit[slice]
-                         || ((burst_open || l2_wr_valid) && (burst_slice == 2'(slice))
+                         || ((burst_open || beat_valid) && (burst_slice == 2'(slice))
                              && (burst_tile == probe_tile[slice]));
     end
   end
 
-  assign drained = !burst_open && !l2_wr_valid;
-  assign idle = drained && (join_empty == '1);
+  // WRITE-BACKS IN THE TOP
+  // A slice ends a write-back when the top has taken its last beat, and the L2 may take that burst much later.
+  // At most one whole write-back of a slice is in the top: the next one cannot finish before its own burst has
+  // started, which waits for the last beat of this one.
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      tile_handed[slice] = wb_valid[slice] && wb_ready[slice] && wb_last[slice];
+      tile_written[slice] = l2_wr_valid && l2_wr_ready && l2_wr_last && (burst_slice == 2'(slice));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_due <= '0;
+    end else begin
+      tile_due <= (tile_due | tile_handed) & ~tile_written;
+    end
+  end
 
 endmodule

@@ -49,8 +49,11 @@ module top_regs
   input  logic        bnd_read_done,
   input  logic [15:0] bnd_read_data,
 
-  input  logic        wr_idle,
-  input  logic        bnd_idle
+  input  logic [3:0]  tile_due,
+  input  logic [3:0]  tile_written,
+  input  logic [3:0]  zr_held,
+  input  logic [3:0]  zr_taken,
+  input  logic        bnd_pipe_idle
 );
 
   typedef enum logic [1:0] {
@@ -104,6 +107,11 @@ module top_regs
   logic [3:0]  slices_done;
   logic [3:0]  slices_done_next;
   logic        command_end;
+
+  // WRITE-BACKS AND REDUCTIONS DUE
+  logic [3:0]  tile_wait;
+  logic [3:0]  zr_wait;
+  logic        settled;
 
   // ------------------------------------------------------------------
   // REG_CLK DOMAIN
@@ -281,6 +289,22 @@ module top_regs
 
   assign slices_done_next = slices_done | cmd_done;
 
+  // A slice answers once the top has taken its last write-back and reduction, which the L2 and the bounds may
+  // take much later. Its answer marks those two, and the command waits for them alone: the slice takes packets
+  // again at once, and the write-backs of those packets would keep the write channel busy under a slow L2.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_wait <= '0;
+      zr_wait <= '0;
+    end else begin
+      tile_wait <= (tile_wait | (cmd_done & tile_due)) & ~tile_written;
+      zr_wait <= (zr_wait | (cmd_done & zr_held)) & ~zr_taken;
+    end
+  end
+
+  // A reduction granted before the mark has been written once the bounds pipeline is idle again.
+  assign settled = (tile_wait == '0) && (zr_wait == '0) && bnd_pipe_idle;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_state <= SEQ_IDLE;
@@ -353,16 +377,11 @@ module top_regs
         end
         SEQ_SLICES: begin
           if (slices_done_next == '1) begin
-            if ((seq_code == OP_FLUSH) || (seq_code == OP_CLEAR_RES)) begin
-              seq_state <= SEQ_SETTLE;
-            end else begin
-              command_end <= 1'b1;
-              seq_state <= SEQ_IDLE;
-            end
+            seq_state <= SEQ_SETTLE;
           end
         end
         SEQ_SETTLE: begin
-          if (wr_idle && bnd_idle) begin
+          if (settled) begin
             if (seq_code == OP_CLEAR_RES) begin
               res_clear_start <= 1'b1;
               seq_state <= SEQ_RESIDENCY;

@@ -17,8 +17,7 @@ module top_wb_join (
   input  logic         row_take,
 
   input  logic [31:0]  probe_tile,
-  output logic         probe_hit,
-  output logic         empty
+  output logic         probe_hit
 );
 
   logic [3:0]   beat;
@@ -84,6 +83,5 @@ module top_wb_join (
 
   // HAZARD PROBE
   assign probe_hit = (half_valid && (half_tile == probe_tile)) || (row_full && (row_tile == probe_tile));
-  assign empty = !half_valid && !row_full;
 
 endmodule
