@@ -37,6 +37,7 @@ module dtu_l2_model
   bit walk_hold = 1'b0;
   bit fill_hold = 1'b0;
   bit drain_late = 1'b0;                   // held too long to finish a core reset's drain
+  int wr_burst_take = -1;                  // beats of every burst taken before ready is held low
   bit power_on = 1'b1;
   logic [63:0] rng = 64'h5DEE_CE66_D1CE_F00D;
 
@@ -91,6 +92,7 @@ module dtu_l2_model
   logic [39:0] rd_addr [5];
   int          rd_beats [5];
   int          rd_sent [5];
+  int          rd_epoch [5];                // core resets seen before the request was taken
   longint      rd_due [5];
   logic [2047:0] rd_tile [5];
   bit          rsp_busy = 1'b0;
@@ -107,12 +109,12 @@ module dtu_l2_model
   logic [31:0] wb_max = 32'd0;
   bit          offer_seen = 1'b0;
   int          offer_age = 0;
-  longint      beat_offered = 0;
 
   // RESET TRACKING
   bit          rst_seen = 1'b0;
   longint      fall_cycle = 0;
   longint      high_cycles = 0;
+  int          epoch = 0;
 
   // DRAIN
   // The synchroniser and the drain's 256 cycles come before the cut, by which the L2 must have finished.
@@ -122,16 +124,17 @@ module dtu_l2_model
   string       drain_text = "";
   logic [255:0] wb_undo [logic [34:0]];    // rows as they were before the open burst
 
+  // RETIRED FRAMES
+  // Frames whose mapping an acknowledged invalidate has dropped. No write beat may reach them afterwards.
+  bit          retired_ppn [logic [23:0]];
+
   // HANDSHAKE STABILITY
   bit          rd_pending = 1'b0;
   logic [45:0] rd_pending_payload = 46'd0;
   bit          wr_pending = 1'b0;
   logic [328:0] wr_pending_payload = 329'd0;
   bit          rd_valid_seen = 1'b0;
-  bit          rd_fire_seen = 1'b0;
   bit          wr_valid_seen = 1'b0;
-  bit          wr_fire_seen = 1'b0;
-  bit          wr_burst_seen = 1'b0;       // a burst open on the port, kept or dropped
 
   initial begin
     store = new;
@@ -233,6 +236,7 @@ module dtu_l2_model
     end
     rd_active[id] = 1'b1;
     rd_addr[id] = addr;
+    rd_epoch[id] = epoch;
     rd_beats[id] = int'(len) + 1;
     rd_sent[id] = 0;
     rd_due[id] = longint'(cycle) + rsp_latency_min + rand_below(rsp_latency_max - rsp_latency_min + 1);
@@ -251,10 +255,7 @@ module dtu_l2_model
   endfunction
 
   // WRITE BEAT
-  function automatic void accept_write(logic [39:0] addr, logic [255:0] data, logic [31:0] strb, logic last,
-                                      longint offered);
-    bit draining;
-    draining = !rst_n && (offered - fall_cycle > 3);
+  function automatic void accept_write(logic [39:0] addr, logic [255:0] data, logic [31:0] strb, logic last);
     beats_seen++;
     last_beat_cycle = cycle;
     if (addr[4:0] != 5'd0) fail($sformatf("write address %h not 32-byte aligned", addr));
@@ -263,6 +264,8 @@ module dtu_l2_model
       if (addr[39:16] <= 24'd1 || !known_ppn.exists(addr[39:16]))
         fail($sformatf("write-back to physical page %h that no mapping names", addr[39:16]));
       if (fill_outstanding(addr[39:8])) fail($sformatf("write-back of tile %h while its fill is outstanding", addr[39:8]));
+      if (retired_ppn.exists(addr[39:16]))
+        fail($sformatf("write burst to tile %h after the invalidate of its mapping was acknowledged", addr[39:8]));
       wb_open = 1'b1;
       wb_ptile = addr[39:8];
       wb_beat = 0;
@@ -274,9 +277,13 @@ module dtu_l2_model
       wb_undo.delete();
     end else if (addr[39:8] != wb_ptile || int'(addr[7:5]) != wb_beat) begin
       fail($sformatf("write beat %0d of tile %h has address %h", wb_beat, wb_ptile, addr));
+    end else if (retired_ppn.exists(addr[39:16])) begin
+      fail($sformatf("write beat %0d of tile %h after the invalidate of its mapping was acknowledged", wb_beat,
+                     wb_ptile));
     end
+    // Every beat writes a whole row, in operation and in a core reset alike.
     if (strb == 32'd0) begin
-      if (rst_n) fail($sformatf("zero-strobe write beat at %h outside core reset", addr));
+      fail($sformatf("zero-strobe write beat at %h", addr));
       wb_zero = 1'b1;
       wb_all_full = 1'b0;
     end else if (strb != 32'hFFFF_FFFF) begin
@@ -284,8 +291,6 @@ module dtu_l2_model
       wb_all_full = 1'b0;
     end else if (wb_zero) begin
       fail($sformatf("full-strobe write beat at %h after zero-strobe beats", addr));
-    end else if (draining) begin
-      fail($sformatf("full-strobe write beat at %h late in core reset", addr));
     end
     if (last != (wb_beat == 7)) fail($sformatf("write beat %0d of tile %h with last %0b", wb_beat, wb_ptile, last));
     if (!wb_undo.exists(addr[39:5])) wb_undo[addr[39:5]] = store.read(addr[39:5]);
@@ -314,9 +319,33 @@ module dtu_l2_model
     end
   endfunction
 
+  // OPEN BURST AT A CORE RESET
+  // The unit leaves a burst open when core_rst_n falls, so the L2 drops its beats and restores the rows.
+  function automatic void drop_burst();
+    if (!wb_open) return;
+    foreach (wb_undo[row_addr]) store.write(row_addr, wb_undo[row_addr]);
+    wb_undo.delete();
+    wb_open = 1'b0;
+  endfunction
+
+  // ACKNOWLEDGED INVALIDATE
+  // The bench calls this when reg_ack of an invalidate rises. A burst to the frame still open then would end in the
+  // frame after the acknowledge.
+  function automatic void retire_frame(logic [23:0] ppn);
+    retired_ppn[ppn] = 1'b1;
+    if (wb_open && wb_ptile[31:8] == ppn)
+      fail($sformatf("invalidate acknowledged while the write burst of tile %h is open after %0d beats", wb_ptile,
+                     wb_beat));
+  endfunction
+
+  function automatic void retire_live();
+    foreach (live_ppn[ppn]) retire_frame(ppn);
+  endfunction
+
   // DRAIN END
-  // At the cut the L2 must hold no read, no open burst and no request or beat that it has not taken. One that has
-  // not finished drops its reads and the open burst, as the core drops them at the cut.
+  // At the cut the L2 must hold no read. The unit withdraws requests and beats at the fall, so none can be left
+  // untaken, and the open burst has been dropped. One that has not finished drops its reads, as the core drops them
+  // at the cut.
   function automatic void judge_drain();
     string left;
     left = "";
@@ -332,9 +361,7 @@ module dtu_l2_model
     if (drain_left) begin
       for (int i = 0; i < 5; i++) rd_active[i] = 1'b0;
       rsp_busy = 1'b0;
-      foreach (wb_undo[row_addr]) store.write(row_addr, wb_undo[row_addr]);
-      wb_undo.delete();
-      wb_open = 1'b0;
+      drop_burst();
     end
     drain_judged = 1'b1;
   endfunction
@@ -344,15 +371,11 @@ module dtu_l2_model
     bit rd_fire;
     bit wr_fire;
     bit rsp_fire;
-    bit rd_new;
-    bit wr_new;
-    bit after_cut;
+    bit in_reset;
     longint since;
     rd_fire = rd_req_valid && rd_req_ready;
     wr_fire = wr_valid && wr_ready;
     rsp_fire = rd_rsp_valid && rd_rsp_ready;
-    rd_new = rd_req_valid && (!rd_valid_seen || rd_fire_seen);
-    wr_new = wr_valid && (!wr_valid_seen || wr_fire_seen);
 
     // reset edges
     if (rst_n) high_cycles++;
@@ -362,8 +385,12 @@ module dtu_l2_model
       drain_judged = power_on;
       drain_left = 1'b0;
       drain_text = "";
+      epoch++;
+      drop_burst();
     end
     since = longint'(cycle) - fall_cycle;
+    // The edge that first sees the reset low may fall together with it, so the ports are judged from the next one.
+    in_reset = !rst_n && since > 0;
     rst_seen = rst_n;
 
     if (power_on) begin
@@ -379,46 +406,53 @@ module dtu_l2_model
       wr_pending = 1'b0;
       drain_judged = 1'b1;
     end else begin
-      // Requests and beats offered before the core saw its reset stay offered through the drain, up to the cut.
-      if (rd_pending && (rst_n ? high_cycles > 1 : since < DRAIN_CUT)) begin
+      // In operation a request or beat stays offered and unchanged until it is taken. The fall of core_rst_n
+      // withdraws it without a transfer.
+      if (rd_pending && rst_n && high_cycles > 1) begin
         if (!rd_req_valid) fail("read request withdrawn before transfer");
         else if ({rd_req_addr, rd_req_len, rd_req_id} != rd_pending_payload) fail("read request changed before transfer");
       end
-      if (wr_pending && (rst_n ? high_cycles > 1 : since < DRAIN_CUT)) begin
+      if (wr_pending && rst_n && high_cycles > 1) begin
         if (!wr_valid) fail("write beat withdrawn before transfer");
         else if ({wr_addr, wr_data, wr_strb, wr_last} != wr_pending_payload) fail("write beat changed before transfer");
       end
-      // A beat offered before the drain may keep its strobes until it is taken.
-      if (!wr_pending || {wr_addr, wr_data, wr_strb, wr_last} != wr_pending_payload) beat_offered = cycle;
       rd_pending = rd_req_valid && !rd_req_ready;
       rd_pending_payload = {rd_req_addr, rd_req_len, rd_req_id};
       wr_pending = wr_valid && !wr_ready;
       wr_pending_payload = {wr_addr, wr_data, wr_strb, wr_last};
 
-      // no new request once the core has seen its reset
-      if (!rst_n && since > 3) begin
-        if (rd_new) fail($sformatf("read request %h raised during core reset", rd_req_addr));
-        if (wr_new && !wr_burst_seen) fail($sformatf("write burst to %h raised during core reset", wr_addr));
+      // nothing offered while the core is in reset
+      if (in_reset) begin
+        if (rd_req_valid && !rd_valid_seen)
+          fail($sformatf("read request %h raised %0d cycles into core reset", rd_req_addr, since));
+        else if (rd_req_valid)
+          fail($sformatf("read request %h still valid %0d cycles into core reset", rd_req_addr, since));
+        if (wr_valid && !wr_valid_seen)
+          fail($sformatf("write beat to %h raised %0d cycles into core reset", wr_addr, since));
+        else if (wr_valid)
+          fail($sformatf("write beat to %h still valid %0d cycles into core reset", wr_addr, since));
       end
 
-      // Whatever is taken from the cut on belongs to a drain that the core has dropped.
-      after_cut = !rst_n && drain_judged;
-
       // read requests
-      if (rd_fire && !after_cut) accept_read(rd_req_addr, rd_req_len, rd_req_id);
+      if (rd_fire && in_reset) fail($sformatf("read request %h taken during core reset", rd_req_addr));
+      else if (rd_fire) accept_read(rd_req_addr, rd_req_len, rd_req_id);
 
       // read responses
       if (high_cycles >= 8 && !rd_rsp_ready) fail("l2_rd_rsp_ready low while the core is out of reset");
       if (!rst_n && rd_rsp_valid && !rd_rsp_ready && since > 3 && since < DRAIN_CUT)
         fail("read response not accepted while draining");
       if (rsp_fire) begin
+        if (rst_n && rd_epoch[rsp_current] != epoch)
+          fail($sformatf("response of read id %0d at %h, taken before the core reset, arrived after it", rsp_current,
+                         rd_addr[rsp_current]));
         rd_sent[rsp_current]++;
         if (rd_sent[rsp_current] == rd_beats[rsp_current]) rd_active[rsp_current] = 1'b0;
         rsp_busy = 1'b0;
       end
 
       // write beats
-      if (wr_fire && !after_cut) accept_write(wr_addr, wr_data, wr_strb, wr_last, beat_offered);
+      if (wr_fire && in_reset) fail($sformatf("write beat to %h taken during core reset", wr_addr));
+      else if (wr_fire) accept_write(wr_addr, wr_data, wr_strb, wr_last);
 
       // drain end, at the cut or at the end of a reset too short to reach it
       if (!drain_judged && (rst_n || since >= DRAIN_CUT)) judge_drain();
@@ -458,17 +492,14 @@ module dtu_l2_model
 
       // ready for the next edge
       rd_req_ready <= chance(rd_req_ready_pct);
-      if (wr_hold || (wr_hold_last && wb_open && wb_beat == 7) || beats_seen == wr_hold_at) wr_ready <= 1'b0;
+      if (wr_hold || (wr_hold_last && wb_open && wb_beat == 7) || beats_seen == wr_hold_at
+          || (wr_burst_take >= 0 && wb_open && wb_beat >= wr_burst_take)) wr_ready <= 1'b0;
       else if (wr_first_stall > 0 && !wb_open)
         wr_ready <= offer_seen && offer_age >= wr_first_stall && chance(wr_ready_pct);
       else wr_ready <= chance(wr_ready_pct);
     end
     rd_valid_seen = rd_req_valid;
-    rd_fire_seen = rd_fire;
     wr_valid_seen = wr_valid;
-    wr_fire_seen = wr_fire;
-    if (wr_fire) wr_burst_seen = !wr_last;
-    if (rst_n && high_cycles == 1) wr_burst_seen = 1'b0;
   end
 
 endmodule

@@ -47,8 +47,8 @@ module dtu_tb;
   always @(posedge core_clk) core_cycle <= core_cycle + 64'd1;
 
   // DUT PORTS
-  logic         core_rst_n = 1'b0;
-  logic         reg_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         reg_rst_n = 1'b1;
   logic         frag_valid [4];
   logic         frag_ready [4];
   logic [255:0] frag_depth [4];
@@ -83,6 +83,16 @@ module dtu_tb;
   logic         scan_en = 1'b0;
   logic [18:0]  scan_in = 19'd0;
   logic [18:0]  scan_out;
+
+  // Both resets fall just after time zero, ahead of every clock edge. A simulator sees no edge in a low initial
+  // value, and an asynchronous reset acts on its level from power-up.
+  localparam real RESET_START = 0.05;
+
+  initial begin
+    #(RESET_START);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
 
   initial begin
     for (int s = 0; s < slice_count; s++) begin
@@ -249,6 +259,12 @@ module dtu_tb;
   bit retouch_on = 1'b0;
   int retouch_budget = 0;
   logic [2:0] retouch_row = 3'd0;
+
+  // row versions in the order the packets were taken, with the cycle each packet was taken
+  bit versions_on = 1'b0;
+  logic [255:0] row_versions [logic [34:0]][$];
+  longint version_cycles [logic [34:0]][$];
+  longint accept_log [4][$];
 
   initial begin
     for (int s = 0; s < slice_count; s++) begin
@@ -473,6 +489,7 @@ module dtu_tb;
     if (pte_mapped(entry)) begin
       u_l2.live_ppn[pte_ppn(entry)] = 1'b1;
       u_l2.known_ppn[pte_ppn(entry)] = 1'b1;
+      u_l2.retired_ppn.delete(pte_ppn(entry));
       ppn_owner[pte_ppn(entry)] = vpage;
     end
     return entry;
@@ -535,6 +552,7 @@ module dtu_tb;
       gap_end = core_cycle;
     end
     last_accept = core_cycle;
+    if (versions_on) accept_log[s].push_back(core_cycle);
     flight_q[s].push_back(packet);
     accepted[s]++;
   endfunction
@@ -600,6 +618,10 @@ module dtu_tb;
                        packet.depth, old_row));
       model_row[row_addr] = row_update(expected, packet.depth, old_row);
       if (expected != 8'd0) dirty[ptile] = 1'b1;
+      if (versions_on && expected != 8'd0) begin
+        row_versions[row_addr].push_back(model_row[row_addr]);
+        version_cycles[row_addr].push_back(packet.accept_cycle);
+      end
     end
     if (packet.after_clear && packet.res_gen == res_gen) res_must[packet.vpage] = 1'b1;
   endfunction
@@ -640,6 +662,63 @@ module dtu_tb;
       end
       if (l2_rd_req_valid) fail("l2_rd_req_valid high in core reset");
       if (l2_wr_valid) fail("l2_wr_valid high in core reset");
+    end
+  end
+
+  // PORTS IN RESET
+  // At every edge while core_rst_n is low, the first of a power-on included, and for two edges after it rises, no
+  // core port offers a transfer. reg_ack stays low at every reg_clk edge while reg_rst_n is low. An edge that meets a
+  // fall of the reset still sees the ports as they were.
+  localparam int PORT_OPEN_EDGES = 2;
+  localparam int PORT_REPORTS = 12;                 // faults of each kind counted and printed
+  real core_fall_time = -1.0;
+  real core_rise_time = -1.0;
+  real core_edge_time = -1.0;
+  real reg_fall_time = -1.0;
+  longint core_edges = 0;
+  int core_edges_after_rise = PORT_OPEN_EDGES + 1;
+  int port_faults = 0;
+  int ack_faults = 0;
+
+  always @(negedge core_rst_n) core_fall_time = $realtime;
+
+  always @(posedge core_rst_n) begin
+    core_rise_time = $realtime;
+    core_edges_after_rise = (core_edge_time == $realtime) ? 1 : 0;
+  end
+
+  always @(negedge reg_rst_n) reg_fall_time = $realtime;
+
+  function automatic void port_fault(string port, string when);
+    port_faults++;
+    if (port_faults <= PORT_REPORTS) fail($sformatf("%s high %s", port, when));
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit low_before;
+    string when;
+    core_edges++;
+    if (core_edges_after_rise <= PORT_OPEN_EDGES) core_edges_after_rise++;
+    low_before = (!core_rst_n && core_fall_time < $realtime) || core_rise_time == $realtime;
+    if (low_before || core_edges_after_rise <= PORT_OPEN_EDGES) begin
+      if (core_rise_time < 0.0) when = $sformatf("at core_clk edge %0d of the power-on reset", core_edges);
+      else if (low_before) when = $sformatf("at a core_clk edge %0d cycles after core_rst_n fell",
+                                            core_cycle - core_fall_cycle);
+      else when = $sformatf("at core_clk edge %0d after core_rst_n rose", core_edges_after_rise);
+      for (int s = 0; s < slice_count; s++) begin
+        if (frag_ready[s] != 1'b0) port_fault($sformatf("frag%0d_ready", s), when);
+        if (pass_valid[s] != 1'b0) port_fault($sformatf("pass%0d_valid", s), when);
+      end
+      if (l2_rd_req_valid != 1'b0) port_fault("l2_rd_req_valid", when);
+      if (l2_wr_valid != 1'b0) port_fault("l2_wr_valid", when);
+    end
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n && reg_fall_time < $realtime && reg_ack != 1'b0) begin
+      ack_faults++;
+      if (ack_faults <= PORT_REPORTS) fail("reg_ack high at a reg_clk edge while reg_rst_n is low");
     end
   end
 
@@ -1848,6 +1927,10 @@ module dtu_tb;
 
     // bounds updates against CLEAR_BND and BND_DATA reads of the same macro
     section_bounds_update();
+
+    // FLUSH while every port offers packets, and invalidates against a victim burst open at the L2
+    section_flush_traffic();
+    section_inval_victim();
   endtask
 
   // REGISTERS
@@ -2509,6 +2592,8 @@ module dtu_tb;
       written_open = !l2_wr_last;
       if (l2_wr_last && written_full) written_tiles.push_back(l2_wr_addr[39:8]);
     end
+    // A burst open at the fall of core_rst_n is never closed.
+    if (!core_rst_n) written_open = 1'b0;
   end
 
   // walk answers as the unit took them
@@ -2859,33 +2944,33 @@ module dtu_tb;
     section_close();
   endtask
 
-  // L2 PORTS HELD THROUGH THE DRAIN
+  // L2 PORTS AT THE FALL OF CORE_RST_N
   // Faults seen at the L2 ports between the fall of core_rst_n and the end of the reset.
   bit drain_watch = 1'b0;
   string drain_faults [$];
   bit read_offer_open = 1'b0;
   logic [45:0] read_offer = 46'd0;
-  bit read_valid_seen = 1'b0;
-  bit read_fire_seen = 1'b0;
   bit write_offer_open = 1'b0;
   logic [328:0] write_offer = 329'd0;
-  bit write_valid_seen = 1'b0;
-  bit write_fire_seen = 1'b0;
   bit write_burst_open = 1'b0;
   bit valid_after_cut = 1'b0;
+  bit read_in_reset = 1'b0;
+  bit write_in_reset = 1'b0;
 
-  // what was offered at the fall, and what the drain did with it
+  // what was offered at the fall, and what the reset did with it
   bit fall_read_open = 1'b0;
   logic [45:0] fall_read = 46'd0;
   longint fall_read_taken = -1;
   bit fall_write_open = 1'b0;
+  bit fall_burst_open = 1'b0;
   logic [328:0] fall_write = 329'd0;
   longint fall_write_taken = -1;
+  int drain_beats = 0;
   int drain_zero_beats = 0;
   longint drain_last_beat = -1;
 
-  // The synchroniser and the drain's 256 cycles come before the cut, the earliest the unit may lower a valid
-  // that it owes a transfer.
+  // The synchroniser and the drain's 256 cycles come before the cut, by which the L2 must have answered every read
+  // that it had taken.
   localparam int DRAIN_CUT = DRAIN_CYCLES + 2;
 
   always @(posedge core_clk) begin
@@ -2900,49 +2985,49 @@ module dtu_tb;
     read_now = {l2_rd_req_addr, l2_rd_req_len, l2_rd_req_id};
     write_now = {l2_wr_addr, l2_wr_data, l2_wr_strb, l2_wr_last};
     if (drain_watch && !core_rst_n) begin
+      // The offers of the last edge before the fall are what was valid when it came.
       if (since == 0) begin
-        fall_read_open = l2_rd_req_valid && !read_fire;
-        fall_read = read_now;
+        fall_read_open = read_offer_open;
+        fall_read = read_offer;
         fall_read_taken = -1;
-        fall_write_open = l2_wr_valid && !write_fire;
-        fall_write = write_now;
+        fall_write_open = write_offer_open;
+        fall_burst_open = write_burst_open || write_offer_open;
+        fall_write = write_offer;
         fall_write_taken = -1;
+        drain_beats = 0;
         drain_zero_beats = 0;
         drain_last_beat = -1;
         valid_after_cut = 1'b0;
+        read_in_reset = 1'b0;
+        write_in_reset = 1'b0;
       end
       if (fall_read_open && fall_read_taken < 0 && read_fire && read_now == fall_read) fall_read_taken = since;
       if (fall_write_open && fall_write_taken < 0 && write_fire && write_now == fall_write) fall_write_taken = since;
-      if (write_fire && since > 0) begin
+      if (write_fire) begin
+        drain_beats++;
         if (l2_wr_strb == 32'd0) drain_zero_beats++;
         if (l2_wr_last && drain_last_beat < 0) drain_last_beat = since;
       end
 
-      // offers keep their payload until the L2 takes them or the cut comes
-      if (read_offer_open && since < DRAIN_CUT) begin
-        if (!l2_rd_req_valid)
-          drain_faults.push_back($sformatf("read request %h withdrawn untaken at cycle %0d, %0d after the fall",
-                                           read_offer[45:6], core_cycle, since));
-        else if (read_now != read_offer)
-          drain_faults.push_back($sformatf("read request %h changed to %h untaken at cycle %0d, %0d after the fall",
-                                           read_offer, read_now, core_cycle, since));
+      // offers withdrawn at the fall, and nothing offered while the reset is low
+      if (l2_rd_req_valid && !read_in_reset) begin
+        read_in_reset = 1'b1;
+        if (fall_read_open && read_now == fall_read)
+          drain_faults.push_back($sformatf("read request %h offered at the fall still valid %0d cycles after it",
+                                           fall_read[45:6], since));
+        else
+          drain_faults.push_back($sformatf("read request id %0d at %h valid at cycle %0d, %0d after the fall",
+                                           l2_rd_req_id, l2_rd_req_addr, core_cycle, since));
       end
-      if (write_offer_open && since < DRAIN_CUT) begin
-        if (!l2_wr_valid)
-          drain_faults.push_back($sformatf("write beat at %h withdrawn untaken at cycle %0d, %0d after the fall",
-                                           write_offer[328:289], core_cycle, since));
-        else if (write_now != write_offer)
-          drain_faults.push_back($sformatf("write beat at %h changed untaken at cycle %0d, %0d after the fall",
-                                           write_offer[328:289], core_cycle, since));
+      if (l2_wr_valid && !write_in_reset) begin
+        write_in_reset = 1'b1;
+        if (fall_write_open && write_now == fall_write)
+          drain_faults.push_back($sformatf("write beat at %h offered at the fall still valid %0d cycles after it",
+                                           fall_write[328:289], since));
+        else
+          drain_faults.push_back($sformatf("write beat at %h valid at cycle %0d, %0d after the fall", l2_wr_addr,
+                                           core_cycle, since));
       end
-
-      // nothing new once the reset has been seen
-      if (since > 3 && l2_rd_req_valid && (!read_valid_seen || read_fire_seen))
-        drain_faults.push_back($sformatf("read request id %0d at %h raised at cycle %0d, %0d after the fall",
-                                         l2_rd_req_id, l2_rd_req_addr, core_cycle, since));
-      if (since > 3 && l2_wr_valid && (!write_valid_seen || write_fire_seen) && !write_burst_open)
-        drain_faults.push_back($sformatf("write burst at %h raised at cycle %0d, %0d after the fall", l2_wr_addr,
-                                         core_cycle, since));
 
       // valids down once the reset is applied
       if (since > DRAIN_CYCLES + 6 && (l2_rd_req_valid || l2_wr_valid) && !valid_after_cut) begin
@@ -2952,15 +3037,11 @@ module dtu_tb;
       end
     end
     if (write_fire) write_burst_open = !l2_wr_last;
-    if (!core_rst_n && since > DRAIN_CUT + 8) write_burst_open = 1'b0;
+    if (!core_rst_n) write_burst_open = 1'b0;
     read_offer_open = l2_rd_req_valid && !l2_rd_req_ready;
     read_offer = read_now;
-    read_valid_seen = l2_rd_req_valid;
-    read_fire_seen = read_fire;
     write_offer_open = l2_wr_valid && !l2_wr_ready;
     write_offer = write_now;
-    write_valid_seen = l2_wr_valid;
-    write_fire_seen = write_fire;
   end
 
   localparam int DRAIN_FILL = 0;
@@ -2970,20 +3051,20 @@ module dtu_tb;
 
   // One core reset with an L2 port held from before the fall until `release_after` cycles after it. For the reads,
   // a fill of slice 1 is answered at the release, or late in the drain if the release comes later still. A release
-  // that leaves the L2 time to finish before the cut is in time; after a later one the L2 is outside the text, and
+  // that leaves the L2 time to answer before the cut is in time; after a later one the L2 is outside the text, and
   // only what the text still promises is checked.
   localparam int LATE_ANSWER = 246;
   localparam int DRAIN_LATENCY = 4;                 // longest answer latency
   localparam int DRAIN_MARGIN = 4;                  // spare cycles before the cut
 
-  // Cycles from the release until the L2 has finished: one to raise ready and one to take the request or beat,
-  // then the answers, or the closing beats at one every two cycles.
+  // Cycles from the answer's release until the L2 has finished: one to pick the held fill and one to raise its first
+  // beat, then its eight beats. The request and the beats offered at the fall are withdrawn, so a write owes the
+  // drain nothing.
   function automatic int drain_need(int kind);
     case (kind)
-      DRAIN_FILL: return 2 + DRAIN_LATENCY + 16;
-      DRAIN_WALK: return 2 + DRAIN_LATENCY + 9;
-      DRAIN_BEAT: return 2 + 2 * 4;
-      default: return 2 + 2 * 7;
+      DRAIN_FILL: return 2 + 8;
+      DRAIN_WALK: return 2 + 8;
+      default: return 0;
     endcase
   endfunction
 
@@ -3002,8 +3083,8 @@ module dtu_tb;
     bit read_kind;
     offered = 1'b0;
     read_kind = (kind == DRAIN_FILL || kind == DRAIN_WALK);
-    in_time = (release_after + drain_need(kind) <= DRAIN_CUT - DRAIN_MARGIN);
     answer_at = (release_after < LATE_ANSWER) ? release_after : LATE_ANSWER;
+    in_time = !read_kind || (answer_at + drain_need(kind) <= DRAIN_CUT - DRAIN_MARGIN);
     wait_sweep();
     l2_settings(100, 2, DRAIN_LATENCY, 0, 100);
     error_mark = total_errors();
@@ -3095,20 +3176,23 @@ module dtu_tb;
     quiesce();
     offered = offered && (read_kind ? fall_read_open : fall_write_open);
 
-    // An L2 that releases in time sees the drain through: the held request taken and answered, or the burst
-    // closed with beats of zero strobe.
-    if (offered && in_time) begin
-      if (read_kind && fall_read_taken < 0)
-        drain_faults.push_back($sformatf("read request %h held at the fall was never taken", fall_read[45:6]));
-      if (!read_kind && fall_write_taken < 0)
-        drain_faults.push_back($sformatf("write beat at %h held at the fall was never taken", fall_write[328:289]));
-      if (!read_kind && drain_last_beat < 0)
-        drain_faults.push_back("the burst open at the fall was never closed");
-      if (!read_kind && drain_zero_beats != ((kind == DRAIN_BEAT) ? 4 : 7))
-        drain_faults.push_back($sformatf("%0d beats of zero strobe closed the burst, expected %0d", drain_zero_beats,
-                                         (kind == DRAIN_BEAT) ? 4 : 7));
-      if (u_l2.drain_left) drain_faults.push_back($sformatf("drain not finished at the cut: %s", u_l2.drain_text));
+    // The request or beat offered at the fall is withdrawn untaken and an open burst is left open, whenever the L2
+    // releases. An L2 that answers in time sees the drain through, every read that it had taken answered.
+    if (offered) begin
+      if (read_kind && fall_read_taken >= 0)
+        drain_faults.push_back($sformatf("read request %h offered at the fall was taken %0d cycles after it",
+                                         fall_read[45:6], fall_read_taken));
+      if (!read_kind && fall_write_taken >= 0)
+        drain_faults.push_back($sformatf("write beat at %h offered at the fall was taken %0d cycles after it",
+                                         fall_write[328:289], fall_write_taken));
+      if (!read_kind && fall_burst_open && drain_last_beat >= 0)
+        drain_faults.push_back($sformatf("the burst open at the fall was closed %0d cycles after it", drain_last_beat));
+      if (drain_zero_beats > 0)
+        drain_faults.push_back($sformatf("%0d beats of zero strobe in the reset, expected none", drain_zero_beats));
+      if (drain_beats > 0) drain_faults.push_back($sformatf("%0d write beats taken in the reset", drain_beats));
     end
+    if (offered && in_time && u_l2.drain_left)
+      drain_faults.push_back($sformatf("drain not finished at the cut: %s", u_l2.drain_text));
     if (total_errors() > error_mark)
       drain_faults.push_back($sformatf("%0d bench errors, see the ERROR lines above", total_errors() - error_mark));
   endtask
@@ -3158,8 +3242,12 @@ module dtu_tb;
           $display("bench: %s held at the L2 until %0d cycles after the fall: %s", names[kind], releases[i],
                    drain_faults[j]);
       end
-      $display("bench: %s held at the L2, released in time at %s, too late at %s cycles after the fall", names[kind],
-               cycle_list(early), cycle_list(late));
+      if (late.size() > 0)
+        $display("bench: %s held at the L2, released in time at %s, too late at %s cycles after the fall", names[kind],
+                 cycle_list(early), cycle_list(late));
+      else
+        $display("bench: %s held at the L2, released in time at %s cycles after the fall", names[kind],
+                 cycle_list(early));
       if (early_faulty.size() > 0)
         section_fail($sformatf("%s released in time at %s cycles after the fall; first: %s", names[kind],
                                cycle_list(early_faulty), early_first));
@@ -3299,6 +3387,402 @@ module dtu_tb;
     $display("bench: RES_DATA across a core reset: %0d reads ended before it, %0d served again", crossing_old,
              crossing_new);
     wait_sweep();
+    section_close();
+  endtask
+
+  // FLUSH AGAINST SUSTAINED TRAFFIC
+  // Every fragment port offers a packet in every cycle, most of them writing a whole row, while the L2 takes a write
+  // beat on about one cycle in eleven. The slices that have answered take packets again at once and keep the write
+  // channel busy with new write-backs, which the command must not wait for.
+  localparam int FLOOD_PAGES = 6;
+  localparam int FLOOD_TILES = 40;                  // tiles of each slice, spread over the pages
+  localparam int FLOOD_ALWAYS_PCT = 60;
+  localparam int FLOOD_READY_PCT = 8;               // write ready share of the first round, one more each round
+  localparam int FLOOD_WARM = 3000;                 // cycles of traffic before each command
+  localparam int FLOOD_ROUNDS = 3;
+  localparam int SETTLE_SPAN = 8;                   // shortest settle that is judged for packets taken in it
+  // Bound on FLUSH from the request to reg_ack. A slice has at most 22 write-backs due: one already in the top, the
+  // victims of the five packets that can be inside it when intake stops (port register, skid buffer, tag stage and
+  // the miss under way), and its 16 slots. The write channel serves the slices in turn, so each burst due waits for
+  // at most one burst of every other slice, and at most 4 x 22 = 88 bursts pass before the last one due. The top
+  // offers a beat one cycle after the last was taken and the L2 takes it after 1 / 0.08 = 12.5 cycles on average,
+  // so a burst takes 8 x 13.5 + 2 = 110 cycles and 88 of them 9,680. The 704 waits spread by about 320 cycles, and
+  // both register crossings and the fills of the misses add about 200, so 12,000 leaves four spreads.
+  localparam int FLUSH_BOUND = 12000;
+  localparam int FLUSH_SPARE = 10000;               // cycles left to the command once the packets stop
+
+  bit flood_on = 1'b0;
+  logic [13:0] flood_pages [$];
+
+  function automatic packet_t flood_packet(int s);
+    int index;
+    logic [13:0] vpage;
+    index = rand_below(FLOOD_TILES);
+    vpage = flood_pages[index % FLOOD_PAGES];
+    if (chance(FLOOD_ALWAYS_PCT))
+      return make_packet(vpage, slice_tile(s, index), 3'(rand_below(8)), REF_ALWAYS, 8'hFF, random_row());
+    return make_packet(vpage, slice_tile(s, index), 3'(rand_below(8)), gen.func(), gen.coverage(), random_row());
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (flood_on && core_rst_n) begin
+      for (int s = 0; s < slice_count; s++) begin
+        while (send_q[s].size() < 2) send(s, flood_packet(s));
+      end
+    end
+  end
+
+  // acknowledges as they rise
+  longint ack_rise_cycle = 0;
+
+  // write beats as the L2 took them
+  longint beat_cycles [$];
+  logic [34:0] beat_rows [$];
+  logic [255:0] beat_values [$];
+
+  always @(posedge core_clk) begin
+    if (versions_on && l2_wr_valid && l2_wr_ready) begin
+      beat_cycles.push_back(core_cycle);
+      beat_rows.push_back(l2_wr_addr[39:5]);
+      beat_values.push_back(l2_wr_data);
+    end
+  end
+
+  function automatic bit version_from(logic [34:0] row_addr, int first, logic [255:0] value);
+    for (int i = first; i < row_versions[row_addr].size(); i++) if (row_versions[row_addr][i] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // One FLUSH under traffic, judged from the packets taken and the beats that the L2 took. A row written by a packet
+  // taken before the request must hold that version or a later one at the acknowledge. A slice answers at the end of
+  // the longest pause in its intake. A burst of its tiles that the L2 began before that answer is a write-back due
+  // at the command, since later ones come from packets taken after it, and packets must be taken while the last of
+  // those bursts still runs after the last answer.
+  task automatic flood_round(input int round, output bit judged);
+    logic [255:0] snapshot [logic [34:0]];
+    int row_beats [logic [34:0]][$];
+    longint request;
+    longint ack;
+    longint answer [4];
+    longint last_answer;
+    longint settle_end;
+    int taken_after;
+    int taken_settle;
+    int beats;
+    longint burst_starts [$];
+    longint burst_ends [$];
+    logic [31:0] burst_tiles [$];
+    longint open_start;
+    int rows_due;
+    int stale;
+    logic [34:0] first_stale;
+    bit done;
+    bit finished;
+    judged = 1'b0;
+    u_l2.wr_ready_pct = FLOOD_READY_PCT + round;
+    wait_cycles(FLOOD_WARM);
+
+    // request, with the L2 rows of every tile in use as they are then
+    for (int k = 0; k < slice_count; k++) accept_log[k].delete();
+    beat_cycles.delete();
+    beat_rows.delete();
+    beat_values.delete();
+    finished = 1'b0;
+    fork
+      begin
+        command(CMD_FLUSH, 14'd0, done, (FLUSH_BOUND + FLUSH_SPARE) / int'(2.0 * reg_half / core_period));
+        finished = 1'b1;
+      end
+    join_none
+    while (!reg_req) @(posedge core_clk);
+    request = core_cycle;
+    for (int k = 0; k < slice_count; k++)
+      for (int index = 0; index < FLOOD_TILES; index++)
+        if (xlat_entry.exists(flood_pages[index % FLOOD_PAGES]))
+          for (int r = 0; r < 8; r++) begin
+            logic [34:0] row_addr;
+            row_addr = {pte_ppn(xlat_entry[flood_pages[index % FLOOD_PAGES]]), slice_tile(k, index), 3'(r)};
+            snapshot[row_addr] = u_l2.read_row(row_addr);
+          end
+
+    while (!finished && core_cycle - request <= FLUSH_BOUND) @(posedge core_clk);
+    if (!finished) begin
+      section_fail($sformatf("round %0d: FLUSH not acknowledged within %0d cycles while the packets went on", round,
+                             FLUSH_BOUND));
+      flood_on = 1'b0;
+      while (!finished) @(posedge core_clk);
+      flood_on = 1'b1;
+      $display("bench: FLUSH under traffic, round %0d: acknowledged %0d cycles after the request, packets stopped",
+               round, ack_rise_cycle - request);
+      return;
+    end
+    ack = ack_rise_cycle;
+
+    // the answer of each slice
+    last_answer = request;
+    for (int k = 0; k < slice_count; k++) begin
+      longint previous;
+      longint longest;
+      previous = request;
+      longest = -1;
+      answer[k] = -1;
+      for (int i = 0; i < accept_log[k].size(); i++) begin
+        if (accept_log[k][i] >= request && accept_log[k][i] < ack) begin
+          if (accept_log[k][i] - previous > longest) begin
+            longest = accept_log[k][i] - previous;
+            answer[k] = accept_log[k][i];
+          end
+          previous = accept_log[k][i];
+        end
+      end
+      if (answer[k] < 0 || ack - previous > longest) begin
+        section_fail($sformatf("round %0d: slice %0d took no packet after its answer before the acknowledge", round,
+                               k));
+        answer[k] = ack;
+      end
+      if (answer[k] > last_answer) last_answer = answer[k];
+    end
+
+    // rows written before the request, as the L2 holds them at the acknowledge
+    foreach (beat_rows[i]) if (snapshot.exists(beat_rows[i])) row_beats[beat_rows[i]].push_back(i);
+    rows_due = 0;
+    stale = 0;
+    foreach (snapshot[row_addr]) begin
+      int first;
+      logic [255:0] value;
+      first = -1;
+      if (version_cycles.exists(row_addr))
+        for (int i = 0; i < version_cycles[row_addr].size(); i++) if (version_cycles[row_addr][i] < request) first = i;
+      if (first >= 0) begin
+        rows_due++;
+        value = snapshot[row_addr];
+        if (row_beats.exists(row_addr))
+          for (int j = 0; j < row_beats[row_addr].size(); j++)
+            if (beat_cycles[row_beats[row_addr][j]] >= request && beat_cycles[row_beats[row_addr][j]] < ack)
+              value = beat_values[row_beats[row_addr][j]];
+        if (!version_from(row_addr, first, value)) begin
+          if (stale == 0) first_stale = row_addr;
+          stale++;
+        end
+      end
+    end
+
+    // bursts as the L2 took them, and the last one due that ran past the last answer
+    burst_starts.delete();
+    burst_ends.delete();
+    burst_tiles.delete();
+    open_start = -1;
+    foreach (beat_cycles[i]) begin
+      if (beat_cycles[i] >= request) begin
+        if (beat_rows[i][2:0] == 3'd0 || open_start < 0) open_start = beat_cycles[i];
+        if (beat_rows[i][2:0] == 3'd7) begin
+          burst_starts.push_back(open_start);
+          burst_ends.push_back(beat_cycles[i]);
+          burst_tiles.push_back(beat_rows[i][34:3]);
+          open_start = -1;
+        end
+      end
+    end
+    settle_end = last_answer;
+    foreach (burst_ends[i]) begin
+      int k;
+      k = slice_of(burst_tiles[i][7:0]);
+      if (burst_starts[i] < answer[k] && burst_ends[i] >= answer[k] && burst_ends[i] > settle_end)
+        settle_end = burst_ends[i];
+    end
+
+    beats = 0;
+    foreach (beat_cycles[i]) if (beat_cycles[i] >= request && beat_cycles[i] < ack) beats++;
+    taken_after = 0;
+    taken_settle = 0;
+    for (int k = 0; k < slice_count; k++) begin
+      for (int i = 0; i < accept_log[k].size(); i++) begin
+        if (accept_log[k][i] > last_answer && accept_log[k][i] < ack) taken_after++;
+        if (accept_log[k][i] > last_answer && accept_log[k][i] < settle_end) taken_settle++;
+      end
+    end
+    $display("bench: FLUSH under traffic, round %0d: write ready %0d%%, acknowledged %0d cycles after the request",
+             round, FLOOD_READY_PCT + round, ack - request);
+    $display("bench: round %0d: %0d write beats taken, slices answered at %0d %0d %0d %0d", round, beats,
+             answer[0] - request, answer[1] - request, answer[2] - request, answer[3] - request);
+    $display("bench: round %0d: last write-back due ended %0d cycles after the last answer, %0d and %0d packets taken",
+             round, settle_end - last_answer, taken_settle, taken_after);
+    if (stale > 0)
+      section_fail($sformatf("round %0d: %0d of %0d rows older than the request at the acknowledge, first %h", round,
+                             stale, rows_due, {first_stale, 5'd0}));
+    if (rows_due == 0) section_fail($sformatf("round %0d: no row was written before the request", round));
+    if (taken_after == 0)
+      section_fail($sformatf("round %0d: no packet taken between the last slice's answer and the acknowledge", round));
+    if (settle_end - last_answer >= SETTLE_SPAN) begin
+      judged = 1'b1;
+      if (taken_settle == 0)
+        section_fail($sformatf("round %0d: no packet taken while write-backs due ran %0d cycles past the last answer",
+                               round, settle_end - last_answer));
+    end
+  endtask
+
+  task automatic section_flush_traffic();
+    int judged_rounds;
+    // quiet start
+    stop_background();
+    valid_pct = 100;
+    wait_sweep();
+    flush_check();
+    section_open("FLUSH against sustained traffic");
+    flood_pages.delete();
+    for (int p = 0; p < FLOOD_PAGES; p++) flood_pages.push_back(mapped_page(80 + p));
+    versions_on = 1'b1;
+
+    // every row of every tile written once, so that each write-back due carries rows written before the request
+    l2_settings(100, 1, 10, 0, 100);
+    for (int index = 0; index < FLOOD_TILES; index++)
+      for (int s = 0; s < slice_count; s++)
+        for (int r = 0; r < 8; r++)
+          send(s, make_packet(flood_pages[index % FLOOD_PAGES], slice_tile(s, index), 3'(r), REF_ALWAYS, 8'hFF,
+                              random_row()));
+    quiesce();
+    l2_settings(100, 1, 10, 0, FLOOD_READY_PCT);
+    flood_on = 1'b1;
+    judged_rounds = 0;
+    for (int round = 0; round < FLOOD_ROUNDS; round++) begin
+      bit judged;
+      flood_round(round, judged);
+      if (judged) judged_rounds++;
+    end
+    if (judged_rounds == 0)
+      section_fail("no round had write-backs due at FLUSH still on their way after the last slice answered");
+
+    // back to a known state
+    flood_on = 1'b0;
+    versions_on = 1'b0;
+    l2_settings(100, 2, 6, 0, 100);
+    quiesce();
+    flush_check();
+    row_versions.delete();
+    version_cycles.delete();
+    for (int k = 0; k < slice_count; k++) accept_log[k].delete();
+    beat_cycles.delete();
+    beat_rows.delete();
+    beat_values.delete();
+    section_close();
+  endtask
+
+  // INVALIDATE AGAINST A VICTIM BURST OPEN AT THE L2
+  // Slice s holds sixteen written tiles of page P. Its miss on page Q evicts one of them, and the L2 takes only the
+  // first beats of every burst, so the victim's last rows wait in the top when the command comes.
+  localparam int VICTIM_SLOTS = 16;
+  localparam int VICTIM_TAKEN = 6;                  // beats the L2 takes of each burst, one more in odd rounds
+  localparam int VICTIM_OPEN = 600;                 // cycles the burst stays open after the request
+  localparam int VICTIM_ACK = 200;                  // longest acknowledge after the L2 took the victim's last beat
+  localparam int VICTIM_QUIET = 200;                // cycles watched for beats to the old frame after it
+
+  bit retire_on = 1'b0;
+  bit retire_every = 1'b0;
+  logic [23:0] retire_ppn = 24'd0;
+  logic [31:0] victim_watch = 32'd0;
+  longint victim_end = -1;
+
+  // An invalidate retires the old frames in the L2 model at the very rise of its acknowledge.
+  always @(posedge reg_ack) begin
+    ack_rise_cycle = core_cycle;
+    if (retire_on) begin
+      if (retire_every) u_l2.retire_live();
+      else u_l2.retire_frame(retire_ppn);
+      retire_on = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (l2_wr_valid && l2_wr_ready && l2_wr_last && l2_wr_addr[39:8] == victim_watch) victim_end = core_cycle;
+  end
+
+  task automatic section_inval_victim();
+    string names [2];
+    // quiet start
+    stop_background();
+    valid_pct = 100;
+    wait_sweep();
+    section_open("invalidate against a victim burst open at the L2");
+    names[0] = "INVAL_PAGE";
+    names[1] = "INVAL_ALL";
+    for (int round = 0; round < 4; round++) begin
+      logic [2:0] op;
+      int variant;
+      int taken;
+      int s;
+      logic [13:0] vpage;
+      logic [13:0] miss_page;
+      logic [23:0] ppn;
+      longint request;
+      bit done;
+      bit finished;
+      variant = round / 2;
+      op = (variant == 0) ? CMD_INVAL_PAGE : CMD_INVAL_ALL;
+      taken = VICTIM_TAKEN + round % 2;
+      s = round;
+      vpage = mapped_page(90 + 2 * round);
+      miss_page = mapped_page(91 + 2 * round);
+
+      // sixteen written tiles of the page in every slot of slice s
+      flush_check();
+      run_command(CMD_INVAL_ALL, 14'd0);
+      l2_settings(100, 2, 6, 0, 100);
+      dirty_tiles(s, vpage, 0, VICTIM_SLOTS, unit_depth(30000 + 1000 * round));
+      quiesce();
+      ppn = pte_ppn(xlat_entry[vpage]);
+
+      // the miss on the other page ends with the victim's last rows in the top
+      u_l2.wr_burst_take = taken;
+      send(s, make_packet(miss_page, slice_tile(s, VICTIM_SLOTS), 3'd0, REF_ALWAYS, 8'hFF,
+                          flat_row(unit_depth(50000 + round))));
+      quiesce();
+      wait_cycles(10);
+      if (!(u_l2.wb_open && u_l2.wb_ptile[31:8] == ppn && u_l2.wb_beat == taken)) begin
+        section_fail($sformatf("%s, %0d beats: no burst of page %h open after %0d beats once the miss had its mask",
+                               names[variant], taken, vpage, taken));
+        u_l2.wr_burst_take = -1;
+        continue;
+      end
+      victim_watch = u_l2.wb_ptile;
+      victim_end = -1;
+
+      // the command, with the burst held open for a while
+      retire_ppn = ppn;
+      retire_every = (op == CMD_INVAL_ALL);
+      retire_on = 1'b1;
+      finished = 1'b0;
+      fork
+        begin
+          command(op, vpage, done);
+          finished = 1'b1;
+        end
+      join_none
+      while (!reg_req) @(posedge core_clk);
+      request = core_cycle;
+      while (!finished && core_cycle - request < VICTIM_OPEN) @(posedge core_clk);
+      if (finished)
+        section_fail($sformatf("%s of page %h, %0d beats: acknowledged after %0d cycles, victim %h still open",
+                               names[variant], vpage, taken, ack_rise_cycle - request, victim_watch));
+      u_l2.wr_burst_take = -1;
+      while (!finished) @(posedge core_clk);
+      wait_cycles(VICTIM_QUIET);
+      $display("bench: %s of page %h, %0d beats taken: acknowledged after %0d cycles, victim %h ended after %0d",
+               names[variant], vpage, taken, ack_rise_cycle - request, victim_watch, victim_end - request);
+      if (victim_end < 0)
+        section_fail($sformatf("%s of page %h, %0d beats: the burst of victim %h never ended", names[variant], vpage,
+                               taken, victim_watch));
+      else if (ack_rise_cycle <= victim_end)
+        section_fail($sformatf("%s of page %h, %0d beats: acknowledged before the L2 took the last beat of victim %h",
+                               names[variant], vpage, taken, victim_watch));
+      else if (ack_rise_cycle - victim_end > VICTIM_ACK)
+        section_fail($sformatf("%s of page %h, %0d beats: acknowledged %0d cycles after the victim's last beat",
+                               names[variant], vpage, taken, ack_rise_cycle - victim_end));
+      if (!done) section_fail($sformatf("%s of page %h, %0d beats: not acknowledged", names[variant], vpage, taken));
+      victim_watch = 32'd0;
+      retire_on = 1'b0;
+      u_l2.retired_ppn.delete();
+    end
+    flush_check();
     section_close();
   endtask
 

@@ -212,6 +212,45 @@ module fourstate_tb;
   always @(negedge core_clk) if (checking) check_control("core_clk");
   always @(negedge reg_clk) if (checking) check_control("reg_clk");
 
+  // PORTS IN RESET
+  // From the first edge, the handshake outputs of the core ports read 0 while core_rst_n is low and for two core_clk
+  // edges after it rises, and reg_ack reads 0 while reg_rst_n is low. They are judged half a cycle after each edge.
+  localparam PORT_OPEN_EDGES = 2;
+  integer core_edges = 0;
+  integer reg_edges = 0;
+  integer edges_after_rise = 0;
+  integer port_findings = 0;
+
+  always @(posedge core_clk) begin
+    core_edges = core_edges + 1;
+    if (!core_rst_n) edges_after_rise = 0;
+    else if (edges_after_rise < PORT_OPEN_EDGES) edges_after_rise = edges_after_rise + 1;
+  end
+
+  always @(posedge reg_clk) reg_edges = reg_edges + 1;
+
+  always @(negedge core_clk) begin
+    if (core_edges > 0 && (!core_rst_n || edges_after_rise < PORT_OPEN_EDGES)) begin
+      if ({frag_ready[0], frag_ready[1], frag_ready[2], frag_ready[3], pass_valid[0], pass_valid[1], pass_valid[2],
+           pass_valid[3], l2_rd_req_valid, l2_wr_valid} !== 10'd0) begin
+        failures = failures + 1;
+        port_findings = port_findings + 1;
+        if (port_findings <= 10)
+          $display("port open at %0d ns in core reset: frag_ready %b%b%b%b pass_valid %b%b%b%b rd_req_valid %b wr_valid %b",
+                   $time, frag_ready[0], frag_ready[1], frag_ready[2], frag_ready[3], pass_valid[0], pass_valid[1],
+                   pass_valid[2], pass_valid[3], l2_rd_req_valid, l2_wr_valid);
+      end
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_edges > 0 && !reg_rst_n && reg_ack !== 1'b0) begin
+      failures = failures + 1;
+      port_findings = port_findings + 1;
+      if (port_findings <= 10) $display("reg_ack %b at %0d ns in register reset", reg_ack, $time);
+    end
+  end
+
   // TRAFFIC
   integer sent [0:3];
   integer passes = 0;
