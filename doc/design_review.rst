@@ -21,7 +21,7 @@ and the four-state run passed. No early IR run was made. The
 ``signoff run --early`` that CI runs on both placed databases judges
 constraints and taps only, so B1 rests on the IR checks of the full
 sign-off. The fixes of R1 to R6 changed the architecture and had a review of
-their own, in the last section. Release 1.1 was signed off by run F17, in
+their own, in the section Review of the changes after freeze. Release 1.1 was signed off by run F17, in
 which the same checks passed again: sign-off's bench check, its gate-level
 runs on the ECO netlists of both levels (24 of 24 at each), its IR check at
 both levels (top 1.54% and 1.84%, slice 0.24% and 0.24%) and the four-state
@@ -49,9 +49,11 @@ run.
        again after the reset and the late data of the old read fills another
        tile. An open write burst loses valid in mid-burst.
      - high
-     - The L2 channel logic drains before the reset. It stops requests, ends
-       the burst with zero-strobe beats and discards responses until none is
-       outstanding.
+     - The L2 read logic drains before the reset. It issues nothing and
+       discards every response for 256 cycles, within which the L2 must
+       answer the reads it took. Since release 1.2 an open write burst gets
+       no more beats at a fall (see Review of the reset ports and command
+       ends), and the L2 must end or drop it.
      - core_reset
    * - L3
      - LESS at 0.5 and then at 0.7 on one row of an unmapped page.
@@ -140,9 +142,9 @@ run.
      - At power-on the L2 drain can wait for ever on a random outstanding
        count, since the reset that would clear it is never applied.
      - high
-     - A saturating counter, cleared only while the reset is high, cuts the
-       drain short 256 cycles after the synchronised reset is first seen
-       low. The L2 must answer within those 256 cycles.
+     - The drain ends 256 cycles after the synchronised reset is first seen
+       low, on a timer cleared only while the reset is high. The L2 must
+       answer within those 256 cycles.
      - power_on, gate-level runs from random start states
    * - R3
      - A miss evicts a tile whose rows older packets have yet to write. Their
@@ -234,13 +236,11 @@ column, since sign-off allows at most twelve runs.
        The documents did not say whether it is a new request, or what
        happens to it at the cut.
      - high
-     - Interface, Resets and Conventions, now state it. A pending request
-       stays valid until taken; the L2 must finish the drain within the 256
-       cycles; if it does not, the reset clears the valid without a transfer,
-       the one exception to the valid and ready rules, and the L2 must
-       discard the open burst and send no old response. The RTL already
-       behaved so, and the bench's L2 model was brought in line with the
-       text.
+     - Interface, Resets and Conventions, state it. Since release 1.2 the
+       ports close without a clock edge, so a pending request or beat is
+       withdrawn at the fall, the exception to the valid and ready rules.
+       The L2 must end or drop the open burst and answer the reads it took
+       within the 256 cycles.
      - core_reset (drain against a waiting L2 port)
    * - V4
      - A ``RES_DATA`` or ``BND_DATA`` read in the first cycles after a core
@@ -273,10 +273,9 @@ column, since sign-off allows at most twelve runs.
      - How long ``frag_ready`` can stay high after ``core_rst_n`` falls, and
        whether pass masks may appear during the drain.
      - medium
-     - Interface now says that ``frag_ready`` can stay high for the few
-       cycles that the reset and ``cmd_hold`` take to reach a slice, that a
-       packet taken then is dropped, and that earlier packets can still give
-       their pass masks during the drain.
+     - Since release 1.2 the ports close without a clock edge, so
+       ``frag_ready`` and ``pass_valid`` at the top are low from the fall,
+       and Interface says so.
      - none added
    * - V8
      - The busy level of the register handshake is a third crossing that the

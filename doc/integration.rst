@@ -114,9 +114,15 @@ Clocks and resets
      - 100 MHz
 
 Both resets are asynchronous and active low, and the block synchronises each
-in its own domain. Every register has a synchronous reset, so the clock of a
+in its own domain. The registers have a synchronous reset, so the clock of a
 domain must run for the whole time its reset is low. The resets may be
-asserted and released in any order.
+asserted and released in any order. Each reset also closes the handshake
+ports of its domain without a clock edge, through a synchroniser of two
+flip-flops that the low reset clears directly (the only registers with an
+asynchronous reset, and the only ones outside the scan chains). From the first clock edge of a power-on, whatever the start state,
+``l2_rd_req_valid``, ``l2_wr_valid``, ``frag<s>_ready`` and ``pass<s>_valid``
+are low while ``core_rst_n`` is low, and ``reg_ack`` while ``reg_rst_n`` is
+low. They stay low until the second clock edge after the rise.
 
 .. list-table::
    :header-rows: 1
@@ -131,9 +137,10 @@ asserted and released in any order.
      - 8 ``reg_clk`` cycles
      - the ``reg_clk`` side of the register handshake
 
-A core reset first drains the L2 channels for at most 256 cycles and then
-resets the core. Packets accepted before it are dropped and dirty tiles are
-lost. A chip that must keep the depth data issues FLUSH through the register
+A core reset withdraws a pending L2 request or write beat at once, then
+takes and discards every read response for 256 cycles, and then resets the
+core. Packets accepted before it are
+dropped without their pass masks, and dirty tiles are lost. A chip that must keep the depth data issues FLUSH through the register
 port before a core reset. After the rise the block clears its mapping,
 residency and bounds memories. ``STATUS`` bit 0 reads 1 within 300 cycles of
 the rise, and translation waits until then. The fragment ports may accept
@@ -155,20 +162,26 @@ gives the full protocol.
 * A read is ordered after every write beat that the L2 has accepted before
   the read request. The block relies on this and issues a fill of a tile only
   after every beat of an earlier write-back of that tile was accepted.
-* The L2 finishes the block's drain within 256 ``core_clk`` cycles of the
-  fall of ``core_rst_n``: it takes the read request or write beat that was
-  pending at the fall, the zero-strobe beats that close an open burst, and
-  answers every outstanding read. No response of an old request may arrive
+* When ``core_rst_n`` falls, ``l2_rd_req_valid`` and ``l2_wr_valid`` fall
+  with it, without a transfer. A write burst that was open gets no more
+  beats, and the L2 must end or drop it. Each beat that it took carries its
+  own address and may be kept.
+* The L2 answers every read that it had accepted before the fall within 256
+  ``core_clk`` cycles of the fall. No response of an old request may arrive
   after that, because the block reuses the same ids after the reset and
-  would take an old response for a new request. If the L2 is late, the
-  block drops its valid at the cut without a transfer and leaves the burst
-  open; the L2 must then discard that burst (Interface, section Resets).
-* The L2 accepts write beats of zero strobe and writes nothing for them. The
-  block uses them to end an open burst when the core is reset.
-* Write bursts have 8 beats with all strobes set and are never interleaved.
-  Each beat carries its own address.
-* ``l2_rd_rsp_ready`` is high whenever the core is out of reset, so the L2
-  never waits on the block for read data.
+  would take an old response for a new request (Interface, section Resets).
+* The L2's port logic must see ``core_rst_n``, or be reset with it, to drop
+  the open burst. An L2 that only counts beats would take the first beats of
+  the next burst as the end of the old one.
+* Where the L2 keeps running through a core reset, ``core_rst_n`` must come
+  from a register on ``core_clk``, and likewise ``reg_rst_n`` from ``reg_clk``
+  where the host keeps running. The ports then change within the cycle after
+  the launching edge, like any other output. A reset that falls at another
+  time can change a port inside the far side's setup window.
+* Write bursts have 8 beats with all strobes set (``l2_wr_strb`` is tied
+  high) and are never interleaved. Each beat carries its own address.
+* ``l2_rd_rsp_ready`` is high whenever the core is out of reset and during a
+  core reset's drain, so the L2 never waits on the block for read data.
 
 Register port
 -------------
@@ -184,8 +197,9 @@ The port runs on ``reg_clk`` with a four-phase handshake.
 The inputs must stay stable while ``reg_req`` is high, and ``reg_rdata``
 holds while ``reg_ack`` is high. An ordinary access takes a few ``reg_clk``
 cycles, but a write to ``COMMAND`` is acknowledged only when the command has
-ended, which can take as long as a flush of every slice. The host must not
-time out on it. No access completes while the core is in reset, and an
+ended, which can take as long as a flush of every slice and the L2's
+acceptance of the write-backs due at its end (Interface, section Registers).
+The host must not time out on it. No access completes while the core is in reset, and an
 access that meets a core reset is served again after it. The register map
 is in Interface, section Registers.
 
@@ -240,8 +254,8 @@ names the run and the commit. Generated views are not committed.
      - sign-off's extraction of each level; the kit's extraction rules have
        one corner, so the SS and FF files are the same
    * - SDC
-     - clocks, modes and the port budgets above; each mode's file sources
-       the level's common file and the sign-off command's ``sdc.tcl``
+     - clocks, modes and the port budgets above, one file for each level and
+       mode, each read on its own (below)
    * - pin order
      - ``dtu_top.pins``, every pin's edge, layer and position in order
        along each edge; the same file is committed as
@@ -251,6 +265,21 @@ names the run and the commit. Generated views are not committed.
      - both levels with their extracted parasitics, ``func`` and ``shift``
        at SS and FF, with the worst slack through each slice pin group in
        each placement
+
+The hand-off folder holds one SDC for each level and mode
+(``dtu_slice.func.sdc``, ``dtu_slice.shift.sdc``, ``dtu_top.func.sdc``,
+``dtu_top.shift.sdc``), written by ``handoff/write_sdc.tcl`` from the
+sign-off constraints and the final database. Each file reads on its own.
+The level's common constraints are inline and nothing is sourced. The port
+budgets of each clock count from one register clock pin, the one that
+sign-off's mean-arrival rule picks on the signed-off layout with the SS and
+FF parasitics loaded together, and a comment beside it gives the mean
+latency and the latency at that pin at each corner. Read the file with the
+hand-off netlist and with clocks propagated, since the pin must exist and
+its arrival takes in whatever tree drives the block. ``make handoff`` reads
+each file in a fresh session on the kit's Liberty, the macro views and the
+netlist alone, and fails unless it gives the same constraints as the
+sign-off SDC read in the repository.
 
 The SLVT share is 8.4% of the slice's cells and 2.3% of the top's, as the
 floorplan check counts them (run F8).

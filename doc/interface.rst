@@ -13,8 +13,8 @@ Conventions
 * Every port is synchronous to one clock, named in the tables. A transfer on a
   valid/ready pair takes place on a rising edge where both are high. Once
   valid is high it stays high, with its payload unchanged, until the transfer.
-  The one exception is an L2 channel at a core reset that the L2 has not
-  drained in time (see Resets).
+  The one exception is a reset, which takes the unit's valid outputs low at
+  once (see Resets).
 * A "pulse" is high for exactly one cycle.
 * Depths are IEEE 754 binary32 values (D32). A row holds eight samples, sample
   ``i`` in bits ``[32*i+31:32*i]``.
@@ -287,13 +287,8 @@ hits. With ``LANES`` at 4 it accepts at most one packet every two cycles.
 first sampled high and stays low while either is high and while a command
 runs. A packet taken on that edge is processed like the ones before it.
 ``frag_ready`` also falls on the edge where ``rst_n`` is first sampled low and
-stays low until after reset. The top holds every slice with ``cmd_hold``
-while its L2 logic drains, before it resets them, so that no packet is taken
-at the top's ports once a core reset has been seen. In the few cycles that
-the synchronised reset and ``cmd_hold`` take to reach a slice, its
-``frag_ready`` can still be high, and a packet taken then is dropped with the
-others at the reset. Packets accepted before the reset can still give their
-pass masks during the drain. While a miss stalls the
+stays low until after reset. At the top, the fragment and pass ports are
+closed while ``core_rst_n`` is low (see Resets). While a miss stalls the
 pipeline, ``frag_ready`` stays high only as far as the input skid buffer has
 room.
 
@@ -490,7 +485,8 @@ L2 channels
 
 The L2 answers each read request with ``len + 1`` beats of its ``id``, in
 address order, ``last`` on the final one. Beats of different ids may
-interleave. ``l2_rd_rsp_ready`` is high whenever the core is out of reset.
+interleave. ``l2_rd_rsp_ready`` is high whenever the core is out of reset,
+and during the drain of a core reset.
 The unit has at most one read outstanding for each id.
 
 Write beats carry their own address. A write-back is a burst of 8 beats,
@@ -619,29 +615,49 @@ A write to COMMAND is acknowledged when the command has ended:
      - ends when
    * - 1
      - FLUSH: every slice flushes
-     - every slice has answered, the L2 has accepted every write-back beat,
-       and every reduction has updated the page bounds
+     - every slice has answered, and the write-backs and reductions due at
+       the answers have reached the L2 and the bounds
    * - 2
      - INVAL_PAGE: the mapping entry of the page is removed, a walk of it
        marked stale, then every slice drops the page's tiles
-     - every slice has answered
+     - every slice has answered, and the write-backs and reductions due at
+       the answers have reached the L2 and the bounds
    * - 3
      - INVAL_ALL: every mapping entry is removed, any walk marked stale, then
        every slice drops every tile
-     - every slice has answered and the mapping sweep has ended
+     - the mapping sweep has ended, every slice has answered, and the
+       write-backs and reductions due at the answers have reached the L2 and
+       the bounds
    * - 4
      - CLEAR_RES: every slice is held, flushed and emptied, then the
        residency bits are cleared, then the slices are released
-     - the L2 has accepted every write-back beat, and the residency sweep
-       has ended
+     - the write-backs and reductions due at the slices' answers have reached
+       the L2 and the bounds, and the residency sweep has ended
    * - 5
      - CLEAR_BND: every page's bounds are set empty
      - the bounds sweep has ended
 
+A slice answers a command once the top has taken the last beat and the
+reduction of its last write-back. The L2 may take that burst much later. The
+write-back due at a slice's answer is the one whose last beat the top took
+from that slice before the answer and whose last beat the L2 has not yet
+accepted. The top holds at most one such write-back at a time, because a
+write-back can only end while its own burst is open and bursts never
+interleave. The reduction due is the one that the top holds for that slice
+and has not yet written to the bounds. The command ends when the L2 has
+accepted every beat of each due write-back and each due reduction has been
+written. A slice takes packets again as soon as it has answered (except
+during CLEAR_RES), and the write-backs and reductions of those packets are
+not waited for, so after the last answer a slow L2 delays the acknowledge by
+at most the one burst that is open.
+
 Codes 0, 6 and 7 do nothing and are acknowledged at once. The mapping entry
 is removed before the slices are ordered, and a slice finishes a miss that
-is under way before it acts, so that once INVAL_PAGE is acknowledged no
-access uses the old mapping. During CLEAR_RES no packet is accepted from the
+is under way before it acts. The victim of that miss is among the due
+write-backs, so once INVAL_PAGE is acknowledged no access uses the old
+mapping, and the L2 takes no more beats for the old frame. The host may then
+give the frame to another page. INVAL_ALL gives the same for every page,
+which a host relies on when it changes ``PT_BASE``. During CLEAR_RES no packet is accepted from the
 moment the slices are held until the residency sweep has ended, so every
 depth write before the command reaches the L2, and every translation after
 it sets its bit. A reduction that arrives during CLEAR_BND waits and is
@@ -691,8 +707,10 @@ Resets
 ~~~~~~
 
 Both resets are asynchronous inputs, active low, and are synchronised with
-two flip-flops in their own domain. Each port accepts no transfer while the
-logic behind it is in reset.
+two flip-flops in their own domain. Each reset also closes the handshake
+ports of its domain at once, without a clock edge, and they open again on
+the second or third clock edge after the reset rises. Each port accepts no transfer
+while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -711,25 +729,41 @@ logic behind it is in reset.
      - both of the above
      - everything
 
-When ``core_rst_n`` falls, the L2 channel logic stops new requests, ends an
-open write burst with beats of zero strobe, and accepts and discards read
-responses until none is outstanding. The core is then reset. The drain is cut
-short, and the reset applied, 256 cycles after the synchronised reset was
-first seen low, whatever the drain's state. This bounds the wait at power-on,
-when the drain's state is random. Packets accepted before the reset are
-dropped, and dirty tiles are lost.
+While ``core_rst_n`` is low, ``l2_rd_req_valid``, ``l2_wr_valid``, every
+``frag<s>_ready`` and every ``pass<s>_valid`` are low, from the first
+``core_clk`` edge of a power-on and whatever the start state, and no
+fragment valid reaches a slice. They stay low until the second or third
+``core_clk`` edge after ``core_rst_n`` rises, by which time the core's reset
+has cleared the logic behind them, and then until that logic is out of
+reset. ``reg_ack`` is low in the same way while ``reg_rst_n`` is low.
+``l2_rd_rsp_ready`` is not closed, because the drain must take responses
+while ``core_rst_n`` is low. At power-on its value is undefined until the
+core's reset is applied, at most 300 cycles after the first edge, when the
+L2 has no read to answer.
 
-A read request or write beat that is valid when ``core_rst_n`` falls is not a
-new request. It stays valid and unchanged until the L2 takes it, and a read
-taken in the drain is outstanding like any other. The L2 must finish the
-drain within the 256 cycles: take the pending request and beats, take the
-zero-strobe beats that close an open burst (one every two cycles), and answer
-every outstanding read. No response of an old request then arrives after the
-reset. Where the L2 has not finished, the reset at the cut clears the valid
-without a transfer, leaves the burst unclosed and drops the outstanding
-reads. This is the one exception to the valid and ready rules of the L2
-channels, and the L2 must then discard the open burst and send no response
-of an old request.
+When ``core_rst_n`` falls in operation, a read request or write beat that is
+valid is withdrawn without a transfer, and a write burst that is open gets no
+more beats. Packets in the slices are dropped without their pass masks, and
+dirty tiles are lost. For the next 256 cycles after the synchronised reset
+was first seen low, the L2 channel logic issues nothing and accepts and
+discards every read response. The core is then reset. The drain has this
+fixed length, and does not end when the reads are answered, because a read
+that the L2 took on the edge of the fall may not be known to the unit.
+
+The L2 must answer every read that it had accepted within those 256 cycles.
+No response of an old request then arrives after the reset. The L2 must also
+end or drop a write burst that the fall left open, since the unit sends no
+more beats of it. These are the exceptions to the valid and ready rules of
+the L2 channels.
+
+The ports see the fall of a reset as it comes, not on a clock edge. Where
+the far side of a port keeps running through a reset of the unit, the reset
+must be driven from a register on the port's clock (``core_rst_n`` from
+``core_clk``, ``reg_rst_n`` from ``reg_clk``). The paths from each reset to
+its ports are bounded to one ``core_clk`` cycle, so every transfer up to the
+edge that launches the fall then takes place and none after it, and the
+ports change within that cycle like any other output. A reset that falls at
+another time can change a port inside the far side's setup window.
 
 After ``core_rst_n`` rises, the top sweeps the 256 words of each single-port
 macro: mapping entries become invalid, residency bits clear and bounds empty.
@@ -743,8 +777,8 @@ reset, a write is performed after it. A register access completes only while
 the core is out of reset; the register side sees the core reset through its
 own two-flop synchroniser, so ``reg_ack`` can still rise in the first two
 ``reg_clk`` edges after ``core_rst_n`` falls, for an access that the core
-ended before the reset. A ``reg_rst_n`` alone lowers ``reg_ack`` and drops
-the access in progress. The ``core_clk`` side keeps a busy level until the
+ended before the reset. A ``reg_rst_n`` alone lowers ``reg_ack`` at once and
+drops the access in progress. The ``core_clk`` side keeps a busy level until the
 access that it is serving has ended and it has seen the request low, and
 after a register reset the ``reg_clk`` side raises no new request while that
 level is high. A command that was running therefore ends, and is not

@@ -303,16 +303,16 @@ command.
      - ends when
    * - FLUSH
      - FLUSH to every slice
-     - every slice has given ``cmd_done``, the L2 has accepted every
-       write-back beat, and every reduction has been applied
+     - every slice has given ``cmd_done``, and the write-backs and
+       reductions due at those answers have reached the L2 and the bounds
    * - INVAL_PAGE
      - remove the mapping entry, mark a walk of the page stale, then
        INVAL_PAGE to every slice
-     - every slice has given ``cmd_done``
+     - as for FLUSH
    * - INVAL_ALL
      - sweep the mapping ways, mark any walk stale, then INVAL_ALL to every
        slice
-     - every slice has given ``cmd_done`` and the sweep has ended
+     - as for FLUSH
    * - CLEAR_RES
      - raise ``cmd_hold`` on every slice, FLUSH_INVAL to every slice, wait
        as for FLUSH, sweep the residency words, lower ``cmd_hold``
@@ -321,8 +321,22 @@ command.
      - sweep the bounds words to empty (min 255, max 0)
      - the bounds sweep has ended
 
-Removing the mapping entry before the slices act means that after
-INVAL_PAGE no access uses the old mapping. In CLEAR_RES no packet enters
+A slice gives ``cmd_done`` once the top has taken the last beat and the
+reduction of its last write-back, and takes packets again on the next edge.
+At ``cmd_done`` the top marks what it still holds of that slice: the
+write-back whose last beat it has taken and the L2 has not (``tile_due`` in
+``top_l2_wr``, at most one at a time, because a write-back can only end while
+its own burst is open and bursts never interleave), and the reduction in the
+slice's register of ``top_bounds``. The command ends when every marked burst
+has had its last beat accepted, every marked reduction has been granted,
+and the bounds pipeline is idle again. Write-backs of packets taken after
+``cmd_done`` are not waited for. Waiting for the whole write channel to be
+idle instead never ends while the slices take packets under a slow L2.
+
+Removing the mapping entry before the slices act, and waiting for the
+victim that a slice's last miss wrote back, means that after INVAL_PAGE no
+access uses the old mapping and the L2 takes no more beats for the old
+frame. In CLEAR_RES no packet enters
 between the flush and the invalidate, nor between the invalidate and the end
 of the residency sweep. No depth update is lost and every translation
 after the command sets its bit.
@@ -625,17 +639,34 @@ reset acts only on clock edges. Each clock must therefore run for the whole
 minimum length of its reset, and clock gates are enabled while their domain
 is in reset.
 
+A synchronous reset cannot clear the state of a power-on before the first
+clock edge, and the core's reset waits for the drain below. Each reset
+therefore also feeds a second synchroniser (``dtu_reset_sync_async``), whose
+two flip-flops (DFFASRHQNx1) are cleared directly by the low reset. Its output
+closes the handshake ports of its domain without a clock edge: at the top,
+``l2_rd_req_valid``, ``l2_wr_valid``, ``frag<s>_ready``, the fragment valid
+into each slice and ``pass<s>_valid`` are ANDed with the core one, and
+``reg_ack`` with the register one. The L2 channels count a transfer only
+from the gated valid. The output rises on the second clock edge after the
+reset rises, while the core's reset tree still holds the logic behind the
+ports. These four flip-flops are the only ones outside the scan chains.
+
 Core reset
 ~~~~~~~~~~
 
-When ``core_rst_n`` falls, the L2 channel logic first stops new requests,
-ends an open write burst with beats of zero strobe, and accepts and discards
-read responses until none is outstanding. Only then is the reset applied to
-the core. A saturating counter, cleared only while the synchronised reset is
-high, cuts the drain short 256 cycles after the synchronised reset was first
-seen low. At power-on the drain logic starts in a random state and the reset
-that would clear it is the one it is holding back. Without the counter the
-drain could wait for ever.
+When ``core_rst_n`` falls, the ports close at once, so a request or write
+beat that was valid is withdrawn and an open write burst gets no more beats.
+No synchronous state can tell the random state of a power-on from a transfer
+that is pending at a fall, so the ports cannot keep a pending transfer
+through the reset and still be quiet at power-on.
+
+The L2 read logic then issues nothing and accepts and discards every read
+response for 256 cycles, and only then is the reset applied to the core. A
+read that the L2 took on the edge of an asynchronous fall may not be known to
+the top, so the drain has a fixed length rather than ending when the
+outstanding reads are answered. Its timer is a shift register filled with
+ones, cleared only while the synchronised reset is high, so it reaches 256
+from every start state of a power-on.
 
 The minimum low time of 300 ``core_clk`` cycles is the sum below.
 
@@ -646,7 +677,7 @@ The minimum low time of 300 ``core_clk`` cycles is the sum below.
      - cycles
    * - synchroniser, with one cycle for the asynchronous arrival
      - 3
-   * - L2 drain, at most
+   * - L2 drain
      - 256
    * - registered tree to the farthest slice
      - 4
