@@ -284,3 +284,70 @@ column, since sign-off allows at most twelve runs.
      - The plan's Registers section now lists it, with its unreset
        synchroniser. Sign-off's crossings check already declares it.
      - crossings check
+
+Review of the reset ports and command ends
+------------------------------------------
+
+Release 1.2 changed two mechanisms of the plan: each reset closes the
+handshake ports of its domain without a clock edge, so that a power-on from
+a random state presents no transfer, and the slice commands end on the
+write-backs and reductions due at the slices' answers rather than on an
+idle write channel. A reviewer who had no part in the change was given the
+requirements, the plan and Interface only, and worked concrete cases through
+both. The first finding changed the RTL before any layout of 1.2 was run,
+and the others changed the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - W1
+     - ``core_rst_n`` falls asynchronously just before an edge while a read
+       request is valid. The unit's count of outstanding reads sees the
+       withdrawn valid, the L2 still takes the request, the drain ends at
+       once and the response arrives after the reset.
+     - high
+     - The drain has a fixed length of 256 cycles, in which every response
+       is taken and dropped, and the count is gone.
+     - core_reset (reads answered late in the drain), power_on
+   * - W2
+     - A reset that falls at any time in the cycle changes the ports while
+       the L2, the rasterizer or the host samples them.
+     - medium
+     - The integration notes ask for each reset to come from a register on
+       its port's clock where the far side keeps running. The SDC bounds
+       every path from a reset to one core cycle.
+     - none added; sign-off's timing of the bound
+   * - W3
+     - The L2 has taken beats 0 to 3 of a burst when the core is reset. An
+       L2 that only counts beats takes the next burst's first beats as the
+       end of the old one.
+     - medium
+     - The integration notes ask for the L2's port logic to see
+       ``core_rst_n``.
+     - none added
+   * - W4
+     - The command table listed the stale mark of a walk after the mapping
+       sweep of INVAL_ALL and after the removal of INVAL_PAGE, which would
+       let a walk fill the old frame between them.
+     - medium
+     - The RTL marks the walk as the command starts. Both documents now
+       give that order.
+     - xlat (invalidates against a walk in flight)
+   * - W5
+     - A drain timer behind a clock gate whose enable starts random could
+       stop counting, so the reset would never be applied.
+     - low
+     - None needed. The timer runs on the free-running ``core_clk``.
+     - power_on, gate-level runs from random start states
+   * - W6
+     - A port enable can miss the first edge after the reset rises, so the
+       ports open on the third edge rather than the second.
+     - low
+     - Interface says "the second or third edge".
+     - port monitor in every run

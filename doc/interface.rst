@@ -618,13 +618,13 @@ A write to COMMAND is acknowledged when the command has ended:
      - every slice has answered, and the write-backs and reductions due at
        the answers have reached the L2 and the bounds
    * - 2
-     - INVAL_PAGE: the mapping entry of the page is removed, a walk of it
-       marked stale, then every slice drops the page's tiles
+     - INVAL_PAGE: a walk of the page is marked stale and its mapping entry
+       removed, then every slice drops the page's tiles
      - every slice has answered, and the write-backs and reductions due at
        the answers have reached the L2 and the bounds
    * - 3
-     - INVAL_ALL: every mapping entry is removed, any walk marked stale, then
-       every slice drops every tile
+     - INVAL_ALL: any walk is marked stale and every mapping entry removed,
+       then every slice drops every tile
      - the mapping sweep has ended, every slice has answered, and the
        write-backs and reductions due at the answers have reached the L2 and
        the bounds

@@ -306,12 +306,12 @@ command.
      - every slice has given ``cmd_done``, and the write-backs and
        reductions due at those answers have reached the L2 and the bounds
    * - INVAL_PAGE
-     - remove the mapping entry, mark a walk of the page stale, then
+     - mark a walk of the page stale as its mapping entry is removed, then
        INVAL_PAGE to every slice
      - as for FLUSH
    * - INVAL_ALL
-     - sweep the mapping ways, mark any walk stale, then INVAL_ALL to every
-       slice
+     - mark any walk stale as the sweep of the mapping ways starts, then
+       INVAL_ALL to every slice
      - as for FLUSH
    * - CLEAR_RES
      - raise ``cmd_hold`` on every slice, FLUSH_INVAL to every slice, wait
