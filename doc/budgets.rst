@@ -85,11 +85,11 @@ two levels. With 500 ps outside and the 30 ps of uncertainty the slice keeps
 One hub input is not registered in the slice. ``mem_wr_ready`` enables the
 load of the next write-back beat, so within the cycle it reaches the read
 address of the tile-cache macro. It has the same 500 ps budget, and the top
-drives it from a register of its write-back join. Flat timing of run F17
-reads its worst setup slack as +275.4 ps (``u_slice0``), +241.9 ps
-(``u_slice1``), +388.0 ps (``u_slice2``) and +286.1 ps (``u_slice3``) in
-``func`` at SS, and its worst hold slack as +50.3 ps (``u_slice2``) at FF, so
-no register is added.
+drives it from a register of its write-back join. Flat timing of run F18
+reads its worst setup slack as +319.8 ps (``u_slice0``), +222.3 ps
+(``u_slice1``), +385.5 ps (``u_slice2``) and +325.9 ps (``u_slice3``) in
+``func`` at SS, and its worst hold slack as +54.8 ps (``u_slice2``) at FF, so no register is
+added.
 
 In ``shift`` every slice port has 4,500 ps outside, the top's 4,000 ps and
 500 ps of wire and skew. Every minimum delay is 0 ps, so the hold check at a
@@ -104,23 +104,26 @@ Slack in the four placements
 
 Flat timing reads both levels with their extracted parasitics, the slice's
 once for each copy, and gives the worst slack through each group of slice
-pins in each placement (``scripts/flat_timing.sh`` in ``make handoff``, run
-F17, commit ``2d5cbb9``, release 1.1). Every figure across the slice
-boundaries is positive, so the one set of budgets holds in all four
-placements. The thinnest in setup, ``func`` at SS, are the fragment inputs
-of ``u_slice1`` (+36.8 ps, ``frag1_depth[100]`` into its port register) and
-the scan input of ``u_slice3`` (+37.1 ps, ``scan_in[12]`` into a fragment
-port register). In hold at FF they are the fragment inputs of ``u_slice0``
-and ``u_slice3`` (+23.6 and +23.8 ps in ``func``, +23.4 and +23.7 ps in
-``shift``) and the hub inputs of ``u_slice3`` (+32.5 ps). In ``shift``
-every setup slack through the slice pins is at least +2,005 ps, so only
-hold is listed there. The flat design's worst setup path in F17 is
-+14.70 ps in ``func`` at SS. Release 1.0 (run F8) read +66.5 ps and
-+24.6 ps for the thinnest setup and hold across the slice pins. The four tables
+pins in each placement (``scripts/flat_timing.sh`` in ``make signoff``, run
+F18, commit ``3ab260d``, release 1.2). Every figure across the slice
+boundaries is positive but one. The fragment inputs of ``u_slice3`` read
+-35.6 ps in ``func`` at SS (``frag3_depth[129]`` into its port register),
+because that bit runs through three wire repeaters at the top (164 ps) and
+the input budget counts from the mean arrival over the registers of both
+levels, 49 ps after that register's clock. The one set of budgets therefore
+misses in one placement, and the miss stands open. The next thinnest in
+setup are the hub inputs of ``u_slice1`` (+16.0 ps, the broadcast fill data
+into ``u_miss.store_wr_data``) and the fragment inputs of ``u_slice1``
+(+29.9 ps). In hold at FF the thinnest are the fragment inputs of
+``u_slice0`` (+16.8 ps in ``func``, +16.2 ps in ``shift``). In ``shift``
+every setup slack through the slice pins is at least +3,384 ps, so only
+hold is listed there. Release 1.1 (run F17) read +36.8 ps and +23.4 ps for
+the thinnest setup and hold across the slice pins, and release 1.0 (run F8)
++66.5 ps and +24.6 ps. The four tables
 below are generated from flat timing's port-group reports by
 ``scripts/budget_tables.py``.
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at SS, run F17
+.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at SS, run F18
    :header-rows: 1
 
    * - placement, check
@@ -132,71 +135,71 @@ below are generated from flat timing's port-group reports by
      - ``scan``
      - ``mem_wr_ready``
    * - ``u_slice0``, setup
-     - +87.7
-     - +247.0
-     - +177.1
-     - +127.4
-     - +162.1
-     - +44.9
-     - +275.4
+     - +52.0
+     - +219.5
+     - +166.9
+     - +39.9
+     - +246.7
+     - +42.6
+     - +319.8
    * - ``u_slice0``, hold
-     - +61.5
-     - +264.0
-     - +193.5
-     - +95.7
-     - +94.5
-     - +141.0
-     - +237.5
+     - +46.2
+     - +292.3
+     - +189.6
+     - +91.4
+     - +61.8
+     - +152.4
+     - +199.2
    * - ``u_slice1``, setup
-     - +36.8
-     - +151.4
-     - +149.0
-     - +97.3
-     - +149.7
-     - +73.2
-     - +241.9
+     - +29.9
+     - +151.2
+     - +78.9
+     - +16.0
+     - +195.5
+     - +44.8
+     - +222.2
    * - ``u_slice1``, hold
-     - +82.7
-     - +350.1
-     - +288.2
-     - +139.3
-     - +98.8
-     - +114.8
-     - +265.2
+     - +88.4
+     - +349.4
+     - +267.6
+     - +181.4
+     - +108.6
+     - +123.9
+     - +283.2
    * - ``u_slice2``, setup
-     - +61.7
-     - +214.2
-     - +162.4
-     - +197.0
-     - +291.7
-     - +84.4
-     - +388.0
+     - +68.2
+     - +183.2
+     - +127.8
+     - +34.5
+     - +326.9
+     - +49.9
+     - +385.4
    * - ``u_slice2``, hold
-     - +71.8
-     - +295.4
-     - +227.0
-     - +92.8
-     - +74.8
-     - +107.5
-     - +138.9
+     - +69.7
+     - +326.9
+     - +227.8
+     - +126.3
+     - +77.5
+     - +146.6
+     - +141.7
    * - ``u_slice3``, setup
-     - +39.1
-     - +170.2
-     - +143.7
-     - +156.8
-     - +177.8
-     - +37.1
-     - +286.1
+     - -35.6
+     - +183.2
+     - +98.5
+     - +19.1
+     - +285.0
+     - +42.9
+     - +325.9
    * - ``u_slice3``, hold
-     - +71.1
-     - +338.3
-     - +235.4
-     - +107.0
-     - +83.2
-     - +149.0
-     - +220.2
+     - +70.5
+     - +319.9
+     - +225.7
+     - +106.4
+     - +64.8
+     - +135.8
+     - +189.7
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at FF, run F17
+.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at FF, run F18
    :header-rows: 1
 
    * - placement, check
@@ -208,154 +211,154 @@ below are generated from flat timing's port-group reports by
      - ``scan``
      - ``mem_wr_ready``
    * - ``u_slice0``, setup
-     - +294.0
-     - +399.6
-     - +317.2
-     - +479.0
-     - +522.5
-     - +228.3
-     - +572.2
+     - +279.6
+     - +386.8
+     - +312.6
+     - +430.2
+     - +561.0
+     - +226.3
+     - +606.1
    * - ``u_slice0``, hold
-     - +23.6
-     - +141.2
-     - +99.0
-     - +37.5
-     - +42.9
-     - +79.3
-     - +117.2
+     - +16.8
+     - +148.7
+     - +94.3
+     - +41.8
+     - +26.2
+     - +80.3
+     - +91.8
    * - ``u_slice1``, setup
-     - +266.8
-     - +330.2
-     - +307.7
-     - +465.4
-     - +519.6
      - +249.4
-     - +558.5
+     - +346.0
+     - +269.1
+     - +434.7
+     - +537.8
+     - +219.5
+     - +528.3
    * - ``u_slice1``, hold
-     - +31.6
-     - +197.6
-     - +158.5
-     - +51.4
-     - +44.0
-     - +60.3
-     - +126.4
+     - +35.0
+     - +184.3
+     - +145.4
+     - +68.1
+     - +38.1
+     - +64.8
+     - +151.4
    * - ``u_slice2``, setup
-     - +301.0
-     - +372.9
-     - +321.8
-     - +545.1
-     - +600.7
-     - +256.0
-     - +652.0
+     - +287.4
+     - +357.2
+     - +302.9
+     - +407.9
+     - +627.9
+     - +223.8
+     - +648.5
    * - ``u_slice2``, hold
-     - +32.4
-     - +162.5
-     - +119.2
-     - +34.9
-     - +42.8
-     - +54.9
-     - +50.3
-   * - ``u_slice3``, setup
-     - +270.9
-     - +330.0
-     - +304.4
-     - +531.1
-     - +541.9
-     - +220.6
-     - +583.7
-   * - ``u_slice3``, hold
-     - +23.8
-     - +195.2
-     - +123.2
-     - +32.5
-     - +39.4
-     - +85.2
-     - +106.8
-
-.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at SS, run F17
-   :header-rows: 1
-
-   * - placement, check
-     - ``frag``
-     - ``frag_ready``
-     - ``pass``
-     - ``hub_in``
-     - ``hub_out``
-     - ``scan``
-     - ``mem_wr_ready``
-   * - ``u_slice0``, hold
-     - +61.6
-     - +263.9
-     - +193.3
-     - +95.7
-     - +94.5
-     - +141.1
-     - +237.5
-   * - ``u_slice1``, hold
-     - +82.8
-     - +349.9
-     - +288.1
-     - +139.3
-     - +98.8
-     - +115.0
-     - +265.2
-   * - ``u_slice2``, hold
-     - +72.0
-     - +295.3
-     - +226.8
-     - +92.8
-     - +74.8
-     - +107.7
-     - +138.9
-   * - ``u_slice3``, hold
-     - +71.3
-     - +338.1
-     - +235.3
-     - +107.0
-     - +83.2
-     - +149.1
-     - +220.2
-
-.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at FF, run F17
-   :header-rows: 1
-
-   * - placement, check
-     - ``frag``
-     - ``frag_ready``
-     - ``pass``
-     - ``hub_in``
-     - ``hub_out``
-     - ``scan``
-     - ``mem_wr_ready``
-   * - ``u_slice0``, hold
-     - +23.4
-     - +141.4
-     - +99.1
-     - +37.5
-     - +42.9
-     - +79.2
-     - +117.2
-   * - ``u_slice1``, hold
-     - +31.5
-     - +197.7
-     - +158.6
-     - +51.4
-     - +44.0
-     - +60.1
-     - +126.4
-   * - ``u_slice2``, hold
-     - +32.2
-     - +162.6
-     - +119.4
-     - +34.9
-     - +42.8
+     - +31.4
+     - +172.3
+     - +118.8
+     - +46.2
+     - +34.7
+     - +74.3
      - +54.8
-     - +50.3
+   * - ``u_slice3``, setup
+     - +206.1
+     - +368.0
+     - +266.4
+     - +394.4
+     - +601.4
+     - +225.4
+     - +610.7
    * - ``u_slice3``, hold
-     - +23.6
-     - +195.4
-     - +123.3
-     - +32.5
-     - +39.4
-     - +85.1
-     - +106.8
+     - +22.3
+     - +166.9
+     - +118.5
+     - +35.4
+     - +30.1
+     - +74.5
+     - +85.9
+
+.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at SS, run F18
+   :header-rows: 1
+
+   * - placement, check
+     - ``frag``
+     - ``frag_ready``
+     - ``pass``
+     - ``hub_in``
+     - ``hub_out``
+     - ``scan``
+     - ``mem_wr_ready``
+   * - ``u_slice0``, hold
+     - +45.9
+     - +292.6
+     - +189.9
+     - +91.4
+     - +61.8
+     - +152.2
+     - +199.2
+   * - ``u_slice1``, hold
+     - +88.1
+     - +349.7
+     - +267.9
+     - +181.4
+     - +108.6
+     - +123.6
+     - +283.2
+   * - ``u_slice2``, hold
+     - +69.4
+     - +327.2
+     - +228.1
+     - +126.3
+     - +77.5
+     - +146.3
+     - +141.7
+   * - ``u_slice3``, hold
+     - +70.2
+     - +320.2
+     - +226.0
+     - +106.4
+     - +64.8
+     - +135.5
+     - +189.7
+
+.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at FF, run F18
+   :header-rows: 1
+
+   * - placement, check
+     - ``frag``
+     - ``frag_ready``
+     - ``pass``
+     - ``hub_in``
+     - ``hub_out``
+     - ``scan``
+     - ``mem_wr_ready``
+   * - ``u_slice0``, hold
+     - +16.2
+     - +149.3
+     - +94.9
+     - +41.8
+     - +26.2
+     - +79.7
+     - +91.8
+   * - ``u_slice1``, hold
+     - +34.4
+     - +184.9
+     - +146.0
+     - +68.1
+     - +38.1
+     - +64.2
+     - +151.4
+   * - ``u_slice2``, hold
+     - +30.8
+     - +172.9
+     - +119.4
+     - +46.2
+     - +34.7
+     - +73.7
+     - +54.8
+   * - ``u_slice3``, hold
+     - +21.7
+     - +167.5
+     - +119.1
+     - +35.4
+     - +30.1
+     - +73.9
+     - +85.9

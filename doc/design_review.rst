@@ -25,7 +25,11 @@ their own, in the section Review of the changes after freeze. Release 1.1 was si
 which the same checks passed again: sign-off's bench check, its gate-level
 runs on the ECO netlists of both levels (24 of 24 at each), its IR check at
 both levels (top 1.54% and 1.84%, slice 0.24% and 0.24%) and the four-state
-run.
+run. In run F18 of release 1.2 the bench check, the gate-level runs on the
+ECO netlists of both levels (24 of 24 at each) and the four-state run passed
+again, with the port monitor and the new directed cases of the command ends;
+release 1.2 is not signed off, for its top's cell area and one flat timing
+path.
 
 .. list-table::
    :header-rows: 1

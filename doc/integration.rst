@@ -1,19 +1,22 @@
 Integration notes
 =================
 
-``dtu_top`` is a hard block of 379.836 x 195.210 um on ASAP7 (runs T18 to F8). It contains four instances of the
-slice ``dtu_slice`` and 25 SRAM macros. The block uses every routing layer
+``dtu_top`` is a hard block of 379.836 x 195.210 um on ASAP7. It contains
+four instances of the slice ``dtu_slice`` and 25 SRAM macros. The block uses every routing layer
 over its area, M1 to M7 for signals and M8 and M9 for its supply, so the
 chip routes nothing across it. It is placed with its south edge against the
 raster crossbar and its L2 channels.
 
-Release 1.0 is the design at ``aa78811``, signed off by run F8, a
-``make signoff`` from a clean checkout: both levels give SIGNOFF PASS, and
-flat timing, total IR drop and scan shift pass. The views listed at the end
-come from F8's build, and the figures below are F8's unless they say
-otherwise. Run F9 repeated ``make signoff`` and ``make handoff`` from a
-fresh clone at the release commit ``7684db5`` and wrote the same databases
-and views.
+These notes describe release 1.2, the design at ``3ab260d``, built by run
+F18, a ``make signoff`` from a fresh clone. The slice gives SIGNOFF PASS.
+The top passes every sign-off item but one goal, its cell area of 3,658.9
+um2 against 3,650 um2, and flat timing fails on one fragment input of
+``u_slice3`` (-35.61 ps in ``func`` at SS), so release 1.2 is not signed off
+(see the README). Total IR drop and scan shift pass. The views listed at the
+end were written by ``make handoff`` on the build of run A11, whose
+netlists equal F18's, and it stopped at its flat timing step before the
+manifest (run H3). The figures below are F18's unless they say otherwise. Release 1.1 (``2d5cbb9``, run F17) is the last signed-off
+release.
 
 Pins and edges
 --------------
@@ -214,9 +217,8 @@ grid and 0.6% in each slice), so any drop above the bumps is the chip's. For
 IR analysis the macros are taken at 3 mW per 128x64, 2 mW per 256x64 and
 5 mW per 256x256. The grid's feed points for the IR analysis are in
 ``signoff/dtu_top.toml``, 8 points under each bump, written by
-``flow/bump_sources.tcl``. The top's own drop is 1.54% on VDD and 1.85% on
-VSS, and with the slice's 0.37% and 0.33% the total is 1.91% and 2.18%
-(runs F3 and F8).
+``flow/bump_sources.tcl``. The top's own drop is 1.54% on VDD and 1.84% on VSS, and with the
+slice's 0.24% on each rail the total is 1.78% and 2.08% (run F18).
 
 Scan
 ----
@@ -281,8 +283,8 @@ each file in a fresh session on the kit's Liberty, the macro views and the
 netlist alone, and fails unless it gives the same constraints as the
 sign-off SDC read in the repository.
 
-The SLVT share is 8.4% of the slice's cells and 2.3% of the top's, as the
-floorplan check counts them (run F8).
+The SLVT share is 10.6% of the slice's cells and 4.2% of the top's, as the
+floorplan check counts them (run F18).
 
 Every macro has only a typical timing view, used with a 10% derate. Every
 timing figure that depends on the macros, in the Liberty model too, is

@@ -1138,6 +1138,39 @@ counts the router's violations.
      - 0
      - 3,620.8
      - `Release 1.1 <release_f17.rst>`_
+   * - A11
+     - ``3ab260d``
+     - slice, top
+     - the working build of 1.2, stage by stage, and sign-off of both levels: slice ``SIGNOFF PASS``, top failed ``goals`` (cell area) and ``record``; netlists equal F18's
+     - +20.42
+     - 0
+     - +4.57 FF
+     - 0
+     - 0
+     - 3,658.9
+     - `Release 1.2 <release_f18.rst>`_
+   * - F18
+     - ``3ab260d``
+     - slice
+     - ``make signoff`` from a fresh clone: ``SIGNOFF PASS dtu_slice: 28 passed``; 18,929 cells
+     - +6.62
+     - 0
+     - +1.83 FF
+     - 0
+     - 0
+     - 2,951.7
+     - `Release 1.2 <release_f18.rst>`_
+   * - F18
+     - ``3ab260d``
+     - top
+     - ``SIGNOFF FAIL dtu_top: 29 passed; failed: goals`` (cell area 3,658.9 um2), flat timing -35.61 ps on ``frag3_depth[129]``, every other project check passed, flat total 101,249 cells; 196 min 24 s
+     - +20.42
+     - 0
+     - +4.57 FF
+     - 0
+     - 0
+     - 3,658.9
+     - `Release 1.2 <release_f18.rst>`_
 
 Run F10 is ``make signoff`` in a fresh clone of ``57bf6a9``. The slice
 signed off on everything but port skew, 52.8 ps against 50 ps, because the
@@ -1163,6 +1196,16 @@ Run F15, ``make signoff`` from a fresh clone of ``b2ec306``, wrote a slice
 ECO database equal to F14's (same MD5 sum) and ended during the slice's
 sign-off when its machine was replaced. Its build folder went with the
 machine.
+
+Run F18, ``make signoff`` from a fresh clone of ``3ab260d``, is release
+1.2. Its slice signed off, and its top missed its cell area goal and flat
+timing on one path (see its record). Run A11 is the working build of the
+same content, and run H3 is ``make handoff RUN_NAME=A11`` on it.
+
+Run C35 repeats the CI sequence at ``de96804``, the flow, design and
+constraints of ``3ab260d`` with later documents: 9 steps passed, 0 failed,
+in 17 min 39 s, beside F18.
+«C36»
 
 Run F17, ``make signoff`` from a fresh clone of ``2d5cbb9``, signed off
 both levels and is release 1.1 (see its record).
@@ -1295,4 +1338,5 @@ has 17,893 cells of its own, 478 more than at S1, mostly the 256 flip-flops of
 the drain timer described in the `four-state record <fourstate.rst>`_.
 
 Other records: `Mutant check <mutants_bounds_select.rst>`_,
-`Four-state reset run <fourstate.rst>`_.
+`Four-state reset run <fourstate.rst>`_, `Reset ports and command ends,
+runs U1 to U6 <ports_and_commands.rst>`_.
