@@ -131,5 +131,11 @@ The top's SDC counts ``core_clk`` budgets from
 448.1 ps, 276.7 ps at FF against 275.8 ps) and ``reg_clk`` budgets from
 ``u_reset.u_reg_sync.stage1$_DFF_P_/CLK``.
 
+Run P13 ran ``signoff run signoff/dtu_top.toml`` again on F18's build at
+``c05a1b2``, with the two rows in ``signoff/pending`` and F18's
+``runs/signoff.csv``::
+
+    SIGNOFF OPEN dtu_top (not signed off): 30 passed; open: goals; not applicable: frozen, antenna, rebuilt
+
 Not run: ``signoff run --release``, which cannot pass with the two misses,
 and a repeat of F18 from a second clone.

@@ -1205,7 +1205,13 @@ same content, and run H3 is ``make handoff RUN_NAME=A11`` on it.
 Run C35 repeats the CI sequence at ``de96804``, the flow, design and
 constraints of ``3ab260d`` with later documents: 9 steps passed, 0 failed,
 in 17 min 39 s, beside F18.
-«C36»
+
+Run P13 is sign-off of the top again on F18's build at ``c05a1b2``, with
+the two pending rows: ``SIGNOFF OPEN dtu_top: 30 passed; open: goals``.
+
+Run C36 repeats the CI sequence at ``c05a1b2``, with F18's records and the
+two pending rows: 9 steps passed, 0 failed, in 17 min 36 s.
+
 
 Run F17, ``make signoff`` from a fresh clone of ``2d5cbb9``, signed off
 both levels and is release 1.1 (see its record).

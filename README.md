@@ -6,7 +6,7 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` of release 1.2 after its ECO (run F18): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**Release 1.2, not signed off.** Release 1.2 is the design at `3ab260d`. Run F18, `make signoff` from a fresh clone at that commit with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF FAIL dtu_top: 29 passed; failed: goals`. Two targets are missed. The top's cell area is 3,658.9 um2 against the goal of 3,650 um2 that the limits hold since release 1.1 (0.24% over), and flat timing reads -35.61 ps of setup on one fragment input of `u_slice3` (`frag3_depth[129]`), which the top's own sign-off, reading the slice through its timing view, passes. Every other sign-off item of both levels and every other project check passed ([runs/release_f18.rst](runs/release_f18.rst)). Both misses stand in `signoff/pending`. Commits after `3ab260d` change only records and documents.
+**Release 1.2, not signed off.** Release 1.2 is the design at `3ab260d`. Run F18, `make signoff` from a fresh clone at that commit with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF FAIL dtu_top: 29 passed; failed: goals`. Two targets are missed. The top's cell area is 3,658.9 um2 against the goal of 3,650 um2 that the limits hold since release 1.1 (0.24% over), and flat timing reads -35.61 ps of setup on one fragment input of `u_slice3` (`frag3_depth[129]`), which the top's own sign-off, reading the slice through its timing view, passes. Every other sign-off item of both levels and every other project check passed ([runs/release_f18.rst](runs/release_f18.rst)). Both misses stand in `signoff/pending`, and with them sign-off reads `SIGNOFF OPEN dtu_top (not signed off): 30 passed; open: goals` on F18's build (run P13 at `c05a1b2`, which passed `record` against F18's figures). Commits after `3ab260d` change only records and documents.
 
 Release 1.2 mends four faults of 1.1 at their causes ([runs/ports_and_commands.rst](runs/ports_and_commands.rst)):
 
@@ -74,7 +74,7 @@ The flat design holds 101,249 standard cells after the ECOs (fill, decap and tap
 
 Sign-off's power figure, 214.62 mW for the top with its four slices (each counted at the 38.1 mW of the slice's own run), uses the activity of the gate-level workload run (`test=workload`) in `func` at TT. That run has no cell delays, so glitch power is left out, and the SRAM macros' power is the figure given for the IR analysis, so the total is an estimate.
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C36 is the CI sequence run in a clean clone with an empty home folder at the last commit of this release, with F18's records: «C36_RESULT» (C35 at `de96804`, whose flow, design and constraints equal `3ab260d`'s: 9 of 9 in 17 min 39 s).
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C36 is the CI sequence run in a clean clone with an empty home folder at `c05a1b2`, the flow, design and constraints of `3ab260d` with F18's records and pending rows: 9 of 9 steps passed in 17 min 36 s (C35 at `de96804`: 9 of 9 in 17 min 39 s).
 
 ## What is open
 
