@@ -66,9 +66,8 @@ rule is outside the contract, because two slices would then cache one tile
 and their write-backs would undo each other's rows. The testbench asserts the
 rule on every packet.
 
-The top adds no register on the fragment and pass paths. ``pass<s>_valid``
-is sampled high on the sixth rising edge after the edge that accepted the
-packet, on a hit with the pipeline flowing.
+The top adds no register on the fragment and pass paths, so the hit latency
+of Interface, section Packets and results, holds at the ports.
 
 Timing at the ports
 -------------------
@@ -149,10 +148,6 @@ residency and bounds memories. ``STATUS`` bit 0 reads 1 within 300 cycles of
 the rise, and translation waits until then. The fragment ports may accept
 packets earlier.
 
-A register reset alone drops the access in progress and lowers ``reg_ack``.
-The host must then issue the access again. A command that was running still
-completes in the core.
-
 L2 contract
 -----------
 
@@ -198,13 +193,19 @@ The port runs on ``reg_clk`` with a four-phase handshake.
 #. The host lowers ``reg_req``, and the block then lowers ``reg_ack``.
 
 The inputs must stay stable while ``reg_req`` is high, and ``reg_rdata``
-holds while ``reg_ack`` is high. An ordinary access takes a few ``reg_clk``
-cycles, but a write to ``COMMAND`` is acknowledged only when the command has
+holds while ``reg_ack`` is high. At the rated clocks and with the core out of
+reset, every access but a write to ``COMMAND`` is acknowledged within 16
+``reg_clk`` cycles, and a read of ``RES_DATA`` or ``BND_DATA`` before
+``STATUS`` bit 0 reads 1 also waits for the sweep and returns the cleared
+word. A write to ``COMMAND`` is acknowledged only when the command has
 ended, which can take as long as a flush of every slice and the L2's
 acceptance of the write-backs due at its end (Interface, section Registers).
 The host must not time out on it. No access completes while the core is in reset, and an
-access that meets a core reset is served again after it. The register map
-is in Interface, section Registers.
+access that meets a core reset is served again after it. A register reset
+drops the access in progress and lowers ``reg_ack`` at once, and a
+``reg_req`` that stays high through it is served as a new access after it. A
+command that was running still completes in the core. The register map is in
+Interface, section Registers.
 
 Supply
 ------

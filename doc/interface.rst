@@ -93,8 +93,8 @@ separate depth-write enable.
      - 1
 
 Comparisons follow IEEE 754: +0 equals -0, and a NaN on either side makes
-every comparison false except NOTEQUAL, which is true. Infinities order as
-usual.
+every comparison false except NOTEQUAL, which is true. NEVER and ALWAYS
+ignore the depths, NaN included. Infinities order as usual.
 
 The result of a packet depends only on the stored row as left by every
 earlier packet on the same row of the same slice, in arrival order. A packet
@@ -287,16 +287,19 @@ hits. With ``LANES`` at 4 it accepts at most one packet every two cycles.
 first sampled high and stays low while either is high and while a command
 runs. A packet taken on that edge is processed like the ones before it.
 ``frag_ready`` also falls on the edge where ``rst_n`` is first sampled low and
-stays low until after reset. At the top, the fragment and pass ports are
-closed while ``core_rst_n`` is low (see Resets). While a miss stalls the
-pipeline, ``frag_ready`` stays high only as far as the input skid buffer has
-room.
+stays low until after reset. At the top, the fragment and pass ports close
+when ``core_rst_n`` falls, so from the next ``core_clk`` edge until after the
+reset no packet is taken and no pass mask is given (see Resets). While a miss
+stalls the pipeline, ``frag_ready`` stays high only as far as the input skid
+buffer has room.
 
 Every accepted packet gives exactly one ``pass_valid`` pulse, in acceptance
-order. On a hit, with the pipeline flowing, ``pass_valid`` is sampled high on
-the sixth rising edge after the edge that accepted the packet. A miss adds the
-time of the write-back, translation and fill. ``dtu_top`` adds no register on
-the fragment and pass paths, so the same holds at its ports.
+order. On a hit, ``pass_valid`` is sampled high on the sixth rising edge after
+the edge that accepted the packet, provided that every earlier packet of the
+slice that has not given its pass mask by that edge was a hit that met this
+bound. A miss adds the time of the write-back, translation and fill.
+``dtu_top`` adds no register on the fragment and pass paths, so the same
+holds at its ports.
 
 Miss
 ~~~~
@@ -305,11 +308,12 @@ A packet whose tile has no slot is held at the tag stage. Packets behind it
 wait, and packets ahead of it complete their writes first. The slice then
 chooses a victim slot (an invalid slot if there is one; otherwise the choice
 is free). A valid, mapped and written victim is read row by row, sent as 16
-write-back beats and reduced to one ``zr`` transfer. The slice sends one
-translation request for the missing page, and, when the page is mapped, one
-fill request. The top answers a fill with 8 ``mem_rd_valid`` beats, rows 0 to 7
-in order. For an unmapped page the slot is filled with ``cfg_clear_depth``. The
-held packet then proceeds as a hit.
+write-back beats and reduced to one ``zr`` transfer. A tile is written once a
+packet has set a pass bit in it since its fill or its last write-back. The
+slice sends one translation request for the missing page, and, when the page
+is mapped, one fill request. The top answers a fill with 8 ``mem_rd_valid``
+beats, rows 0 to 7 in order. For an unmapped page the slot is filled with
+``cfg_clear_depth``. The held packet then proceeds as a hit.
 
 * A slice has at most one translation request and one fill outstanding.
 * Write-back beat ``2r`` carries bits ``[127:0]`` of row ``r`` and beat
@@ -432,7 +436,7 @@ port are synchronous to ``core_clk``.
    * - ``l2_wr_strb``
      - out
      - 32
-     - byte enables
+     - byte enables, tied high
    * - ``l2_wr_last``
      - out
      - 1
@@ -495,10 +499,10 @@ never interleaved. The L2 orders a read after every write beat that it has
 accepted, so the unit issues a fill read of a tile only once every beat of an
 earlier write-back of the same tile has been accepted.
 
-The page table is an array of 16,384 32-bit entries at byte address
-``PT_BASE << 8``, entry ``v`` for virtual page ``v``. Bit 0 is valid (mapped)
-and bits ``[31:8]`` the physical page. A walk reads the one beat that holds
-the entry (``len`` 0, id 4).
+The page table is an array of 16,384 32-bit entries, entry ``v`` for virtual
+page ``v`` at byte address ``(PT_BASE << 8) + 4*v`` taken modulo 2^40. Bit 0
+is valid (mapped) and bits ``[31:8]`` the physical page. A walk reads the one
+beat that holds the entry (``len`` 0, id 4).
 
 Translation
 ~~~~~~~~~~~
@@ -541,7 +545,8 @@ tile written back exactly once gives exact codes.
 Registers
 ~~~~~~~~~
 
-Every register is 32 bits. Unlisted addresses read 0 and ignore writes.
+Every register is 32 bits. Unlisted addresses, and bits outside the listed
+fields, read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +590,7 @@ Every register is 32 bits. Unlisted addresses read 0 and ignore writes.
      - RES_DATA
      - RO
      - --
-     - residency bits of pages ``32*RES_INDEX`` to ``32*RES_INDEX+31``
+     - bit ``j``: residency of page ``32*RES_INDEX+j``
    * - 0x01C
      - BND_INDEX
      - RW
@@ -661,7 +666,9 @@ which a host relies on when it changes ``PT_BASE``. During CLEAR_RES no packet i
 moment the slices are held until the residency sweep has ended, so every
 depth write before the command reaches the L2, and every translation after
 it sets its bit. A reduction that arrives during CLEAR_BND waits and is
-applied after the sweep.
+applied after the sweep. Every reduction of a write-back whose first beat the
+L2 takes 32 or more ``core_clk`` cycles after the CLEAR_BND request survives
+the sweep, and those of earlier write-backs may or may not.
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
@@ -691,7 +698,9 @@ Accesses that meet
    * - a register write of CLEAR_DEPTH during traffic
      - takes effect for fills that start after its acknowledge
    * - a register write of PT_BASE during traffic
-     - takes effect for walks that start after its acknowledge
+     - takes effect for walks that start after its acknowledge. A walk that
+       began before the acknowledge can still read the old table, even when
+       its read is presented after it.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -700,8 +709,11 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable. The unit raises ``reg_ack`` when the access is done,
 with ``reg_rdata`` valid for a read. The host then lowers ``reg_req`` and the
 unit lowers ``reg_ack``. ``reg_rdata`` holds its value while ``reg_ack`` is
-high. An access takes a few ``reg_clk`` cycles, and a command as long as the
-command runs.
+high. At the rated clocks and with the core out of reset, every access but a
+write to COMMAND is acknowledged within 16 ``reg_clk`` cycles of the edge that
+first samples ``reg_req`` high, and a write to COMMAND takes as long as the
+command runs. A read of RES_DATA or BND_DATA before STATUS bit 0 reads 1 also
+waits for the sweep and returns the cleared word.
 
 Resets
 ~~~~~~
@@ -742,11 +754,11 @@ core's reset is applied, at most 300 cycles after the first edge, when the
 L2 has no read to answer.
 
 When ``core_rst_n`` falls in operation, a read request or write beat that is
-valid is withdrawn without a transfer, and a write burst that is open gets no
-more beats. Packets in the slices are dropped without their pass masks, and
-dirty tiles are lost. For the next 256 cycles after the synchronised reset
-was first seen low, the L2 channel logic issues nothing and accepts and
-discards every read response. The core is then reset. The drain has this
+valid is withdrawn without a transfer and no other is presented, so a write
+burst that is open gets no more beats. Packets in the slices are dropped
+without their pass masks, and dirty tiles are lost. For the next 256 cycles
+after the synchronised reset was first seen low, the L2 channel logic issues
+nothing and accepts and discards every read response. The core is then reset. The drain has this
 fixed length, and does not end when the reads are answered, because a read
 that the L2 took on the edge of the fall may not be known to the unit.
 
@@ -778,8 +790,9 @@ the core is out of reset; the register side sees the core reset through its
 own two-flop synchroniser, so ``reg_ack`` can still rise in the first two
 ``reg_clk`` edges after ``core_rst_n`` falls, for an access that the core
 ended before the reset. A ``reg_rst_n`` alone lowers ``reg_ack`` at once and
-drops the access in progress. The ``core_clk`` side keeps a busy level until the
-access that it is serving has ended and it has seen the request low, and
+drops the access in progress, and a ``reg_req`` that stays high through it is
+served as a new access after it. The ``core_clk`` side keeps a busy level
+until the access that it is serving has ended and it has seen the request low, and
 after a register reset the ``reg_clk`` side raises no new request while that
 level is high. A command that was running therefore ends, and is not
 acknowledged to the next access.
