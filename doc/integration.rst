@@ -124,7 +124,7 @@ flip-flops that the low reset clears directly (the only registers with an
 asynchronous reset, and the only ones outside the scan chains). From the first clock edge of a power-on, whatever the start state,
 ``l2_rd_req_valid``, ``l2_wr_valid``, ``frag<s>_ready`` and ``pass<s>_valid``
 are low while ``core_rst_n`` is low, and ``reg_ack`` while ``reg_rst_n`` is
-low. They stay low until the second clock edge after the rise.
+low. They stay low until the second or third clock edge after the rise.
 
 .. list-table::
    :header-rows: 1

@@ -647,7 +647,7 @@ closes the handshake ports of its domain without a clock edge: at the top,
 ``l2_rd_req_valid``, ``l2_wr_valid``, ``frag<s>_ready``, the fragment valid
 into each slice and ``pass<s>_valid`` are ANDed with the core one, and
 ``reg_ack`` with the register one. The L2 channels count a transfer only
-from the gated valid. The output rises on the second clock edge after the
+from the gated valid. The output rises on the second or third clock edge after the
 reset rises, while the core's reset tree still holds the logic behind the
 ports. These four flip-flops are the only ones outside the scan chains.
 

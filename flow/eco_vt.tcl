@@ -26,6 +26,10 @@ report_to $reports/eco_vt_before.txt {
 # (see flow/top_eco_steps.tcl), and in run F3 an L2 input path read +9.30 ps in the top's sign-off and +0.85 ps flat.
 # The top's swaps therefore take every path under 20 ps.
 set margin [expr {$::level eq "dtu_top" ? 20 : 5}]
+if {$::level eq "dtu_top"} {
+  source flow/top_eco_steps.tcl
+  fragment_margin 70
+}
 set slvt_share 0.33
 set logic "ref_name !~ FILLER* && ref_name !~ DECAP* && ref_name !~ TAPCELL*"
 set total [llength [get_cells -hier -filter $logic]]

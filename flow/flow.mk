@@ -267,7 +267,7 @@ $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_hold_func.odb FORCE
 	  env $(ENV_dtu_top) $(TOP_CLOCKED) SDC_FILE=constraints/dtu_top.shift.sdc HOLD_MODE=shift \
 	  bash flow/top_eco_route.sh $(OPENROAD) flow/top_eco_hold.tcl
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_hold.odb FORCE
-	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_vt.log flow/eco_vt.tcl flow/eco_steps.tcl $< $(ROUTED_VIEWS) $(FLOW_TCL) \
+	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_vt.log flow/eco_vt.tcl flow/eco_steps.tcl flow/top_eco_steps.tcl $< $(ROUTED_VIEWS) $(FLOW_TCL) \
 	  $(SDC_dtu_top) -- env $(ENV_dtu_top) $(TOP_CLOCKED) ECO_INPUT=eco_hold $(OPENROAD) flow/eco_vt.tcl
 $(TOP_BUILD)/eco.png: $(TOP_BUILD)/eco.odb FORCE
 	@$(STAGE) $@ $(TOP_BUILD)/logs/eco_image.log flow/image.py $< -- \

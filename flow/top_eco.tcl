@@ -227,62 +227,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "port cells: [llength $moved_port_cells] moved to their pins"
 
-# DETOURED PORT WIRES
-# The fragment buses of u_slice0 and u_slice3 run straight over the slice, where no row is. Timing-driven placement
-# buffers some of them as long wires, and the legalizer takes those buffers to the channel and the band. In run F18
-# frag3_depth[129] ran 264 um through three BUFx12f to a slice pin 77 um above its port, and flat timing missed by
-# 35.6 ps there. The repeaters of a chain between a port cell and a slice pin that runs more than 1.5 times the
-# straight distance go, and the port cell drives the straight wire.
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc manhattan {first second} {
-  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
-}
-set detoured {}
-set detoured_nets 0
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(frag|pass)\d+_} [$bterm getName]]} continue
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set net [$bterm getNet]
-  set point $start
-  set length 0
-  set buffers {}
-  set slice_pin "NULL"
-  for {set depth 0} {$depth < 12} {incr depth} {
-    set next [lmap iterm [$net getITerms] {
-      expr {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal]) ? $iterm : [continue]}
-    }]
-    if {[llength $next] != 1} break
-    set iterm [lindex $next 0]
-    set inst [$iterm getInst]
-    set length [expr {$length + [manhattan $point [pin_center $iterm]]}]
-    if {[[$inst getMaster] isBlock]} {
-      set slice_pin $iterm
-      break
-    }
-    if {![is_buffer $inst]} break
-    lappend buffers [$inst getName]
-    set out [$inst findITerm [expr {$input ? "Y" : "A"}]]
-    set point [pin_center $out]
-    set net [$out getNet]
-  }
-  if {$slice_pin eq "NULL" || [llength $buffers] < 2} continue
-  set straight [manhattan $start [pin_center $slice_pin]]
-  if {$length <= 1.5 * $straight + 10 * [$block getDbUnitsPerMicron]} continue
-  puts [format "detoured port wire %s: %.1f um through %d buffers to a pin %.1f um away" [$bterm getName] \
-    [microns $length] [llength $buffers] [microns $straight]]
-  lappend detoured {*}[lrange $buffers 1 end]
-  incr detoured_nets
-}
-if {[llength $detoured]} {
-  remove_buffers {*}$detoured
-}
-puts "detoured port wires: $detoured_nets nets, [llength $detoured] repeaters removed"
-
 # DESIGN RULES
 with_long_wire_rc {
   repair_design -slew_margin 10 -cap_margin 10
@@ -298,7 +242,9 @@ repair_func_hold 3 $setup_margin 10
 
 # SETUP
 # The whole top is routed again after the ECO, so setup repair may also buffer.
+fragment_margin 70
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -max_passes 50
+fragment_margin 0
 
 # LEGALIZATION
 # Only the new and resized cells move.
@@ -314,7 +260,24 @@ proc changed_cells {} {
 }
 set new_cells [changed_cells]
 puts "top ECO: [llength $new_cells] new or resized cells"
-legalize_only [concat $new_cells $moved_port_cells]
+
+# A port cell stands FIRM beside its pin, so one that the repairs sized up is legalized with the rest and fixed
+# again after it (input1094 to BUFx6f over its neighbour in run A13).
+proc legalize_with_resized_port_cells {names} {
+  set firm {}
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
+  }
+  legalize_only $names
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
+  }
+}
+legalize_with_resized_port_cells [concat $new_cells $moved_port_cells]
 
 # SECOND SETUP PASS
 # The repairs above saw no wire on the nets that they made, and the legalizer may take a buffer far from its net, so
@@ -328,13 +291,37 @@ mixed_parasitics $build/final.spef [changed_nets $nets_before]
 report_to $reports/eco_func_estimate.txt {
   report_slacks
 }
+fragment_margin 70
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -max_passes 50
+fragment_margin 0
 repair_func_hold 3 $setup_margin 10
 
 # AREA RECOVERY
 # repair_timing -recover_power stops with signal 11 on this database, so the large repeaters are sized down here.
 # Only repeaters whose nets keep their extracted wires are tried, and a change stays where the setup slack through
-# the cell keeps the margin and no load sees over 80% of the slew limit.
+# the cell keeps the margin and no load sees over 80% of the slew limit. Repeaters that lead to a slice pin stay,
+# because the top sees that pin through the slice's view (see fragment_margin): in run A12 the broadcast fill bus,
+# sized down, left u_slice3's hub inputs +0.24 ps flat.
+proc leads_to_slice {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          return 1
+        }
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
 set changed_before_recovery [changed_nets $nets_before]
 set estimated [dict create]
 foreach name $changed_before_recovery {
@@ -351,6 +338,7 @@ foreach inst [$block getInsts] {
   set input [[$inst findITerm A] getNet]
   if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] eq "CLOCK"} continue
   if {[dict exists $estimated [$output getName]] || [dict exists $estimated [$input getName]]} continue
+  if {[leads_to_slice $output]} continue
   set name [$inst getName]
   set pin [get_pins $name/Y]
   if {[get_property $pin slack_max] < $setup_margin + 40} continue
@@ -370,7 +358,7 @@ puts [format "area recovery: %d of %d repeaters sized down to BUFx6f, %.1f um2" 
 
 set new_cells [changed_cells]
 puts "top ECO, second pass: [llength $new_cells] new or resized cells"
-legalize_only $new_cells
+legalize_with_resized_port_cells $new_cells
 
 report_to $reports/eco_func_summary.txt {
   report_slacks

@@ -146,6 +146,16 @@ proc with_flat_port_reference {clock script} {
   set_output_delay {*}$reference -min -add_delay 0 $outputs
 }
 
+# FRAGMENT INPUTS THROUGH THE SLICE VIEW
+# The slice's timing view gives each input pin one setup value, whatever the slew at the pin. In run F18 the top
+# read frag3_depth[129] at +37.0 ps through the view and flat timing at -35.6 ps, 72.6 ps apart, 18.4 ps of it from
+# the two references. Setup repair and Vt swaps at the top therefore count the fragment inputs 70 ps later than
+# their 400 ps budget, and a margin of 0 sets the budget back.
+proc fragment_margin {margin} {
+  set inputs [get_ports -filter "direction == input" frag*]
+  set_input_delay {*}[at_mean_arrival core_clk] -max [expr {400 + $margin}] $inputs
+}
+
 # FUNC HOLD
 # Flat timing of run M1 read hold from the slices' outputs into u_bounds up to 28 ps worse at FF than the top did
 # with the slices' views. The slices' early arcs are therefore taken 10 points faster here. Shift paths (QN to SI)
