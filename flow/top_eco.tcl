@@ -163,7 +163,10 @@ dict for {gate clocks} $gated {
 # FAR CLOCK SINKS
 # A register that placement took far from its leaf buffer sees a slow clock edge: u_xlat.rsp_valid[1] stood 80 um
 # from its leaf and saw 79.6 ps at typical, against the 60 ps that a clock pin may see (run T11). Such a register
-# moves to the nearest leaf buffer of the same gating.
+# moves to the nearest leaf buffer of the same gating. So does a register that stands more than 20 um from its own
+# leaf where another leaf of its gating is less than half as far: this step left u_l2_wr.g_join[0].u_join.row_data[40]
+# and [41] 36 um from a leaf whose other ten registers it had moved, and in run A13 the reroute of that net gave them
+# 75.3 ps at typical.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue
@@ -172,14 +175,22 @@ foreach inst [$block getInsts] {
   dict lappend leaves [upstream_gate [get_pins [$inst getName]/Y]] $inst
 }
 set moved 0
+set far [expr {20 * [$block getDbUnitsPerMicron]}]
+set left {}
 foreach pin [get_pins -hier */CLK] {
-  if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < 45} continue
+  if {[get_property $pin direction] ne "input"} continue
   set cell [get_cells -of_objects $pin]
   if {![string match SDF* [get_property $cell ref_name]]} continue
-  set gate [upstream_gate $pin]
-  if {![dict exists $leaves $gate]} continue
   set inst [sta::sta_to_db_inst $cell]
   lassign [$inst getLocation] x y
+  set own_driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$own_driver eq "NULL"} continue
+  lassign [[$own_driver getInst] getLocation] own_x own_y
+  set own [expr {abs($own_x - $x) + abs($own_y - $y)}]
+  set slow [expr {[get_property $pin slew_max] >= 45}]
+  if {!$slow && $own <= $far} continue
+  set gate [upstream_gate $pin]
+  if {![dict exists $leaves $gate]} continue
   set best ""
   foreach leaf [dict get $leaves $gate] {
     lassign [$leaf getLocation] leaf_x leaf_y
@@ -188,15 +199,18 @@ foreach pin [get_pins -hier */CLK] {
       set best [list $distance $leaf]
     }
   }
+  if {!$slow && [lindex $best 0] >= $own / 2} continue
   set leaf [lindex $best 1]
   set iterm [$inst findITerm CLK]
   set old [[$iterm getNet] getName]
+  lappend left [$iterm getNet]
   $iterm disconnect
   $iterm connect [[$leaf findITerm Y] getNet]
   puts [format "clock sink %s: %s to %s, %.1f um" [get_full_name $cell] $old [$leaf getName] \
     [microns [lindex $best 0]]]
   incr moved
 }
+remove_idle_buffers $left [clock_root_net]
 puts "far clock sinks: $moved moved"
 
 # PORT CELLS
