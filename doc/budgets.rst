@@ -85,10 +85,10 @@ two levels. With 500 ps outside and the 30 ps of uncertainty the slice keeps
 One hub input is not registered in the slice. ``mem_wr_ready`` enables the
 load of the next write-back beat, so within the cycle it reaches the read
 address of the tile-cache macro. It has the same 500 ps budget, and the top
-drives it from a register of its write-back join. Flat timing of run F18
-reads its worst setup slack as +319.8 ps (``u_slice0``), +222.3 ps
-(``u_slice1``), +385.5 ps (``u_slice2``) and +325.9 ps (``u_slice3``) in
-``func`` at SS, and its worst hold slack as +54.8 ps (``u_slice2``) at FF, so no register is
+drives it from a register of its write-back join. Flat timing of run F20
+reads its worst setup slack as +321.9 ps (``u_slice0``), +227.0 ps
+(``u_slice1``), +392.3 ps (``u_slice2``) and +327.1 ps (``u_slice3``) in
+``func`` at SS, and its worst hold slack as +50.6 ps (``u_slice2``) at FF, so no register is
 added.
 
 In ``shift`` every slice port has 4,500 ps outside, the top's 4,000 ps and
@@ -105,25 +105,21 @@ Slack in the four placements
 Flat timing reads both levels with their extracted parasitics, the slice's
 once for each copy, and gives the worst slack through each group of slice
 pins in each placement (``scripts/flat_timing.sh`` in ``make signoff``, run
-F18, commit ``3ab260d``, release 1.2). Every figure across the slice
-boundaries is positive but one. The fragment inputs of ``u_slice3`` read
--35.6 ps in ``func`` at SS (``frag3_depth[129]`` into its port register),
-because that bit runs through three wire repeaters at the top (164 ps) and
-the input budget counts from the mean arrival over the registers of both
-levels, 49 ps after that register's clock. The one set of budgets therefore
-misses in one placement, and the miss stands open. The next thinnest in
-setup are the hub inputs of ``u_slice1`` (+16.0 ps, the broadcast fill data
-into ``u_miss.store_wr_data``) and the fragment inputs of ``u_slice1``
-(+29.9 ps). In hold at FF the thinnest are the fragment inputs of
-``u_slice0`` (+16.8 ps in ``func``, +16.2 ps in ``shift``). In ``shift``
-every setup slack through the slice pins is at least +3,384 ps, so only
-hold is listed there. Release 1.1 (run F17) read +36.8 ps and +23.4 ps for
-the thinnest setup and hold across the slice pins, and release 1.0 (run F8)
-+66.5 ps and +24.6 ps. The four tables
+F20, commit ``e4060e0``, release 1.2). Every figure across the slice
+boundaries is positive. The thinnest in setup are the hub inputs of
+``u_slice3`` (+4.5 ps, the broadcast fill data) and of ``u_slice2``
+(+19.5 ps). The fragment inputs of ``u_slice3`` read +30.9 ps, because the
+top's ECO repairs the fragment inputs 70 ps inside their budget: the slice's
+view gives one setup value a pin, whatever the slew there. In hold at FF
+the thinnest are the fragment inputs of ``u_slice0`` (+16.2 ps in ``func``,
++15.9 ps in ``shift``). In ``shift`` every setup slack through the slice
+pins is far positive, so only hold is listed there. Release 1.1 (run F17)
+read +36.8 ps and +23.4 ps for the thinnest setup and hold across the slice
+pins, and release 1.0 (run F8) +66.5 ps and +24.6 ps. The four tables
 below are generated from flat timing's port-group reports by
 ``scripts/budget_tables.py``.
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at SS, run F18
+.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at SS, run F20
    :header-rows: 1
 
    * - placement, check
@@ -135,191 +131,71 @@ below are generated from flat timing's port-group reports by
      - ``scan``
      - ``mem_wr_ready``
    * - ``u_slice0``, setup
-     - +52.0
-     - +219.5
-     - +166.9
-     - +39.9
-     - +246.7
-     - +42.6
-     - +319.8
-   * - ``u_slice0``, hold
-     - +46.2
-     - +292.3
-     - +189.6
-     - +91.4
-     - +61.8
-     - +152.4
-     - +199.2
-   * - ``u_slice1``, setup
-     - +29.9
-     - +151.2
-     - +78.9
-     - +16.0
-     - +195.5
-     - +44.8
-     - +222.2
-   * - ``u_slice1``, hold
-     - +88.4
-     - +349.4
-     - +267.6
-     - +181.4
-     - +108.6
-     - +123.9
-     - +283.2
-   * - ``u_slice2``, setup
-     - +68.2
-     - +183.2
-     - +127.8
-     - +34.5
-     - +326.9
-     - +49.9
-     - +385.4
-   * - ``u_slice2``, hold
-     - +69.7
-     - +326.9
-     - +227.8
-     - +126.3
-     - +77.5
-     - +146.6
-     - +141.7
-   * - ``u_slice3``, setup
-     - -35.6
-     - +183.2
-     - +98.5
-     - +19.1
-     - +285.0
-     - +42.9
-     - +325.9
-   * - ``u_slice3``, hold
-     - +70.5
-     - +319.9
-     - +225.7
-     - +106.4
-     - +64.8
-     - +135.8
-     - +189.7
-
-.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at FF, run F18
-   :header-rows: 1
-
-   * - placement, check
-     - ``frag``
-     - ``frag_ready``
-     - ``pass``
-     - ``hub_in``
-     - ``hub_out``
-     - ``scan``
-     - ``mem_wr_ready``
-   * - ``u_slice0``, setup
-     - +279.6
-     - +386.8
-     - +312.6
-     - +430.2
-     - +561.0
-     - +226.3
-     - +606.1
-   * - ``u_slice0``, hold
-     - +16.8
-     - +148.7
-     - +94.3
+     - +51.2
+     - +219.9
+     - +167.9
+     - +46.5
+     - +221.9
      - +41.8
-     - +26.2
-     - +80.3
-     - +91.8
-   * - ``u_slice1``, setup
-     - +249.4
-     - +346.0
-     - +269.1
-     - +434.7
-     - +537.8
-     - +219.5
-     - +528.3
-   * - ``u_slice1``, hold
-     - +35.0
-     - +184.3
-     - +145.4
-     - +68.1
-     - +38.1
-     - +64.8
-     - +151.4
-   * - ``u_slice2``, setup
-     - +287.4
-     - +357.2
-     - +302.9
-     - +407.9
-     - +627.9
-     - +223.8
-     - +648.5
-   * - ``u_slice2``, hold
-     - +31.4
-     - +172.3
-     - +118.8
-     - +46.2
-     - +34.7
-     - +74.3
-     - +54.8
-   * - ``u_slice3``, setup
-     - +206.1
-     - +368.0
-     - +266.4
-     - +394.4
-     - +601.4
-     - +225.4
-     - +610.7
-   * - ``u_slice3``, hold
-     - +22.3
-     - +166.9
-     - +118.5
-     - +35.4
-     - +30.1
-     - +74.5
-     - +85.9
-
-.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at SS, run F18
-   :header-rows: 1
-
-   * - placement, check
-     - ``frag``
-     - ``frag_ready``
-     - ``pass``
-     - ``hub_in``
-     - ``hub_out``
-     - ``scan``
-     - ``mem_wr_ready``
+     - +321.9
    * - ``u_slice0``, hold
-     - +45.9
-     - +292.6
-     - +189.9
-     - +91.4
-     - +61.8
-     - +152.2
-     - +199.2
+     - +44.9
+     - +293.2
+     - +190.5
+     - +89.0
+     - +60.2
+     - +151.2
+     - +196.4
+   * - ``u_slice1``, setup
+     - +40.4
+     - +151.6
+     - +77.9
+     - +22.7
+     - +193.5
+     - +42.9
+     - +227.0
    * - ``u_slice1``, hold
-     - +88.1
-     - +349.7
-     - +267.9
-     - +181.4
-     - +108.6
-     - +123.6
-     - +283.2
+     - +87.1
+     - +350.4
+     - +271.1
+     - +180.8
+     - +110.2
+     - +122.6
+     - +278.5
+   * - ``u_slice2``, setup
+     - +67.3
+     - +183.4
+     - +129.8
+     - +19.5
+     - +325.2
+     - +50.2
+     - +392.2
    * - ``u_slice2``, hold
-     - +69.4
-     - +327.2
-     - +228.1
-     - +126.3
-     - +77.5
-     - +146.3
-     - +141.7
-   * - ``u_slice3``, hold
-     - +70.2
-     - +320.2
-     - +226.0
-     - +106.4
-     - +64.8
+     - +68.3
+     - +328.1
+     - +228.8
+     - +123.1
+     - +79.1
+     - +144.6
      - +135.5
-     - +189.7
+   * - ``u_slice3``, setup
+     - +30.9
+     - +185.7
+     - +54.0
+     - +4.5
+     - +278.2
+     - +42.0
+     - +327.1
+   * - ``u_slice3``, hold
+     - +68.8
+     - +319.1
+     - +231.6
+     - +102.4
+     - +68.5
+     - +132.8
+     - +187.6
 
-.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at FF, run F18
+.. list-table:: Worst slack (ps) through each slice pin group, ``func`` at FF, run F20
    :header-rows: 1
 
    * - placement, check
@@ -330,35 +206,155 @@ below are generated from flat timing's port-group reports by
      - ``hub_out``
      - ``scan``
      - ``mem_wr_ready``
+   * - ``u_slice0``, setup
+     - +289.8
+     - +386.9
+     - +318.9
+     - +461.1
+     - +548.0
+     - +226.1
+     - +607.6
    * - ``u_slice0``, hold
      - +16.2
-     - +149.3
-     - +94.9
-     - +41.8
-     - +26.2
-     - +79.7
-     - +91.8
+     - +149.1
+     - +94.7
+     - +40.1
+     - +26.3
+     - +81.5
+     - +89.8
+   * - ``u_slice1``, setup
+     - +266.4
+     - +346.0
+     - +268.2
+     - +439.4
+     - +536.0
+     - +218.6
+     - +531.5
    * - ``u_slice1``, hold
      - +34.4
-     - +184.9
-     - +146.0
-     - +68.1
-     - +38.1
+     - +184.7
+     - +145.5
+     - +67.3
+     - +39.4
      - +64.2
-     - +151.4
+     - +148.1
+   * - ``u_slice2``, setup
+     - +286.5
+     - +356.9
+     - +303.9
+     - +394.5
+     - +625.1
+     - +224.3
+     - +652.7
    * - ``u_slice2``, hold
-     - +30.8
-     - +172.9
-     - +119.4
-     - +46.2
-     - +34.7
-     - +73.7
-     - +54.8
+     - +30.6
+     - +173.2
+     - +119.3
+     - +43.8
+     - +37.0
+     - +70.3
+     - +50.6
+   * - ``u_slice3``, setup
+     - +254.2
+     - +368.9
+     - +241.3
+     - +381.3
+     - +596.4
+     - +225.0
+     - +611.9
    * - ``u_slice3``, hold
-     - +21.7
-     - +167.5
-     - +119.1
-     - +35.4
-     - +30.1
-     - +73.9
-     - +85.9
+     - +21.4
+     - +166.6
+     - +122.3
+     - +32.9
+     - +33.2
+     - +72.7
+     - +84.2
+
+.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at SS, run F20
+   :header-rows: 1
+
+   * - placement, check
+     - ``frag``
+     - ``frag_ready``
+     - ``pass``
+     - ``hub_in``
+     - ``hub_out``
+     - ``scan``
+     - ``mem_wr_ready``
+   * - ``u_slice0``, hold
+     - +44.7
+     - +293.4
+     - +190.7
+     - +89.0
+     - +60.2
+     - +151.0
+     - +196.4
+   * - ``u_slice1``, hold
+     - +86.9
+     - +350.6
+     - +271.3
+     - +180.8
+     - +110.2
+     - +122.4
+     - +278.5
+   * - ``u_slice2``, hold
+     - +68.1
+     - +328.3
+     - +229.0
+     - +123.1
+     - +79.1
+     - +144.4
+     - +135.5
+   * - ``u_slice3``, hold
+     - +68.6
+     - +319.3
+     - +231.8
+     - +102.4
+     - +68.5
+     - +132.6
+     - +187.6
+
+.. list-table:: Worst slack (ps) through each slice pin group, ``shift`` at FF, run F20
+   :header-rows: 1
+
+   * - placement, check
+     - ``frag``
+     - ``frag_ready``
+     - ``pass``
+     - ``hub_in``
+     - ``hub_out``
+     - ``scan``
+     - ``mem_wr_ready``
+   * - ``u_slice0``, hold
+     - +15.9
+     - +149.4
+     - +95.0
+     - +40.1
+     - +26.3
+     - +81.2
+     - +89.8
+   * - ``u_slice1``, hold
+     - +34.1
+     - +185.0
+     - +145.8
+     - +67.3
+     - +39.4
+     - +63.9
+     - +148.1
+   * - ``u_slice2``, hold
+     - +30.4
+     - +173.5
+     - +119.6
+     - +43.8
+     - +37.0
+     - +70.0
+     - +50.6
+   * - ``u_slice3``, hold
+     - +21.1
+     - +166.9
+     - +122.6
+     - +32.9
+     - +33.2
+     - +72.4
+     - +84.2

@@ -7,16 +7,13 @@ over its area, M1 to M7 for signals and M8 and M9 for its supply, so the
 chip routes nothing across it. It is placed with its south edge against the
 raster crossbar and its L2 channels.
 
-These notes describe release 1.2, the design at ``3ab260d``, built by run
-F18, a ``make signoff`` from a fresh clone. The slice gives SIGNOFF PASS.
-The top passes every sign-off item but one goal, its cell area of 3,658.9
-um2 against 3,650 um2, and flat timing fails on one fragment input of
-``u_slice3`` (-35.61 ps in ``func`` at SS), so release 1.2 is not signed off
-(see the README). Total IR drop and scan shift pass. The views listed at the
-end were written by ``make handoff`` on the build of run A11, whose
-netlists equal F18's, and it stopped at its flat timing step before the
-manifest (run H3). The figures below are F18's unless they say otherwise. Release 1.1 (``2d5cbb9``, run F17) is the last signed-off
-release.
+These notes describe release 1.2, the design at ``e4060e0``, built by run
+F20, a ``make signoff`` from a fresh clone. Both levels give SIGNOFF PASS,
+and total IR drop, scan shift, flat timing and the cell count pass. The
+views listed at the end come from ``make handoff``, which was not run on
+F20's build; the last run of it (H3, on the design before the top's ECO
+changed) read each SDC on its own. The figures below are F20's unless they
+say otherwise.
 
 Pins and edges
 --------------
@@ -219,7 +216,7 @@ IR analysis the macros are taken at 3 mW per 128x64, 2 mW per 256x64 and
 5 mW per 256x256. The grid's feed points for the IR analysis are in
 ``signoff/dtu_top.toml``, 8 points under each bump, written by
 ``flow/bump_sources.tcl``. The top's own drop is 1.54% on VDD and 1.84% on VSS, and with the
-slice's 0.24% on each rail the total is 1.78% and 2.08% (run F18).
+slice's 0.24% on each rail the total is 1.78% and 2.08% (run F20).
 
 Scan
 ----
@@ -285,7 +282,7 @@ netlist alone, and fails unless it gives the same constraints as the
 sign-off SDC read in the repository.
 
 The SLVT share is 10.6% of the slice's cells and 4.2% of the top's, as the
-floorplan check counts them (run F18).
+floorplan check counts them (run F20).
 
 Every macro has only a typical timing view, used with a 10% derate. Every
 timing figure that depends on the macros, in the Liberty model too, is

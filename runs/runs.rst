@@ -1171,6 +1171,94 @@ counts the router's violations.
      - 0
      - 3,658.9
      - `Release 1.2 <release_f18.rst>`_
+   * - E11
+     - working tree before ``ffbde66``
+     - top
+     - ``eco_func`` on F18's final database, scratch build: stopped with signal 11 in ``repair_timing -recover_power``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Top ECO: cell area and the fragment inputs of u_slice3 <top_eco_area_flat.rst>`_
+   * - E12
+     - ``ffbde66``
+     - top
+     - ``eco_func`` on F18's final database, scratch build: 495 repeaters sized down, 28 detoured chains without repeaters
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Top ECO: cell area and the fragment inputs of u_slice3 <top_eco_area_flat.rst>`_
+   * - A12
+     - ``ffbde66``
+     - top
+     - top ECO and sign-off in the working build: ``SIGNOFF FAIL dtu_top: 29 passed; failed: electrical`` (5 slice pins at up to 435 ps), flat timing -69.46 ps
+     - +22.08
+     - 0
+     - +4.93 FF
+     - 0
+     - 0
+     - 3,583.8
+     - `Top ECO: cell area and the fragment inputs of u_slice3 <top_eco_area_flat.rst>`_
+   * - F19
+     - ``ffbde66``
+     - slice, top
+     - ``make signoff`` from a fresh clone, stopped in the top's routing once A12 had failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Top ECO: cell area and the fragment inputs of u_slice3 <top_eco_area_flat.rst>`_
+   * - A13
+     - ``e754632``
+     - top
+     - top ECO and sign-off in the working build: ``SIGNOFF FAIL dtu_top: 29 passed; failed: clocks`` (2 clock pins at 75.3 ps at TT), flat timing passed (+2.02 ps), every other project check passed
+     - +20.91
+     - 0
+     - +4.51 FF
+     - 0
+     - 0
+     - 3,615.2
+     - `Top ECO: cell area and the fragment inputs of u_slice3 <top_eco_area_flat.rst>`_
+   * - E13
+     - ``e4060e0``
+     - top
+     - ``eco_func`` on F18's final database, scratch build: 38 registers moved to nearer clock leaves
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Top ECO: cell area and the fragment inputs of u_slice3 <top_eco_area_flat.rst>`_
+   * - F20
+     - ``e754632``, then ``e4060e0`` from the top's ECO on
+     - slice
+     - ``make signoff`` from a fresh clone: ``SIGNOFF PASS dtu_slice: 28 passed``; 18,929 cells
+     - +6.62
+     - 0
+     - +1.83 FF
+     - 0
+     - 0
+     - 2,951.7
+     - `Top ECO: cell area and the fragment inputs of u_slice3 <top_eco_area_flat.rst>`_
+   * - F20
+     - ``e754632``, then ``e4060e0`` from the top's ECO on
+     - top
+     - ``SIGNOFF PASS dtu_top: 30 passed``, every project check passed, flat timing +4.53 ps setup and +4.60 ps hold, flat total 101,264 cells; 214 min 12 s
+     - +23.34
+     - 0
+     - +4.60 FF
+     - 0
+     - 0
+     - 3,614.9
+     - `Top ECO: cell area and the fragment inputs of u_slice3 <top_eco_area_flat.rst>`_
 
 Run F10 is ``make signoff`` in a fresh clone of ``57bf6a9``. The slice
 signed off on everything but port skew, 52.8 ps against 50 ps, because the
@@ -1211,6 +1299,11 @@ the two pending rows: ``SIGNOFF OPEN dtu_top: 30 passed; open: goals``.
 
 Run C36 repeats the CI sequence at ``c05a1b2``, with F18's records and the
 two pending rows: 9 steps passed, 0 failed, in 17 min 36 s.
+
+Runs E11 to E13, A12, A13 and F19 changed the top's ECO after F18 (see
+their record). Run C37 repeats the CI sequence at ``e4060e0``, the flow of
+that last change with an empty ``signoff/pending``: 9 steps passed, 0
+failed, in 20 min 11 s, beside F20.
 
 
 Run F17, ``make signoff`` from a fresh clone of ``2d5cbb9``, signed off

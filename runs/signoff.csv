@@ -13,16 +13,16 @@ dtu_slice,synth_cells,17093
 dtu_slice,timed_endpoints,21654
 dtu_slice,wire_length_um,156016
 dtu_top,bench_samples_per_clock,32
-dtu_top,cell_area_um2,3658.85
+dtu_top,cell_area_um2,3614.86
 dtu_top,core_area_um2,71723.5
 dtu_top,die_area_um2,74147.8
 dtu_top,excepted_endpoints,470
 dtu_top,exceptions,7
-dtu_top,hold_slack_ns,0.004573
+dtu_top,hold_slack_ns,0.004603
 dtu_top,max_delays_ns,1
 dtu_top,period_ns,1
-dtu_top,power_mw,214.615
-dtu_top,setup_slack_ns,0.020418
+dtu_top,power_mw,214.612
+dtu_top,setup_slack_ns,0.023335
 dtu_top,synth_cells,18714
 dtu_top,timed_endpoints,29820
-dtu_top,wire_length_um,697927
+dtu_top,wire_length_um,698160

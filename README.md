@@ -2,11 +2,11 @@
 
 Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 at 1.0 GHz. Four copies of one hardened depth slice (`dtu_slice`) each test and update eight D32 depth samples per clock against a 16-tile cache held in four register-file macros. The top (`dtu_top`) translates each tile's 64 KB virtual page through a 4-way mapping cache, walks the page table in L2 on a miss, keeps a residency bit and a conservative 8-bit depth range for every page, and joins the slices to the L2 read and write channels and to a register port on its own clock. The unit has 25 SRAM macros and about 35,000 cells of its own logic at the first synthesis.
 
-![dtu_top after its ECO, run F18](runs/pictures/dtu_top_eco_f18.png)
+![dtu_top after its ECO, run F20](runs/pictures/dtu_top_eco_f20.png)
 
-The picture is the routed `dtu_top` of release 1.2 after its ECO (run F18): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
+The picture is the routed `dtu_top` of release 1.2 after its ECO (run F20): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**Release 1.2, not signed off.** Release 1.2 is the design at `3ab260d`. Run F18, `make signoff` from a fresh clone at that commit with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF FAIL dtu_top: 29 passed; failed: goals`. Two targets are missed. The top's cell area is 3,658.9 um2 against the goal of 3,650 um2 that the limits hold since release 1.1 (0.24% over), and flat timing reads -35.61 ps of setup on one fragment input of `u_slice3` (`frag3_depth[129]`), which the top's own sign-off, reading the slice through its timing view, passes. Every other sign-off item of both levels and every other project check passed ([runs/release_f18.rst](runs/release_f18.rst)). Both misses stand in `signoff/pending`, and with them sign-off reads `SIGNOFF OPEN dtu_top (not signed off): 30 passed; open: goals` on F18's build (run P13 at `c05a1b2`, which passed `record` against F18's figures). Commits after `3ab260d` change only records and documents.
+**Release 1.2, signed off.** Release 1.2 is the design at `e4060e0`. Run F20, `make signoff` with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF PASS dtu_top: 30 passed`, and every project check passed (`sign-off: nothing failed`, [runs/top_eco_area_flat.rst](runs/top_eco_area_flat.rst)). F20 began in a fresh clone of `e754632`, and its checkout was moved to `e4060e0` while it routed the top, before the top's ECO; that commit changes only the ECO's far-sink step, which no earlier stage reads, and F20's top `final.odb` equals that of the working build (same MD5 sum). F18, on `3ab260d`, had missed the top's cell area goal (3,658.9 um2 against 3,650 um2) and flat timing (-35.61 ps); the top's ECO now sizes large repeaters down and repairs the fragment inputs inside their budget. `signoff run --release` and `make handoff` were not run on F20's build. Commits after `e4060e0` change only records and documents.
 
 Release 1.2 mends four faults of 1.1 at their causes ([runs/ports_and_commands.rst](runs/ports_and_commands.rst)):
 
@@ -18,15 +18,15 @@ Interface (Registers and Resets), the plan and the integration notes state the n
 
 **Release 1.1** is the design at `2d5cbb9`, signed off by run F17 ([runs/release_f17.rst](runs/release_f17.rst)). It recovered area under the goals that the limits hold: at most 20,500 placed cells and 3,100 um2 of cells in the slice and 26,000 and 3,650 um2 at the top, so at most 108,000 cells in the flat design, against the 102,000 that the requirements estimate ([runs/area_recovery.rst](runs/area_recovery.rst)). **Release 1.0** is the design at `aa78811`, signed off by run F8 and repeated by run F9 ([runs/full_signoff_f8.rst](runs/full_signoff_f8.rst), [runs/release_repeat_f9.rst](runs/release_repeat_f9.rst)). Both still build from their release commits, `2d5cbb9` and `7684db5`.
 
-| figure | 1.1 (F17) | 1.2 (F18) |
+| figure | 1.1 (F17) | 1.2 (F20) |
 |---|---|---|
-| placed cells, slice / top / flat | 18,929 / 25,282 / 100,998 | 18,929 / 25,533 / 101,249 |
-| cell area, slice / top (um2) | 2,951.7 / 3,620.8 | 2,951.7 / 3,658.9 |
-| power, slice / top with slices (mW) | 38.12 / 214.52 | 38.12 / 214.62 |
-| setup WNS at SS, slice / top / flat (ps) | +6.62 / +29.38 / +14.70 | +6.62 / +20.42 / -35.61 |
-| hold WNS at FF, slice / top / flat (ps) | +1.83 / +6.34 / +6.34 | +1.83 / +4.57 / +4.57 |
+| placed cells, slice / top / flat | 18,929 / 25,282 / 100,998 | 18,929 / 25,548 / 101,264 |
+| cell area, slice / top (um2) | 2,951.7 / 3,620.8 | 2,951.7 / 3,614.9 |
+| power, slice / top with slices (mW) | 38.12 / 214.52 | 38.12 / 214.61 |
+| setup WNS at SS, slice / top / flat (ps) | +6.62 / +29.38 / +14.70 | +6.62 / +23.34 / +4.53 |
+| hold WNS at FF, slice / top / flat (ps) | +1.83 / +6.34 / +6.34 | +1.83 / +4.60 / +4.60 |
 | static IR drop, top plus slice, VDD / VSS | 1.78% / 2.08% | 1.78% / 2.08% |
-| `make signoff` run time | 174 min 59 s | 196 min 24 s (beside A11 and CI for part of it) |
+| `make signoff` run time | 174 min 59 s | 214 min 12 s (beside A13 and CI for part of it) |
 
 The slice is the same as in 1.1: its RTL is unchanged, and every figure of its sign-off equals F17's. Counted by kind with `make cell-count` on the top's ECO databases:
 
@@ -35,57 +35,58 @@ The slice is the same as in 1.1: its RTL is unchanged, and every figure of its s
 | logic from synthesis | 17,272 | 17,484 |
 | hold cells | 1,363 | 1,348 |
 | port buffers | 1,955 | 1,922 |
-| clock tree | 524 | 520 |
-| design-rule repair | 4,163 | 4,243 |
+| clock tree | 524 | 519 |
+| design-rule repair | 4,163 | 4,259 |
 | setup repair | 5 | 16 |
-| total | 25,282 | 25,533 |
+| total | 25,282 | 25,548 |
 
 ## Targets and results of release 1.2
 
-Every figure is from run F18 (`make signoff` from a fresh clone at `3ab260d`, [runs/release_f18.rst](runs/release_f18.rst)) unless the last column says otherwise. WNS in ps.
+Every figure is from run F20 (`make signoff` at `e4060e0`, [runs/top_eco_area_flat.rst](runs/top_eco_area_flat.rst)) unless the last column says otherwise. WNS in ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | sign-off: slice +6.62, top +20.42; flat timing **-35.61** (open) | F18 |
-| hold at FF | slack >= 0 with 8 ps uncertainty | slice +2.78 in `func`, +1.83 in `shift`; top func +4.57, shift +6.53; flat timing func +4.57, shift +6.53 | F18 |
-| samples per clock, hit workload | 32 | 32 in the RTL bench and in sign-off's gate-level run of the final top netlist with the slices (`FIGURE samples_per_clock 32.000`) | F18 |
-| translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every RTL bench run | F18 (bench) |
-| no port takes or presents a transfer in reset | from a random start state | port monitor in every bench run, on the RTL and in sign-off's gate-level runs from three random starts and all ones; four-state run | F18, U3 to U5 |
-| slice utilization | 54% | floorplan sized at 54% of the synthesised area; 57.9% routed after the ECO | F18 |
-| outline | slice at most 7,323 um2, top at most 74,148 um2 | 7,322.2 and 74,147.8 um2 | F18 |
-| channel between slice columns | at most 12 um | 11.8 um, held by the floorplan check | F18 (own check) |
-| SLVT share | at most 35% of cells | slice 10.6%, top 4.2% of the cells that the floorplan check counts | F18 (own check) |
-| cells at synthesis | slice at most 44,000, top at most 28,000 | slice 17,093, top 18,714 | F18 |
-| placed cells (goals of 1.1) | slice at most 20,500, top at most 26,000, flat at most 108,000 | 18,929, 25,533 and 101,249 | F18 (sign-off, `make cell-count`) |
-| cell area and power (goals of 1.1) | slice 3,100 um2 and 38.3 mW, top 3,650 um2 and 215.2 mW | slice 2,951.7 um2 and 38.12 mW, top **3,658.9 um2 (over, open)** and 214.62 mW | F18 |
-| layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases, and by sign-off's routing check | F18 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.24% VDD, 0.24% VSS; top 1.54% and 1.84% fed at the bumps; total 1.78% / 2.08% | F18 |
-| port budgets | one set holds in all four placements | every slice pin group positive in all four placements, both modes, SS and FF, but the fragment inputs of `u_slice3` in `func` at SS (**-35.6 ps**, open); thinnest hold +16.2 ps ([doc/budgets.rst](doc/budgets.rst)) | F18 (flat timing) |
-| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | port skew at SS: slice 45.0 ps, top 35.0 ps; clock-pin slew: slice 27.2 ps, top 53.2 ps | F18 |
-| slews and port buffers | 320 ps; a buffer at every port | 0 pins over at both levels, every port buffered | F18 |
-| gate-level simulation | every test at every start state | slice 24 of 24, top 24 of 24 on the ECO netlists; equivalence passes | F18 |
-| bench coverage | 90% of lines and branches | top 99.8% of lines and 99.6% of branches, slice 100% and 100% | F18 |
-| bench mutants | 85% caught, 70% of control | top 26 of 30 and 19 of 20, slice 28 of 30 and 20 of 20 | F18 |
-| DRC, LVS, routing | clean | both levels: 0 violations and 0 shorts in sign-off's routing check, DRC and LVS pass (ASAP7 has no antenna rules) | F18 |
-| scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | F18 |
-| flat timing across both levels | every target | **fails in `func` at SS on one path (-35.61 ps, open)**; passes in `func` at FF and in `shift` at SS and FF | F18 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | sign-off: slice +6.62, top +23.34; flat timing +4.53 | F20 |
+| hold at FF | slack >= 0 with 8 ps uncertainty | slice +2.78 in `func`, +1.83 in `shift`; top func +4.60, shift +6.71; flat timing func +4.60, shift +6.72 | F20 |
+| samples per clock, hit workload | 32 | 32 in the RTL bench and in sign-off's gate-level run of the final top netlist with the slices (`FIGURE samples_per_clock 32.000`) | F20 |
+| translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every RTL bench run | F20 (bench) |
+| no port takes or presents a transfer in reset | from a random start state | port monitor in every bench run, on the RTL and in sign-off's gate-level runs from three random starts and all ones; four-state run | F20, U3 to U5 |
+| slice utilization | 54% | floorplan sized at 54% of the synthesised area; 57.9% routed after the ECO | F20 |
+| outline | slice at most 7,323 um2, top at most 74,148 um2 | 7,322.2 and 74,147.8 um2 | F20 |
+| channel between slice columns | at most 12 um | 11.8 um, held by the floorplan check | F20 (own check) |
+| SLVT share | at most 35% of cells | slice 10.6%, top 4.2% of the cells that the floorplan check counts | F20 (own check) |
+| cells at synthesis | slice at most 44,000, top at most 28,000 | slice 17,093, top 18,714 | F20 |
+| placed cells (goals of 1.1) | slice at most 20,500, top at most 26,000, flat at most 108,000 | 18,929, 25,548 and 101,264 | F20 (sign-off, `make cell-count`) |
+| cell area and power (goals of 1.1) | slice 3,100 um2 and 38.3 mW, top 3,650 um2 and 215.2 mW | slice 2,951.7 um2 and 38.12 mW, top 3,614.9 um2 and 214.61 mW | F20 |
+| layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases, and by sign-off's routing check | F20 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.24% VDD, 0.24% VSS; top 1.54% and 1.84% fed at the bumps; total 1.78% / 2.08% | F20 |
+| port budgets | one set holds in all four placements | every slice pin group positive in all four placements, both modes, SS and FF; thinnest setup +4.5 ps, thinnest hold +15.9 ps ([doc/budgets.rst](doc/budgets.rst)) | F20 (flat timing) |
+| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | port skew at SS: slice 45.0 ps, top 35.2 ps; clock-pin slew: slice 27.2 ps, top 41.4 ps | F20 |
+| slews and port buffers | 320 ps; a buffer at every port | 0 pins over at both levels, every port buffered | F20 |
+| gate-level simulation | every test at every start state | slice 24 of 24, top 24 of 24 on the ECO netlists; equivalence passes | F20 |
+| bench coverage | 90% of lines and branches | top 99.8% of lines and 99.6% of branches, slice 100% and 100% | F20 |
+| bench mutants | 85% caught, 70% of control | top 26 of 30 and 19 of 20, slice 28 of 30 and 20 of 20 | F20 |
+| DRC, LVS, routing | clean | both levels: 0 violations and 0 shorts in sign-off's routing check, DRC and LVS pass (ASAP7 has no antenna rules) | F20 |
+| scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | F20 |
+| flat timing across both levels | every target | passes in both modes at SS and FF (setup +4.53 ps, hold +4.60 ps) | F20 |
 
-The flat design holds 101,249 standard cells after the ECOs (fill, decap and tap cells left out, the 25 macros aside), against the 102,000 that the requirements estimate (22,000 a slice and 14,000 at the top). The first synthesis gave 17,160 a slice and 17,415 at the top ([runs/lanes.rst](runs/lanes.rst)); `LANES` stays at 8, the count nearest 22,000 and the one that gives 32 samples per clock.
+The flat design holds 101,264 standard cells after the ECOs (fill, decap and tap cells left out, the 25 macros aside), against the 102,000 that the requirements estimate (22,000 a slice and 14,000 at the top). The first synthesis gave 17,160 a slice and 17,415 at the top ([runs/lanes.rst](runs/lanes.rst)); `LANES` stays at 8, the count nearest 22,000 and the one that gives 32 samples per clock.
 
-Sign-off's power figure, 214.62 mW for the top with its four slices (each counted at the 38.1 mW of the slice's own run), uses the activity of the gate-level workload run (`test=workload`) in `func` at TT. That run has no cell delays, so glitch power is left out, and the SRAM macros' power is the figure given for the IR analysis, so the total is an estimate.
+Sign-off's power figure, 214.61 mW for the top with its four slices (each counted at the 38.1 mW of the slice's own run), uses the activity of the gate-level workload run (`test=workload`) in `func` at TT. That run has no cell delays, so glitch power is left out, and the SRAM macros' power is the figure given for the IR analysis, so the total is an estimate.
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C36 is the CI sequence run in a clean clone with an empty home folder at `c05a1b2`, the flow, design and constraints of `3ab260d` with F18's records and pending rows: 9 of 9 steps passed in 17 min 36 s (C35 at `de96804`: 9 of 9 in 17 min 39 s).
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C37 is the CI sequence run in a clean clone with an empty home folder at `e4060e0`, the flow, design and constraints of release 1.2 with an empty `signoff/pending`: 9 of 9 steps passed in 20 min 11 s.
 
 ## What is open
 
-- Flat timing of F18 fails on one path: `frag3_depth[129]` into `u_slice3`'s port register, -35.61 ps in `func` at SS (F17: +39.1 ps for the fragment inputs of `u_slice3`). At the top the bit runs through three wire repeaters (164 ps) to the slice's pin, where the slice's hold cell adds 195 ps, and flat timing counts the input budget from the mean arrival over the registers of both levels (497.5 ps), 49 ps after that register's clock. The top's sign-off reads the same boundary through the slice's timing view and passes it. Why this bit took three repeaters was not looked into, and `make handoff` stops at its flat timing step (run H3), after the views and the SDC check.
-- Release 1.2 is not signed off: the top's cell area is 3,658.9 um2 against its goal of 3,650 um2 (F18). Synthesis of the new RTL gives 16,958.0 um2 with the macros against 16,952.9 um2 for `319af48` on the same day (run U6), so the growth of 38 um2 over F17 arises in placement and repair: 212 more cells from synthesis kept, 80 more design-rule repair buffers and 11 more setup repair cells. Before its ECO the routed top read -74.34 ps on the path from `u_walker.walk_state[0]` to `u_l2_rd.l2_rd_req_addr[8]`, whose select logic sits in the hub band over the slices while its registers stand at the L2 pins, so its repeaters run down the channel between the slice columns. The ECO won it back (+20.42 ps at sign-off). The drain timer is the largest single block that could shrink (256 scan flip-flops, 93 um2), but a shorter timer that also leaves no unknown state in the four-state run is not designed yet. One trial, `repair_timing -recover_power` on a copy of the top's ECO database, crashed in the global router's callback (signal 11) before it changed a cell, and nothing else was tried in this release.
+- The slice's timing views give each pin one scalar setup and hold value, whatever the slew at the pin, so the top's own sign-off reads the slice boundary more kindly than flat timing. In F18 the top read `frag3_depth[129]` at +37.0 ps through the view and flat timing at -35.6 ps. The top's ECO therefore repairs the fragment inputs 70 ps inside their budget, a margin taken from that one path ([runs/top_eco_area_flat.rst](runs/top_eco_area_flat.rst)); the hub inputs have no such margin. Flat timing is the check of the boundary, and its thinnest setup is +4.53 ps in F20 (the hub inputs of `u_slice3`).
+- The fragment buses of `u_slice2` and `u_slice3` fill M7 over `u_slice3`, so some fragment nets of `u_slice0` and `u_slice3` are routed round the slice through the channel and the band with repeaters there. Removing those repeaters made the routes worse (run A12), and the floorplan was not changed.
+- `repair_timing -recover_power` stops with signal 11 on the top's ECO database (run E11). The ECO sizes large repeaters down by its own rule instead.
 - The bench catches 26 of 30 mutants at the top, the least that the bar allows. Two survivors are new and cannot be seen at the ports: the slice compare of `tile_written` (only one write-back is due at a time, so clearing another slice's flag changes nothing) and a lost reset of the first stage of the register port's synchroniser (the acknowledge's own register is still held by the synchronous reset).
 - `l2_rd_rsp_ready` is not closed in reset, because the drain takes responses while `core_rst_n` is low. At power-on it is undefined until the core's reset is applied, and the four-state run reads it as X for about 300 ns.
 - Where the L2 or the host keeps running through a reset of the unit, the integration notes ask for the reset to come from a register on the port's clock, and for the L2's port logic to see `core_rst_n` so that it ends a burst that the fall left open (review findings W2 and W3). The bench does not model either.
 - In random-start RTL runs of `test=power_on`, 3 of 24 seeds stop at 1 ns on the assertion of the translation hit bound in `dtu_top`, whose counters are judged before the reset has acted (runs U3). Sign-off's gate-level runs carry no assertions. The assertion was left as it is.
 - The directed cases of the three faults were run at `LANES` 4 only in a scratch copy with the parameter changed (runs U1 and U2). Sign-off runs the bench at `LANES` 8.
-- In F18 the top's route stage ended with 3 router violations (M4 spacing, M6 short), which the ECO's reroute cleared; in F11 to F17 it ended with none.
+- In F18 and F20 the top's route stage ended with 3 router violations (M4 spacing, M6 short), which the ECO's reroute cleared; in F11 to F17 it ended with none.
 - Release 1.1 keeps less slack than 1.0, though every figure is positive: setup +6.62 ps in the slice against +10.48 ps and +29.38 ps at the top against +35.85 ps, hold +1.83 ps in the slice against +7.62 ps, and the thinnest setup path across a slice boundary +36.78 ps against +66.45 ps (a fragment input of `u_slice1`, on which the hold cells at the slice's port registers sit). How much of each loss comes from which change of 1.1 was not measured.
 - The slice's ECO still inserts one delay cell a net, chosen from Liberty delays scaled by the one that was measured in place (HB1xp67, 12.6 ps at FF). The thinnest hold after its reroute was a buffered port register (+0.13 ps in A9, +1.83 ps in A10). In F17 the slice's thinnest hold is +2.78 ps in `func` (`frag_depth[126]` into `u_frag_in.port_packet[126]`) and +1.83 ps in `shift` (`scan_en` into `u_miss.fill_ppn[17]`).
 - The slices' FF view has one clock-to-output arc an output, near the latest path, so the top reads hold from `zr_min`, `zr_max` and `zr_valid` into `u_bounds` up to 60.98 ps better than flat timing does (33.55 ps with the top ECO's early derate of 0.85 on the slices, run D2 in the area recovery record). Flat timing is the check of those paths. In F11 the thinnest hold across a slice boundary in flat timing was +20.85 ps and in F17 +23.43 ps (`u_slice0`, fragment inputs, shift at FF).
