@@ -295,9 +295,9 @@ buffer has room.
 
 Every accepted packet gives exactly one ``pass_valid`` pulse, in acceptance
 order. On a hit, ``pass_valid`` is sampled high on the sixth rising edge after
-the edge that accepted the packet, provided that every earlier packet of the
-slice that has not given its pass mask by that edge was a hit that met this
-bound. A miss adds the time of the write-back, translation and fill.
+the edge that accepted the packet, provided that every packet of the slice
+still without its pass mask when this one was accepted was a hit that met
+this bound. A miss adds the time of the write-back, translation and fill.
 ``dtu_top`` adds no register on the fragment and pass paths, so the same
 holds at its ports.
 
