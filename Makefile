@@ -7,12 +7,13 @@ JOBS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: help ci lock lint fourstate scan-shift cell-count model model-faults signoff signoff-slice handoff
+.PHONY: help ci lock lint fourstate power-on scan-shift cell-count model model-faults signoff signoff-slice handoff
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
 	@echo "make lint        Verilator lint of both levels"
 	@echo "make fourstate   four-state reset run in Icarus"
+	@echo "make power-on    power-on runs from random start states with the RTL assertions on, both lane counts"
 	@echo "make scan-shift  scan shift through every chain of the routed netlists"
 	@echo "make cell-count  placed cells of both levels by kind, the flat total against the goals"
 	@echo "make model       Murphi protocol and pipeline models (outside CI)"
@@ -40,6 +41,9 @@ lint:
 # OWN CHECKS
 fourstate:
 	bash scripts/fourstate.sh
+
+power-on:
+	bash scripts/power_on.sh
 
 scan-shift:
 	bash scripts/scan_shift.sh

@@ -1209,7 +1209,9 @@ unmapped, commands, regs, core_reset, reg_reset, both_resets, power_on and
 random (seeds 1 and 2). The workload run gives the samples per clock. The
 tile-cache protocol and the slice pipeline are model-checked in Murphi, as
 described in Protocol models. The four-state run checks that no control
-output is unknown after reset, and the floorplan check holds the placed
+output is unknown after reset. The power-on runs start ``power_on`` from 64
+random start states at each lane count, with the RTL assertions on from the
+first edge. The floorplan check holds the placed
 design to the pin sides, macro orientations, keep-outs and utilization of
 this plan. Which case each run covers is listed in Design review, and the
 results are kept with the runs.
@@ -1269,12 +1271,15 @@ Changes after freeze
        drove 162 loads across both bounds channels with a slew of 264 ps.
        With the select registers alone, the same path read -196.5 ps on fresh
        global routes of run T6, through two long wires between the channels.
-   * - ``slice_frag_in``, ``dtu_slice``
-     - The simulation-only assertions are armed by the first reset that the
-       slice sees. The synthesised logic is unchanged.
-     - The top's gate-level simulation from a random start state (sign-off
-       run M1) stopped at 1 ns on the skid assertion, before the top's reset
-       tree had reached the slice.
+   * - ``slice_frag_in``, ``dtu_slice``, ``top_l2_wr``, ``dtu_top``
+     - The simulation-only assertions are judged once their block's reset has
+       been low for 16 edges, and the translation hit bound also only while
+       the core ports are open. The synthesised logic is unchanged.
+     - At power-on the reset tree starts random and can give a block a few
+       low edges some 250 cycles before the core's reset is applied, with
+       random state after them. Random-start simulations stopped there on the
+       skid assertion (run M1) and on the translation hit bound (runs U3 and
+       U7).
    * - ``top_l2_wr``
      - The slice select of the L2 write data is held in 16 equal registers,
        each steering the multiplexers of 16 data bits, in place of one

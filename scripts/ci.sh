@@ -38,6 +38,7 @@ step lock signoff lock
 signoff_step top-function run signoff/dtu_top.toml --only lock,design,bench,coverage,mutants
 signoff_step slice-function run signoff/dtu_slice.toml --only lock,design,bench,coverage,mutants
 step fourstate bash scripts/fourstate.sh
+step power-on bash scripts/power_on.sh
 
 # FLOW THROUGH PLACEMENT
 # The top is placed with the placed slice's views, since CI does not route the slice.

@@ -41,6 +41,7 @@ run top verdict run signoff/dtu_top.toml -j 8 --record
 # Utilization, channels, SLVT share, pin order and sides, macro orientation, chains and layers on the final
 # databases. The SDC sets no clock-path transition limit, so there is no clock slew check of our own.
 run fourstate bash scripts/fourstate.sh
+run power-on bash scripts/power_on.sh
 run floorplan-slice env LEVEL=dtu_slice BUILD_DIR=build/dtu_slice CHECK_STAGE=eco SIGNAL_LAYERS=M2-M6 make check-floorplan-level
 run floorplan-top env LEVEL=dtu_top BUILD_DIR=build/dtu_top CHECK_STAGE=eco SIGNAL_LAYERS=M2-M7 make check-floorplan-level
 run scan-shift make scan-shift

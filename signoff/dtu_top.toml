@@ -279,3 +279,8 @@ reason = "read data held while the acknowledge level is high; reg_clk loads it o
 patch = "tests/faults/fourstate_no_reset.patch"
 command = "bash scripts/fourstate.sh"
 says = "FOURSTATE FAIL"
+
+[[fault]]
+patch = "tests/faults/xlat_check_before_reset.patch"
+command = "bash scripts/power_on.sh"
+says = "POWER-ON FAIL"

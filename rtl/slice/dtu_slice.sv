@@ -483,15 +483,13 @@ module dtu_slice
 
 `ifndef SYNTHESIS
   // PORT SHARING
-  // Armed by the first reset, as in the fragment input.
-  logic reset_seen;
-
-  initial begin
-    reset_seen = 1'b0;
-  end
+  // Armed once rst_n has been low for 16 edges, as in the fragment input.
+  int   reset_low_edges = 0;
+  logic reset_seen = 1'b0;
 
   always @(posedge core_clk) begin
-    if (!rst_n) begin
+    reset_low_edges <= rst_n ? 0 : reset_low_edges + 1;
+    if (!rst_n && reset_low_edges >= 15) begin
       reset_seen <= 1'b1;
     end
   end

@@ -676,6 +676,22 @@ module dtu_top
   assign xlat_port_busy = u_xlat.sweep_active || (u_xlat.op_stage != 2'd0) || u_xlat.inval_pending
                           || u_xlat.fill_valid || u_xlat.res_full;
 
+  // Hits are judged while the core ports are open, once the translation branch has been held in reset for 16
+  // edges. A low core_rst_n closes the ports without a clock edge, and at power-on the reset tree starts random
+  // and can give the branch a few low edges some 250 cycles before the real reset.
+  int   xlat_reset_low_edges = 0;
+  logic xlat_reset_seen = 1'b0;
+  logic xlat_checks_on;
+
+  always @(posedge core_clk) begin
+    xlat_reset_low_edges <= branch_rst_n[BRANCH_XLAT] ? 0 : xlat_reset_low_edges + 1;
+    if (!branch_rst_n[BRANCH_XLAT] && xlat_reset_low_edges >= 15) begin
+      xlat_reset_seen <= 1'b1;
+    end
+  end
+
+  assign xlat_checks_on = xlat_reset_seen && core_port_en;
+
   always_ff @(posedge core_clk) begin
     for (int slice = 0; slice < 4; slice++) begin
       xlat_from_lookup[slice] <= u_xlat.look_valid && u_xlat.hit && (u_xlat.look_slice == 2'(slice));
@@ -701,7 +717,7 @@ module dtu_top
 
   always_ff @(posedge core_clk) begin
     for (int slice = 0; slice < 4; slice++) begin
-      if (xlat_waiting[slice] && xlat_rsp_valid[slice] && xlat_from_lookup[slice]
+      if (xlat_checks_on && xlat_waiting[slice] && xlat_rsp_valid[slice] && xlat_from_lookup[slice]
           && !xlat_contended[slice]) begin
         assert (xlat_cycles[slice] <= 4'd6)
           else $error("slice %0d: translation hit answered %0d cycles after the request", slice,

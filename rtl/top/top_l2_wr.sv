@@ -167,15 +167,15 @@ module top_l2_wr
 
 `ifndef SYNTHESIS
   // SELECT COPIES
-  // Armed by the first reset, since the state before it is random.
-  logic reset_seen;
-
-  initial begin
-    reset_seen = 1'b0;
-  end
+  // Armed once rst_n has been low for 16 edges. At power-on the reset tree
+  // starts random and can give a few low edges some 250 cycles before the
+  // real reset, with random state and inputs after them.
+  int   reset_low_edges = 0;
+  logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    reset_low_edges <= rst_n ? 0 : reset_low_edges + 1;
+    if (!rst_n && reset_low_edges >= 15) begin
       reset_seen <= 1'b1;
     end
   end

@@ -84,7 +84,6 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C37 is 
 - The bench catches 26 of 30 mutants at the top, the least that the bar allows. Two survivors are new and cannot be seen at the ports: the slice compare of `tile_written` (only one write-back is due at a time, so clearing another slice's flag changes nothing) and a lost reset of the first stage of the register port's synchroniser (the acknowledge's own register is still held by the synchronous reset).
 - `l2_rd_rsp_ready` is not closed in reset, because the drain takes responses while `core_rst_n` is low. At power-on it is undefined until the core's reset is applied, and the four-state run reads it as X for about 300 ns.
 - Where the L2 or the host keeps running through a reset of the unit, the integration notes ask for the reset to come from a register on the port's clock, and for the L2's port logic to see `core_rst_n` so that it ends a burst that the fall left open (review findings W2 and W3). The bench does not model either.
-- In random-start RTL runs of `test=power_on`, 3 of 24 seeds stop at 1 ns on the assertion of the translation hit bound in `dtu_top`, whose counters are judged before the reset has acted (runs U3). Sign-off's gate-level runs carry no assertions. The assertion was left as it is.
 - The directed cases of the three faults were run at `LANES` 4 only in a scratch copy with the parameter changed (runs U1 and U2). Sign-off runs the bench at `LANES` 8.
 - In F18 and F20 the top's route stage ended with 3 router violations (M4 spacing, M6 short), which the ECO's reroute cleared; in F11 to F17 it ended with none.
 - Release 1.1 keeps less slack than 1.0, though every figure is positive: setup +6.62 ps in the slice against +10.48 ps and +29.38 ps at the top against +35.85 ps, hold +1.83 ps in the slice against +7.62 ps, and the thinnest setup path across a slice boundary +36.78 ps against +66.45 ps (a fragment input of `u_slice1`, on which the hold cells at the slice's port registers sit). How much of each loss comes from which change of 1.1 was not measured.
@@ -112,7 +111,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 make ci
 ```
 
-This is what `.ci/run` calls. It runs, in order: `signoff lock`; `signoff run` with `--only lock,design,bench,coverage,mutants` on both levels; the four-state reset run; the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; placement of both levels and the slice views, the top on the placed slice's views; `make check-floorplan`; and `signoff run --early` on both placed databases. It ends with a line `N passed, N failed`.
+This is what `.ci/run` calls. It runs, in order: `signoff lock`; `signoff run` with `--only lock,design,bench,coverage,mutants` on both levels; the four-state reset run; the power-on runs from random start states; the slice flow through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; placement of both levels and the slice views, the top on the placed slice's views; `make check-floorplan`; and `signoff run --early` on both placed databases. It ends with a line `N passed, N failed`.
 
 ## Other targets
 
@@ -120,6 +119,7 @@ This is what `.ci/run` calls. It runs, in order: `signoff lock`; `signoff run` w
 |---|---|
 | `make lint` | Verilator lint of both levels |
 | `make fourstate` | four-state reset run in Icarus |
+| `make power-on` | `test=power_on` from 64 random start states at `LANES` 8 and 4, RTL assertions on |
 | `make scan-shift` | shift through every scan chain of the routed netlists of both levels in Icarus |
 | `make cell-count` | placed cells of both ECO databases by kind, with their area, into `build/reports/cell_count.txt`; fails when four slices and the top are over the `placed_cells` goals |
 | `make model` | Murphi protocol and pipeline models (outside CI) |
