@@ -7,13 +7,14 @@ over its area, M1 to M7 for signals and M8 and M9 for its supply, so the
 chip routes nothing across it. It is placed with its south edge against the
 raster crossbar and its L2 channels.
 
-These notes describe release 1.2, the design at ``e4060e0``, built by run
-F20, a ``make signoff`` from a fresh clone. Both levels give SIGNOFF PASS,
-and total IR drop, scan shift, flat timing and the cell count pass. The
-views listed at the end come from ``make handoff``, which was not run on
-F20's build; the last run of it (H3, on the design before the top's ECO
-changed) read each SDC on its own. The figures below are F20's unless they
-say otherwise.
+These notes describe release 1.2, the design at ``fb73e80``, built by run
+F21, a ``make signoff`` from a fresh clone. Both levels give SIGNOFF PASS,
+also with ``signoff run --release`` (run V1), and total IR drop, scan
+shift, flat timing and the cell count pass. The views listed at the end
+come from ``make handoff`` on F21's build (run H4), which read each SDC on
+its own and passed its flat timing. F21's figures equal those of run F20
+on ``e4060e0``, which differs only in simulation-only RTL code, and the
+figures below are quoted from F20.
 
 Pins and edges
 --------------

@@ -1259,6 +1259,83 @@ counts the router's violations.
      - 0
      - 3,614.9
      - `Top ECO: cell area and the fragment inputs of u_slice3 <top_eco_area_flat.rst>`_
+   * - U7
+     - ``20e9f5b``, ``fb73e80``
+     - top
+     - ``scripts/power_on.sh``, 64 random starts at ``LANES`` 8 and 4: 16 of 128 fail on the release 1.2 RTL, 128 of 128 pass on the mended RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Assertions at a random power-on <power_on_assertions.rst>`_
+   * - U8
+     - ``fb73e80``, scratch copy
+     - top
+     - power-on runs with the four assertions made false: every one fires after the reset
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Assertions at a random power-on <power_on_assertions.rst>`_
+   * - S3
+     - ``20e9f5b``, ``fb73e80``
+     - slice, top
+     - synthesis: both ``synth.v`` byte-equal
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Assertions at a random power-on <power_on_assertions.rst>`_
+   * - F21
+     - ``fb73e80``
+     - slice
+     - ``make signoff`` from a fresh clone: ``SIGNOFF PASS dtu_slice: 28 passed``; 18,929 cells
+     - +6.62
+     - 0
+     - +1.83 FF
+     - 0
+     - 0
+     - 2,951.7
+     - `Assertions at a random power-on <power_on_assertions.rst>`_
+   * - F21
+     - ``fb73e80``
+     - top
+     - ``SIGNOFF PASS dtu_top: 30 passed``, every project check passed, flat timing +4.53 ps setup and +4.60 ps hold, flat total 101,264 cells; 170 min 57 s
+     - +23.34
+     - 0
+     - +4.60 FF
+     - 0
+     - 0
+     - 3,614.9
+     - `Assertions at a random power-on <power_on_assertions.rst>`_
+   * - V1
+     - ``fb73e80``
+     - slice, top
+     - ``signoff run --release`` on F21's build: ``SIGNOFF PASS dtu_slice: 29 passed`` and ``SIGNOFF PASS dtu_top: 31 passed``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Assertions at a random power-on <power_on_assertions.rst>`_
+   * - H4
+     - ``fb73e80``
+     - slice, top
+     - ``make handoff RUN_NAME=F21``: every view written, the four SDCs read on their own, flat timing passed; 11 min 27 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Assertions at a random power-on <power_on_assertions.rst>`_
 
 Run F10 is ``make signoff`` in a fresh clone of ``57bf6a9``. The slice
 signed off on everything but port skew, 52.8 ps against 50 ps, because the
@@ -1304,6 +1381,9 @@ Runs E11 to E13, A12, A13 and F19 changed the top's ECO after F18 (see
 their record). Run C37 repeats the CI sequence at ``e4060e0``, the flow of
 that last change with an empty ``signoff/pending``: 9 steps passed, 0
 failed, in 20 min 11 s, beside F20.
+
+Run C38 repeats the CI sequence at ``fb73e80``, with the power-on runs as a
+new step: 10 steps passed, 0 failed, in 18 min 6 s, beside F21.
 
 
 Run F17, ``make signoff`` from a fresh clone of ``2d5cbb9``, signed off

@@ -6,7 +6,7 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` of release 1.2 after its ECO (run F20): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**Release 1.2, signed off.** Release 1.2 is the design at `e4060e0`. Run F20, `make signoff` with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF PASS dtu_top: 30 passed`, and every project check passed (`sign-off: nothing failed`, [runs/top_eco_area_flat.rst](runs/top_eco_area_flat.rst)). F20 began in a fresh clone of `e754632`, and its checkout was moved to `e4060e0` while it routed the top, before the top's ECO; that commit changes only the ECO's far-sink step, which no earlier stage reads, and F20's top `final.odb` equals that of the working build (same MD5 sum). F18, on `3ab260d`, had missed the top's cell area goal (3,658.9 um2 against 3,650 um2) and flat timing (-35.61 ps); the top's ECO now sizes large repeaters down and repairs the fragment inputs inside their budget. `signoff run --release` and `make handoff` were not run on F20's build. Commits after `e4060e0` change only records and documents.
+**Release 1.2, signed off.** Release 1.2 is the design at `fb73e80`. Run F21, `make signoff` from a fresh clone of that commit with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF PASS dtu_top: 30 passed`, and every project check passed (`sign-off: nothing failed`, 170 min 57 s, [runs/power_on_assertions.rst](runs/power_on_assertions.rst)). Its figures and the `runs/signoff.csv` that it wrote equal those of run F20 on `e4060e0` ([runs/top_eco_area_flat.rst](runs/top_eco_area_flat.rst)). Between the two commits only simulation-only assertion code of the RTL changed, and both levels' `synth.v` are byte-equal. F18, on `3ab260d`, had missed the top's cell area goal (3,658.9 um2 against 3,650 um2) and flat timing (-35.61 ps); the top's ECO now sizes large repeaters down and repairs the fragment inputs inside their budget. `signoff run --release` on F21's build gave `SIGNOFF PASS dtu_slice: 29 passed` and `SIGNOFF PASS dtu_top: 31 passed` (run V1), and `make handoff RUN_NAME=F21` wrote every view, read each SDC on its own and passed its flat timing (run H4).
 
 Release 1.2 mends four faults of 1.1 at their causes ([runs/ports_and_commands.rst](runs/ports_and_commands.rst)):
 
@@ -18,7 +18,7 @@ Interface (Registers and Resets), the plan and the integration notes state the n
 
 **Release 1.1** is the design at `2d5cbb9`, signed off by run F17 ([runs/release_f17.rst](runs/release_f17.rst)). It recovered area under the goals that the limits hold: at most 20,500 placed cells and 3,100 um2 of cells in the slice and 26,000 and 3,650 um2 at the top, so at most 108,000 cells in the flat design, against the 102,000 that the requirements estimate ([runs/area_recovery.rst](runs/area_recovery.rst)). **Release 1.0** is the design at `aa78811`, signed off by run F8 and repeated by run F9 ([runs/full_signoff_f8.rst](runs/full_signoff_f8.rst), [runs/release_repeat_f9.rst](runs/release_repeat_f9.rst)). Both still build from their release commits, `2d5cbb9` and `7684db5`.
 
-| figure | 1.1 (F17) | 1.2 (F20) |
+| figure | 1.1 (F17) | 1.2 (F20, F21) |
 |---|---|---|
 | placed cells, slice / top / flat | 18,929 / 25,282 / 100,998 | 18,929 / 25,548 / 101,264 |
 | cell area, slice / top (um2) | 2,951.7 / 3,620.8 | 2,951.7 / 3,614.9 |
@@ -26,7 +26,7 @@ Interface (Registers and Resets), the plan and the integration notes state the n
 | setup WNS at SS, slice / top / flat (ps) | +6.62 / +29.38 / +14.70 | +6.62 / +23.34 / +4.53 |
 | hold WNS at FF, slice / top / flat (ps) | +1.83 / +6.34 / +6.34 | +1.83 / +4.60 / +4.60 |
 | static IR drop, top plus slice, VDD / VSS | 1.78% / 2.08% | 1.78% / 2.08% |
-| `make signoff` run time | 174 min 59 s | 214 min 12 s (beside A13 and CI for part of it) |
+| `make signoff` run time | 174 min 59 s | 214 min 12 s in F20 (beside A13 and CI for part of it), 170 min 57 s in F21 |
 
 The slice is the same as in 1.1: its RTL is unchanged, and every figure of its sign-off equals F17's. Counted by kind with `make cell-count` on the top's ECO databases:
 
@@ -42,33 +42,33 @@ The slice is the same as in 1.1: its RTL is unchanged, and every figure of its s
 
 ## Targets and results of release 1.2
 
-Every figure is from run F20 (`make signoff` at `e4060e0`, [runs/top_eco_area_flat.rst](runs/top_eco_area_flat.rst)) unless the last column says otherwise. WNS in ps.
+Every figure is from run F21 (`make signoff` at `fb73e80`, [runs/power_on_assertions.rst](runs/power_on_assertions.rst)), whose figures equal those of F20, unless the last column says otherwise. WNS in ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | sign-off: slice +6.62, top +23.34; flat timing +4.53 | F20 |
-| hold at FF | slack >= 0 with 8 ps uncertainty | slice +2.78 in `func`, +1.83 in `shift`; top func +4.60, shift +6.71; flat timing func +4.60, shift +6.72 | F20 |
-| samples per clock, hit workload | 32 | 32 in the RTL bench and in sign-off's gate-level run of the final top netlist with the slices (`FIGURE samples_per_clock 32.000`) | F20 |
-| translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every RTL bench run | F20 (bench) |
-| no port takes or presents a transfer in reset | from a random start state | port monitor in every bench run, on the RTL and in sign-off's gate-level runs from three random starts and all ones; four-state run | F20, U3 to U5 |
-| slice utilization | 54% | floorplan sized at 54% of the synthesised area; 57.9% routed after the ECO | F20 |
-| outline | slice at most 7,323 um2, top at most 74,148 um2 | 7,322.2 and 74,147.8 um2 | F20 |
-| channel between slice columns | at most 12 um | 11.8 um, held by the floorplan check | F20 (own check) |
-| SLVT share | at most 35% of cells | slice 10.6%, top 4.2% of the cells that the floorplan check counts | F20 (own check) |
-| cells at synthesis | slice at most 44,000, top at most 28,000 | slice 17,093, top 18,714 | F20 |
-| placed cells (goals of 1.1) | slice at most 20,500, top at most 26,000, flat at most 108,000 | 18,929, 25,548 and 101,264 | F20 (sign-off, `make cell-count`) |
-| cell area and power (goals of 1.1) | slice 3,100 um2 and 38.3 mW, top 3,650 um2 and 215.2 mW | slice 2,951.7 um2 and 38.12 mW, top 3,614.9 um2 and 214.61 mW | F20 |
-| layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases, and by sign-off's routing check | F20 |
-| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.24% VDD, 0.24% VSS; top 1.54% and 1.84% fed at the bumps; total 1.78% / 2.08% | F20 |
-| port budgets | one set holds in all four placements | every slice pin group positive in all four placements, both modes, SS and FF; thinnest setup +4.5 ps, thinnest hold +15.9 ps ([doc/budgets.rst](doc/budgets.rst)) | F20 (flat timing) |
-| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | port skew at SS: slice 45.0 ps, top 35.2 ps; clock-pin slew: slice 27.2 ps, top 41.4 ps | F20 |
-| slews and port buffers | 320 ps; a buffer at every port | 0 pins over at both levels, every port buffered | F20 |
-| gate-level simulation | every test at every start state | slice 24 of 24, top 24 of 24 on the ECO netlists; equivalence passes | F20 |
-| bench coverage | 90% of lines and branches | top 99.8% of lines and 99.6% of branches, slice 100% and 100% | F20 |
-| bench mutants | 85% caught, 70% of control | top 26 of 30 and 19 of 20, slice 28 of 30 and 20 of 20 | F20 |
-| DRC, LVS, routing | clean | both levels: 0 violations and 0 shorts in sign-off's routing check, DRC and LVS pass (ASAP7 has no antenna rules) | F20 |
-| scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | F20 |
-| flat timing across both levels | every target | passes in both modes at SS and FF (setup +4.53 ps, hold +4.60 ps) | F20 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | sign-off: slice +6.62, top +23.34; flat timing +4.53 | F21 |
+| hold at FF | slack >= 0 with 8 ps uncertainty | slice +2.78 in `func`, +1.83 in `shift`; top func +4.60, shift +6.71; flat timing func +4.60, shift +6.72 | F21 |
+| samples per clock, hit workload | 32 | 32 in the RTL bench and in sign-off's gate-level run of the final top netlist with the slices (`FIGURE samples_per_clock 32.000`) | F21 |
+| translation hit, request to response at the slice | 6 cycles | assertion in `dtu_top` holds in every RTL bench run and in 128 power-on runs from random starts at `LANES` 8 and 4 | F21 (bench), U7 |
+| no port takes or presents a transfer in reset | from a random start state | port monitor in every bench run, on the RTL and in sign-off's gate-level runs from three random starts and all ones; four-state run | F21, U3 to U5, U7 |
+| slice utilization | 54% | floorplan sized at 54% of the synthesised area; 57.9% routed after the ECO | F21 |
+| outline | slice at most 7,323 um2, top at most 74,148 um2 | 7,322.2 and 74,147.8 um2 | F21 |
+| channel between slice columns | at most 12 um | 11.8 um, held by the floorplan check | F21 (own check) |
+| SLVT share | at most 35% of cells | slice 10.6%, top 4.2% of the cells that the floorplan check counts | F21 (own check) |
+| cells at synthesis | slice at most 44,000, top at most 28,000 | slice 17,093, top 18,714 | F21 |
+| placed cells (goals of 1.1) | slice at most 20,500, top at most 26,000, flat at most 108,000 | 18,929, 25,548 and 101,264 | F21 (sign-off, `make cell-count`) |
+| cell area and power (goals of 1.1) | slice 3,100 um2 and 38.3 mW, top 3,650 um2 and 215.2 mW | slice 2,951.7 um2 and 38.12 mW, top 3,614.9 um2 and 214.61 mW | F21 |
+| layers | slice M1-M6, top M7, M8-M9 supply | held by `scripts/check_floorplan.tcl` on both final databases, and by sign-off's routing check | F21 |
+| static IR drop | 3% per rail (2.4% top, 0.6% slice) | slice 0.24% VDD, 0.24% VSS; top 1.54% and 1.84% fed at the bumps; total 1.78% / 2.08% | F21 |
+| port budgets | one set holds in all four placements | every slice pin group positive in all four placements, both modes, SS and FF; thinnest setup +4.5 ps, thinnest hold +15.9 ps ([doc/budgets.rst](doc/budgets.rst)) | F21 (flat timing) |
+| clock tree | port skew 5% of the period, clock-pin slew 60 ps at TT | port skew at SS: slice 45.0 ps, top 35.2 ps; clock-pin slew: slice 27.2 ps, top 41.4 ps | F21 |
+| slews and port buffers | 320 ps; a buffer at every port | 0 pins over at both levels, every port buffered | F21 |
+| gate-level simulation | every test at every start state | slice 24 of 24, top 24 of 24 on the ECO netlists; equivalence passes | F21 |
+| bench coverage | 90% of lines and branches | top 99.8% of lines and 99.6% of branches, slice 100% and 100% | F21 |
+| bench mutants | 85% caught, 70% of control | top 26 of 30 and 19 of 20, slice 28 of 30 and 20 of 20 | F21 |
+| DRC, LVS, routing | clean | both levels: 0 violations and 0 shorts in sign-off's routing check, DRC and LVS pass (ASAP7 has no antenna rules) | F21 |
+| scan shift through every chain | every chain | slice 4 chains, top 19 chains, pass on the ECO netlists | F21 |
+| flat timing across both levels | every target | passes in both modes at SS and FF (setup +4.53 ps, hold +4.60 ps) | F21 |
 
 The flat design holds 101,264 standard cells after the ECOs (fill, decap and tap cells left out, the 25 macros aside), against the 102,000 that the requirements estimate (22,000 a slice and 14,000 at the top). The first synthesis gave 17,160 a slice and 17,415 at the top ([runs/lanes.rst](runs/lanes.rst)); `LANES` stays at 8, the count nearest 22,000 and the one that gives 32 samples per clock.
 
@@ -85,7 +85,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its commit. C37 is 
 - `l2_rd_rsp_ready` is not closed in reset, because the drain takes responses while `core_rst_n` is low. At power-on it is undefined until the core's reset is applied, and the four-state run reads it as X for about 300 ns.
 - Where the L2 or the host keeps running through a reset of the unit, the integration notes ask for the reset to come from a register on the port's clock, and for the L2's port logic to see `core_rst_n` so that it ends a burst that the fall left open (review findings W2 and W3). The bench does not model either.
 - The directed cases of the three faults were run at `LANES` 4 only in a scratch copy with the parameter changed (runs U1 and U2). Sign-off runs the bench at `LANES` 8.
-- In F18 and F20 the top's route stage ended with 3 router violations (M4 spacing, M6 short), which the ECO's reroute cleared; in F11 to F17 it ended with none.
+- In F18, F20 and F21 the top's route stage ended with 3 router violations (M4 spacing, M6 short), which the ECO's reroute cleared; in F11 to F17 it ended with none.
 - Release 1.1 keeps less slack than 1.0, though every figure is positive: setup +6.62 ps in the slice against +10.48 ps and +29.38 ps at the top against +35.85 ps, hold +1.83 ps in the slice against +7.62 ps, and the thinnest setup path across a slice boundary +36.78 ps against +66.45 ps (a fragment input of `u_slice1`, on which the hold cells at the slice's port registers sit). How much of each loss comes from which change of 1.1 was not measured.
 - The slice's ECO still inserts one delay cell a net, chosen from Liberty delays scaled by the one that was measured in place (HB1xp67, 12.6 ps at FF). The thinnest hold after its reroute was a buffered port register (+0.13 ps in A9, +1.83 ps in A10). In F17 the slice's thinnest hold is +2.78 ps in `func` (`frag_depth[126]` into `u_frag_in.port_packet[126]`) and +1.83 ps in `shift` (`scan_en` into `u_miss.fill_ppn[17]`).
 - The slices' FF view has one clock-to-output arc an output, near the latest path, so the top reads hold from `zr_min`, `zr_max` and `zr_valid` into `u_bounds` up to 60.98 ps better than flat timing does (33.55 ps with the top ECO's early derate of 0.85 on the slices, run D2 in the area recovery record). Flat timing is the check of those paths. In F11 the thinnest hold across a slice boundary in flat timing was +20.85 ps and in F17 +23.43 ps (`u_slice0`, fragment inputs, shift at FF).
