@@ -6,7 +6,7 @@ Gwangju-DTU is the sparse-resident depth unit of a GPU render backend, on ASAP7 
 
 The picture is the routed `dtu_top` of release 1.2 after its ECO (run F20): the four slices in the west above the port rows along the south edge, the hub band between their rows running on into the east column, the bounds macros at the north-east and the mapping and residency macros below the east end of the band.
 
-**Release 1.2, signed off.** Release 1.2 is the design at `fb73e80`. Run F21, `make signoff` from a fresh clone of that commit with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF PASS dtu_top: 30 passed`, and every project check passed (`sign-off: nothing failed`, 170 min 57 s, [runs/power_on_assertions.rst](runs/power_on_assertions.rst)). Its figures and the `runs/signoff.csv` that it wrote equal those of run F20 on `e4060e0` ([runs/top_eco_area_flat.rst](runs/top_eco_area_flat.rst)). Between the two commits only simulation-only assertion code of the RTL changed, and both levels' `synth.v` are byte-equal. F18, on `3ab260d`, had missed the top's cell area goal (3,658.9 um2 against 3,650 um2) and flat timing (-35.61 ps); the top's ECO now sizes large repeaters down and repairs the fragment inputs inside their budget. `signoff run --release` on F21's build gave `SIGNOFF PASS dtu_slice: 29 passed` and `SIGNOFF PASS dtu_top: 31 passed` (run V1), and `make handoff RUN_NAME=F21` wrote every view, read each SDC on its own and passed its flat timing (run H4).
+**Release 1.2, signed off.** Release 1.2 is the design at `fb73e80`. Run F21, `make signoff` from a fresh clone of that commit with an empty build folder and 8 threads, gave `SIGNOFF PASS dtu_slice: 28 passed` and `SIGNOFF PASS dtu_top: 30 passed`, and every project check passed (`sign-off: nothing failed`, 170 min 57 s, [runs/power_on_assertions.rst](runs/power_on_assertions.rst)). Its figures and the `runs/signoff.csv` that it wrote equal those of run F20 on `e4060e0` ([runs/top_eco_area_flat.rst](runs/top_eco_area_flat.rst)). Between the two commits the RTL changed only in simulation-only assertion code, so both levels' `synth.v` are byte-equal, and the bench gained the power-on runs from random starts. Commits after `fb73e80` change only records and documents. F18, on `3ab260d`, had missed the top's cell area goal (3,658.9 um2 against 3,650 um2) and flat timing (-35.61 ps); the top's ECO now sizes large repeaters down and repairs the fragment inputs inside their budget. `signoff run --release` on F21's build gave `SIGNOFF PASS dtu_slice: 29 passed` and `SIGNOFF PASS dtu_top: 31 passed` (run V1), and `make handoff RUN_NAME=F21` wrote every view, read each SDC on its own and passed its flat timing (run H4).
 
 Release 1.2 mends four faults of 1.1 at their causes ([runs/ports_and_commands.rst](runs/ports_and_commands.rst)):
 
